@@ -1,0 +1,184 @@
+Wimereux-RSMP design review
+===========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second set of cases
+came later from another reading of the plan. Every finding below was shown
+with a failing case. The fix is in *Wimereux-RSMP specification*, and the last
+column names the test or run that covers it. Whether that test or run has been
+made, and its result, is kept in the README's lists of closed and open items
+and in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A landscape core of 2.97 x 2.29 mm stacks four bands of 416.54 um
+       macros with five channels of about 125 um. The lane logic (about
+       0.9 mm2 after scan, taps, tree and repair) fills them to 89 to 93%,
+       against about 68% that routes on met1 to met4.
+     - serious
+     - Portrait first floorplan, about 2.29 x 2.97 mm with channels of about
+       260 um. The floorplan script sizes each channel from its units'
+       synthesized area to end below 60% density.
+     - Floorplan script's channel density report at placement; global route
+       with no overflow
+   * - R2
+     - The self-loop budget of 8.1 ns ignores scan-flop clock to Q and setup,
+       OCV and uncertainty (about 7.5 ns is left), while seven CSD digits make
+       an 8-operand tree and prefix adder of about 7.1 ns.
+     - serious
+     - Budgets restated (7.5 ns self-loop, 7.2 ns general, 6.5 ns design
+       target). Each loop is a hand-written carry-save tree and prefix adder,
+       placed as one cluster. A miss is reported with its path, and no
+       look-ahead form is taken without a change to the specification.
+     - Placed and routed timing of both recursions at ss in every lane; the
+       model's digit study
+   * - R3
+     - ``lane_msps`` over a 1,024-cycle window sees 788 or 789 ADC edges and
+       reads 79.99 or 80.09 on a lossless run.
+     - serious
+     - The figure is taken over whole ADC periods, so a lossless run reads
+       exactly 80.
+     - Workload run's ``FIGURE lane_msps``
+   * - R4
+     - Tracker latency left out the filter's group delay, and a 4-cycle
+       CORDIC resolves only about 8 rotations at ss. Tags written at the
+       newest sample's index are late by the group delay.
+     - serious
+     - Three-tap quadrature filter (one sample of group delay), full-circle
+       CORDIC of 14 steps over four sample stages, residual against the
+       prediction of the same sample, and a loop advanced once per sample
+       with a delay of five samples. Tags are written at their own sample's
+       index when the sample is taken.
+     - Latency assertion in the tracker (at most 10 core cycles); model's
+       tag-accuracy study over a chirped sweep
+   * - R5
+     - SRAM pins lie on every edge (addr1[8:7] on the 512x32's south edge,
+       csb1 on the 256x32's east edge), so a macro flush with the core edge
+       has pins reachable only through the die margin.
+     - serious
+     - No macro within 40 um of the core edge. Read-address registers sit at
+       the corners that hold those pins.
+     - Layout check in CI (keep-outs, orientation); routing with no open at
+       macro pins
+   * - R6
+     - A gap in the sample stream is joined up silently, so a 4-sample gap
+       slips every later tag by a whole fringe cycle, and the unsolved
+       samples are solved together with the next sweep.
+     - serious
+     - Every missing sample time ends the stream with a last
+       back-substitution from M' = 0, a sticky ``STREAM_BREAK`` and a restart.
+     - Bench case ``breaks`` (valid-low gap, unequal valids, end of sweep,
+       ADC reset), checked against the model
+   * - R7
+     - Resets asserted asynchronously into running domains can leave a
+       register half written, make one lane miss a sample, or drop
+       ``cfg_ack`` between ``cfg_clk`` edges.
+     - serious
+     - A reset is asynchronous only in its own domain. The far side of each
+       crossing is cleared at its own clock edge through a reset
+       synchronizer, and every reset is held at least 320 ns.
+     - Bench reset runs (each reset alone, in mid-traffic, at the minimum
+       length, in every cycle of a register transfer); crossings check
+   * - R8
+     - ECO 2 relied on block numbers that the base netlist would not keep, so
+       it would have added 36 to 56 tag flops.
+     - serious
+     - Marked points are dropped at the selector's emit, where the walked
+       block number is live. The residual's sample index is compared with
+       the scheduler's block start.
+     - ECO 2 run: cells added and moved
+   * - R9
+     - ECO 1 as a 20-bit ripple incrementer takes 10.7 to 12.5 ns at ss.
+     - minor
+     - Carry-skip increment in groups of four or five bits, about 30 cells a
+       lane.
+     - ECO 1 run: timing and cells added
+   * - R10
+     - The knot buffer's margin is 67 cycles, not 78.
+     - minor
+     - Margin restated. The overrun test is built on the margin found on the
+       RTL.
+     - Bench overload runs just under and just over the margin
+   * - R11
+     - 2.97 x 2.29 mm holds 1.00 mm2 of cells at 58%, not 1.05.
+     - minor
+     - Budget stated as 1.00 mm2 of synthesized cell area.
+     - First synthesis; floorplan script's utilization report
+   * - R12
+     - A general path budget of 8.1 ns misleads other paths by about 1 ns.
+     - minor
+     - Restated with R2.
+     - Placed timing report
+   * - R13
+     - The cell-count ceiling of 176,000 is twice the planned 88,000.
+     - none
+     - Not changed. The ceiling guards against gross error, and the planned
+       size stays 88,000, with ``LANES`` set from the first synthesis.
+     - First synthesis count
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A stream of 256 samples ends. The last pass reads the solve buffer
+       downward while the restarted counter writes the next stream upward
+       from address 0, and they meet near address 110, so about half of the
+       old block's points are wrong. The knot and phase buffers have the
+       same conflict.
+     - serious
+     - Every break starts a hold-off of 1,024 ADC cycles on ``adc_clk`` in
+       which samples are dropped. The old stream finishes in about 920 core
+       cycles with ``out_ready`` high. Under a long output stall the old
+       stream's rest is abandoned as an overrun when the new stream starts,
+       so no wrong point is output.
+     - Bench case ``breaks`` (a one-cycle gap followed by samples that the
+       hold-off drops)
+   * - S2
+     - The overrun test at the selector comes before the evaluators read the
+       knots. A stall that lets the selector emit a block's last interval at
+       cycle 607 leaves the knot read at 619, after pass k+2 overwrote it at
+       613, and a wrong point is output with no flag.
+     - serious
+     - The knot-buffer test is repeated at the evaluators' read port for
+       every point, and a point that fails it is dropped in every lane.
+     - Bench overload run just over the margin (every output point must be in
+       the model's sequence, in order)
+   * - S3
+     - After an overrun the next grid point lies before the block where the
+       selector resumes, so about 158 points come out with a negative
+       fraction, or 158 cycles are lost skipping them one by one and the
+       selector keeps overrunning.
+     - serious
+     - On resuming, the grid phase moves forward in power-of-two multiples of
+       ``GRID_STEP`` onto the first grid point at or after the block's first
+       phase, without emitting. The stream start rule is the lock sample's
+       phase.
+     - Bench overload run just over the margin (ordered-subsequence check)
+   * - S4
+     - A restarted tracker at zero frequency cannot acquire a 10 MHz fringe
+       through a delay of several samples, and no status bit shows it.
+     - serious
+     - The loop is seeded from full-circle CORDIC angles (phase, and
+       frequency from eight differences) before it closes. No point is
+       emitted before lock, and ``STATUS.LOCKED`` shows it.
+     - Model pull-in study at 5 to 30 MHz; every bench case that streams

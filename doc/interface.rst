@@ -1,0 +1,282 @@
+Wimereux-RSMP interface
+=======================
+
+This is what the chip sees at the ports and registers of ``rsmp``. The
+function behind them is in *Wimereux-RSMP specification*. ``LANES`` is 4.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 104 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - south
+     - core reset, active low
+   * - ``adc_clk``
+     - in
+     - 1
+     -
+     - west
+     - ADC clock, 80 MHz, asynchronous to ``clk``
+   * - ``adc_rst_n``
+     - in
+     - 1
+     -
+     - west
+     - ADC-side reset, active low
+   * - ``adc_aux_valid``, ``adc_aux_data``
+     - in
+     - 1, 12
+     - ``adc_clk``
+     - west
+     - auxiliary-interferometer sample, two's complement
+   * - ``adc_meas_valid``, ``adc_meas_data``
+     - in
+     - LANES, 12 LANES
+     - ``adc_clk``
+     - west
+     - measurement samples; lane l in bits 12l+11:12l
+   * - ``out_valid``, ``out_data``
+     - out
+     - 1, 16 LANES
+     - ``clk``
+     - east
+     - output point; lane l in bits 16l+15:16l, Q14.2
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - framing block accepts the point
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - north
+     - configuration clock, 25 MHz, asynchronous
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - north
+     - configuration-side reset, active low
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - ``cfg_clk``
+     - north
+     - register request
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - ``cfg_clk``
+     - north
+     - register acknowledge and read data
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1, 1
+     -
+     - north
+     - test mode and shift enable; 0 in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - shift clocks
+     - north
+     - scan chains; ``scan_out`` is 0 in function
+
+Timing budgets at the ports are in the constraints of each mode.
+
+ADC lanes
+---------
+
+A sample is taken on every rising edge of ``adc_clk`` at which the valids are
+high. ``adc_aux_valid`` and every bit of ``adc_meas_valid`` must be equal.
+The outcome of each ADC cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Valids
+     - Outcome
+   * - all high
+     - the samples are the next sample of the current stream (or the first
+       of a new one)
+   * - all low
+     - the current stream ends at the previous sample; sticky
+       ``STREAM_BREAK`` is set
+   * - unequal
+     - the samples are dropped, ``LANE_SKEW`` and ``STREAM_BREAK`` are set,
+       and the stream ends
+
+Samples are dropped without any flag while ``adc_rst_n`` or ``rst_n`` is low,
+during the two ``adc_clk`` edges after either is released (the reset
+synchronizers), and during the hold-off of 1,024 ``adc_clk`` cycles that
+follows every break word and every release of the ADC side from reset. An ADC
+reset ends a running stream and sets ``STREAM_BREAK``.
+
+A stream's samples give output points only after the tracker has locked,
+which takes at least 84 samples from the stream's start.
+
+Output stream
+-------------
+
+``out_data`` and ``out_valid`` change only on ``clk``. A point is transferred
+on each rising edge of ``clk`` at which both ``out_valid`` and ``out_ready``
+are high. While ``out_valid`` is high and ``out_ready`` is low, ``out_valid``
+and ``out_data`` hold. ``out_valid`` never depends on ``out_ready`` in the
+same cycle. With ``out_ready`` high the block can give one point every cycle.
+
+Points come out in grid order, one stream after the other. Holding
+``out_ready`` low fills the 256-point FIFO and then stalls the selector. When
+the stall outlasts the buffers' margins, whole remaining blocks of points are
+dropped, ``OVERRUN`` is set and ``OVERRUN_COUNT`` counts the blocks. Every
+point that does come out is one that the unstalled stream would also have
+given, in the same order.
+
+``out_valid`` is low while ``rst_n`` is low and after a core reset until the
+next point.
+
+Register port
+-------------
+
+Each access is a four-phase handshake on ``cfg_clk``:
+
+1. The host sets ``cfg_addr``, ``cfg_write`` and, for a write, ``cfg_wdata``,
+   and raises ``cfg_req``. It holds all of them until step 3.
+2. The block raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while
+   ``cfg_ack`` is high.
+3. The host lowers ``cfg_req``.
+4. The block lowers ``cfg_ack``. The next request may start at the next
+   ``cfg_clk`` edge.
+
+``cfg_ack`` changes only on ``cfg_clk``. The access takes effect in the core
+domain about two ``cfg_clk`` cycles after ``cfg_req`` rises. While either
+side is in reset no request is acknowledged: a request held across a reset of
+``rst_n`` or ``cfg_rst_n`` waits, and is carried out once both sides are out
+of reset. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
+
+A request raised in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is
+carried out normally; it is taken once the request side's reset synchronizer
+has released, two ``cfg_clk`` edges later. An access made while ``rst_n`` is
+low is acknowledged only after the core leaves reset.
+
+Registers
+---------
+
+Addresses are word addresses on ``cfg_addr``. Unlisted addresses read 0, and
+writes to them are ignored. RO fields ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x52534D50
+     - design identifier
+   * - 0x01
+     - ``STATUS``
+     - RO and W1C
+     - 0
+     - see below
+   * - 0x02
+     - ``GRID_STEP``
+     - RW
+     - 0x00002000
+     - grid step, unsigned Q16.16 cycles; 0 emits no point
+   * - 0x03
+     - ``LOOP_GAIN``
+     - RW
+     - 0x000C0703
+     - KP in 4:0, KF in 12:8, KC in 20:16; other bits read 0
+   * - 0x04
+     - ``OVERRUN_COUNT``
+     - RO, write clears
+     - 0
+     - abandoned blocks, 16 bits, saturating at 0xFFFF
+   * - 0x05
+     - ``POINT_COUNT``
+     - RO
+     - 0
+     - points written to the output FIFO, 32 bits, wrapping
+   * - 0x06
+     - ``SPARE``
+     - RW
+     - 0
+     - no function in this revision
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Kind
+     - Set when
+   * - 0
+     - ``LANE_SKEW``
+     - sticky, W1C
+     - an ADC cycle had unequal valids
+   * - 1
+     - ``STREAM_BREAK``
+     - sticky, W1C
+     - a stream ended (valids low, unequal valids, ADC reset)
+   * - 2
+     - ``OVERRUN``
+     - sticky, W1C
+     - the selector abandoned a block
+   * - 3
+     - reserved
+     - sticky, W1C
+     - never in this revision; reads 0
+   * - 8
+     - ``LOCKED``
+     - live
+     - the tracker is locked in the current stream
+   * - 9
+     - ``STREAM_ACTIVE``
+     - live
+     - a stream is running (between its first sample and its end)
+
+Bits 7:4 and 31:10 read 0.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+The core domain carries out one access at a time. Where an access meets the
+core's own use of the same register in one core cycle:
+
+- A sticky bit that is set in the same core cycle as a write of 1 to it stays
+  set: setting wins over clearing.
+- A read of ``STATUS`` returns the value before that cycle's updates. A bit
+  set in the same cycle is seen by the next read.
+- A write to ``OVERRUN_COUNT`` in the cycle in which the selector abandons a
+  block leaves the count at 1.
+- ``GRID_STEP`` and ``LOOP_GAIN`` take effect in the core cycle after the
+  write. A write during a stream changes the spacing of the following points
+  or the loop's gains from that point on; the reference vectors write them
+  only between streams.
+- A read of ``POINT_COUNT`` returns the count before that cycle's point.

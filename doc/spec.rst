@@ -1,0 +1,482 @@
+Wimereux-RSMP specification
+===========================
+
+Wimereux-RSMP is the reference tracker and cubic-spline resampler of an OFDR
+shape-sensing interrogator. It takes one auxiliary-interferometer lane and
+``LANES`` measurement lanes of 12-bit ADC samples at 80 MS/s, tracks the
+unwrapped phase of the auxiliary fringe, and resamples every measurement lane
+onto a uniform grid of that phase with a natural cubic spline. The output is a
+stream of points, one 16-bit value per lane, to the chip's framing block.
+
+The block is one flat level, ``rsmp``, in sky130hd. The core clock runs at
+104 MHz (9.62 ns) at ss, 1.60 V, 100 C. ``LANES`` is 4.
+
+This document is the plan of record. The ports and registers, as seen from
+outside, are in the interface description (*Wimereux-RSMP interface*). The
+findings of the plan's review and the tests that cover them are in *Wimereux-RSMP
+design review*.
+
+Overview
+--------
+
+.. code-block:: text
+
+   adc_* --> ADC crossing --> sample counter --+--> tracker ------> phase buffer --> knot selector
+                                                |                                     |  (index, t)
+                                                +--> forward elim --> solve buffer     v
+                                                     (per lane)          |        fraction divider
+                                                                         v             |
+                                                     back-substitution --+             v
+                                                         |                         weights (w0..w3)
+                                                         v                             |
+                                                     knot buffer -----------> evaluator (per lane)
+                                                                                        |
+                                                                   output FIFO --> out_* stream
+
+Every unit runs on ``clk`` except the write side of the ADC crossing
+(``adc_clk``) and the request side of the register port (``cfg_clk``). All
+lanes run in lockstep from one scheduler, and all numbers below apply to every
+lane alike.
+
+Number formats
+--------------
+
+Fixed-point values are written Qi.f: two's complement with i integer bits
+(sign included) and f fraction bits, unless called unsigned. A right shift of
+a signed value (``>>>``) is arithmetic, so it rounds toward minus infinity.
+Every format below is exact: the reference model and the RTL must agree bit
+for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Bits
+   * - ADC sample y, x
+     - Q12.0
+     - 12
+   * - forward term z, in the loop
+     - Q15.9
+     - 24
+   * - forward term z, stored
+     - Q15.5
+     - 20
+   * - back-substitution term M' (M/6), in the loop
+     - Q14.10
+     - 24
+   * - M', stored
+     - Q14.6
+     - 20
+   * - tag phase
+     - Q16.16 cycles
+     - 32
+   * - loop phase P
+     - Q16.40 cycles
+     - 56
+   * - loop frequency F and chirp rate C
+     - Q2.40 cycles per sample (per sample squared)
+     - 42
+   * - CORDIC angle, residual r
+     - unsigned, and Q0.16 signed, cycles
+     - 16
+   * - grid phase, GRID_STEP
+     - Q16.16 cycles, unsigned step
+     - 32
+   * - interpolation fraction t
+     - unsigned 0.16
+     - 16
+   * - weights w0 to w3
+     - Q2.16
+     - 18
+   * - output value
+     - Q14.2, saturated
+     - 16
+
+A buffer word holds the sample in bits 31:20 and the 20-bit term in bits 19:0.
+
+Streams and sample numbering
+----------------------------
+
+The knots of the spline must be uniform in time, so the block works on
+streams. A stream is an unbroken run of ADC sample times in which all
+``1 + LANES`` valids were high. Its samples are numbered n = 0, 1, ... N-1 in
+the core. A stream ends at:
+
+- an ADC cycle with every valid low,
+- an ADC cycle whose valids differ (that cycle's samples are dropped and the
+  sticky ``LANE_SKEW`` bit is set),
+- an ADC reset or a core reset.
+
+At the end of a stream the sticky ``STREAM_BREAK`` bit is set (a core reset
+clears it instead), the solvers finish the stream as described under
+*Back-substitution*, and the selector finishes its points. Nothing is joined
+across a gap.
+
+Hold-off after a break
+~~~~~~~~~~~~~~~~~~~~~~
+
+A new stream starts at address 0 of every buffer, so it would overwrite the
+old stream's samples, knots and phases while they are still being read. After
+every break the ADC crossing therefore drops every sample for a hold-off of
+1,024 ADC cycles (12.8 us, 1,331 core cycles), and it starts in hold-off when
+it leaves reset (after the break word of that reset). The hold-off is counted on ``adc_clk``, so which samples are
+dropped does not depend on the core's timing.
+
+With ``out_ready`` high the old stream finishes well inside the hold-off: in
+the worst case a normal pass has just started (256 cycles), the last pass
+follows (up to 255), and the selector walks the rest of two blocks and the last
+one at close to one point a cycle, about 920 core cycles in all. If output
+stalls keep the old stream running when the new stream's first sample
+arrives, the rest of the old stream is abandoned as an overrun (see
+*Overload*).
+
+Sample counter
+~~~~~~~~~~~~~~
+
+One counter in the scheduler numbers the samples of a stream. A sample's
+buffer address is n mod 512 in the solve and phase buffers. Block k holds
+samples 224k to 224k+224; the last sample of a block is also the first of the
+next.
+
+ADC crossing
+------------
+
+One asynchronous FIFO, eight words deep with Gray-coded pointers, carries each
+ADC cycle's samples as one word (the auxiliary sample, all measurement samples
+and a two-bit kind). The write side, on ``adc_clk``, handles every ADC edge in
+this order:
+
+1. after a reset, a break word is written at the first edge out of reset;
+2. during hold-off, nothing is written and no flag is raised;
+3. all valids high: a sample word is written, and a stream is running;
+4. valids unequal: the samples are dropped, a break word with the skew flag is
+   written, and a hold-off starts;
+5. all valids low while a stream is running: a break word is written, and a
+   hold-off starts;
+6. otherwise nothing is written.
+
+An ADC reset clears the write side's state and starts a hold-off, but leaves
+the FIFO's pointers and contents alone, so every word written before the reset
+still reaches the core, followed by the break word of step 1. The ADC reset
+therefore ends a running stream exactly after its last sample, whatever the
+phase of the two clocks. The pointers are cleared only by the core reset.
+
+The core ends a running stream at a break word and sets ``STREAM_BREAK``. A
+skew flag sets ``LANE_SKEW``, even with no stream running. A break word with
+no stream running has no other effect.
+
+The core reads one word a cycle whenever the FIFO is not empty. At 80 MS/s and
+104 MHz a sample reaches the core every 1.3 cycles on average, and two samples
+are never more than two core cycles apart within a stream. The core never
+stalls the FIFO.
+
+Forward elimination
+-------------------
+
+With h = 1 and M' = M/6 the natural spline's equations are
+M'(i-1) + 4 M'(i) + M'(i+1) = d(i), with d(i) = y(i+1) - 2 y(i) + y(i-1). The
+matrix factors in steady state with g = 2 - sqrt(3), which gives the forward
+recursion
+
+    z(n) = d(n) - g z(n-1)
+
+and the backward recursion of the next section.
+
+The constant multiply is a sum of seven signed powers of two (canonical signed
+digits):
+
+    g ~ 2^-2 + 2^-6 + 2^-9 + 2^-11 - 2^-13 + 2^-18 + 2^-20
+
+and in both recursions g*v means
+``(v>>>2) + (v>>>6) + (v>>>9) + (v>>>11) - (v>>>13) + (v>>>18) + (v>>>20)``,
+each term shifted on its own, then summed exactly. The model's digit study
+(*Reference model*) shows the stored-term error for three to nine digits.
+
+In the forward solver z is Q15.9, so with D(n) = d(n) * 2^9:
+
+    z(0) = 0
+    z(n) = D(n) - g*z(n-1)          for n >= 1
+
+z(n) needs y(n+1), so it is formed when sample n+1 arrives. The solver then
+writes ``{y(n), z(n)[23:4]}`` to the solve buffer at address n mod 512. The
+last sample of a stream, N-1, has no successor: at the break it is written
+with a stored z of 0.
+
+The recursion is one step a sample and one cycle long: the eight operands
+(D and seven shifted terms) go through a carry-save tree and one
+parallel-prefix adder into the z register, which feeds itself.
+
+Back-substitution
+-----------------
+
+The backward recursion is M'(i) = g (z(i) - M'(i+1)). The product a(i) = g*z(i)
+is formed ahead of the loop from the stored z, extended to ten fraction bits
+(``zx = zs << 5``, 25 bits), and truncated to 24 bits, which cannot overflow.
+The loop is then
+
+    M'(i) = a(i) - g*M'(i+1)                 (Q14.10)
+
+one step a cycle, with the same seven-digit multiply and one subtract.
+
+Normal passes
+~~~~~~~~~~~~~
+
+Pass k starts once forward elimination has written sample 224k+255, and the
+previous pass has ended. It starts from M'(224k+256) = 0 and runs 256 steps,
+from i = 224k+255 down to 224k, one a cycle, in every lane at once. The first
+31 results (the overlap) are discarded. The start error decays as g^31 (about
+2e-18), so the knots 224k+224 down to 224k are final. They are written to the
+knot buffer, in the half k mod 2, at address 256 (k mod 2) + (i - 224k), as
+``{y(i), M'(i)[23:4]}``. The stored term is M' truncated toward minus
+infinity (the rounding that ECO 1 changes).
+
+Passes are 224 samples apart, 291 cycles at 80 MS/s, and take 256 cycles, so
+they never overlap in a stream.
+
+Last pass
+~~~~~~~~~
+
+At the end of a stream of N samples, let K be the number of normal passes that
+have started. The last pass covers the knots 224K to N-1 (at most 255 of
+them): it starts from M'(N-1) = 0, writes that knot, and runs down to 224K,
+writing every result, in the half K mod 2 as above. It starts once the running
+pass, if any, has ended. A stream of fewer than two samples has no interval,
+and no pass is run for it.
+
+Reference tracker
+-----------------
+
+The tracker forms each sample's unwrapped reference phase, its tag. Every
+register of the tracker's loop advances once per auxiliary sample, so the
+loop is defined in samples and its arithmetic does not depend on when the
+samples reach the core.
+
+Quadrature filter
+~~~~~~~~~~~~~~~~~
+
+A three-tap linear-phase filter gives, for m >= 1,
+
+    I(m) = 2 x(m)        Q(m) = x(m-1) - x(m+1)
+
+Its group delay is one sample. For a fringe at f cycles per sample the ratio
+of the Q to the I amplitude is sin(2 pi f), 0.71 at 10 MHz; the resulting
+angle ripple is at twice the fringe frequency and is filtered by the loop.
+
+Angle
+~~~~~
+
+A vectoring CORDIC gives the full-circle angle a(m) of (I, Q) as an unsigned
+16-bit fraction of a cycle. In 18-bit signed arithmetic, with X = I << 2 and
+Y = Q << 2:
+
+- if X < 0: X = -X, Y = -Y, A = 32768; else A = 0;
+- for j = 0 to 13: if Y >= 0: X, Y, A = X + (Y>>>j), Y - (X>>>j), A + T(j);
+  else X, Y, A = X - (Y>>>j), Y + (X>>>j), A - T(j);
+- a(m) = A mod 2^16.
+
+T(j) = round(atan(2^-j) / 2 pi * 2^16):
+
+    8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
+
+Residual and loop
+~~~~~~~~~~~~~~~~~
+
+The loop state for sample n is S(n) = (P(n), F(n), C(n)). The tag of sample n
+is ``P(n)[55:24]``, written to the phase buffer at address n mod 512. The
+residual of sample m is
+
+    r(m) = a(m) - P(m)[39:24]          (mod 2^16, read as Q0.16 signed)
+
+It reaches the loop five samples later. With e(n) = r(n-5) while the loop is
+closed, and 0 otherwise, E = sign-extended e shifted left by 24 (Q2.40), and
+KP, KF, KC from ``LOOP_GAIN``:
+
+    P(n+1) = P(n) + F(n) + (E >>> KP)        (mod 2^56)
+    F(n+1) = F(n) + C(n) + (E >>> KF)        (mod 2^42)
+    C(n+1) = C(n) + (E >>> KC)               (mod 2^42)
+
+The residual pipeline is: the input register (sample m+1 arrives), pre-rotation
+and CORDIC steps 0 to 2, steps 3 to 6, steps 7 to 10, steps 11 to 13, and the
+residual with the state update. Each stage takes one sample, so each has at
+least one core cycle.
+
+Acquisition and lock
+~~~~~~~~~~~~~~~~~~~~
+
+A restarted loop cannot pull in a fringe of several MHz through its delay, so
+each stream seeds the loop from full-circle angles first:
+
+1. S(0) = 0 and the loop is open.
+2. With a(1) to a(9) known (a(9) arrives in the update that forms S(15)):
+   W = the sum over j = 1..8 of wrap(a(j+1) - a(j)), each difference read as
+   Q0.16 signed and the sum in 20 bits. Then F(15) = (W << 24) >>> 3,
+   C(15) = 0, and P(15) = (-16 << 40) + (a(9) << 24) + 6 F(15), replacing the
+   update of that step. The phase origin is arbitrary. Starting 16 cycles
+   below zero makes every increasing stream's tags pass through the 32-bit
+   wrap soon after lock, where the tests see it.
+3. The loop closes at n = 20: e(n) = r(n-5) from then on, so that every
+   residual used was measured against a seeded prediction.
+4. Lock is declared when 64 consecutive residuals, from r(15) on, all have
+   magnitude below 4096 (1/16 cycle). If r(m) completes that run, the lock
+   sample s0 is m + 6, the first sample whose state is formed after it.
+   ``STATUS.LOCKED`` is then high until the stream ends.
+
+The selector emits no point of a stream before s0. A stream that never locks
+gives no points.
+
+Knot selector
+-------------
+
+The selector walks the phase buffer of completed blocks, holding the phases
+of the current interval's two ends. Its grid phase G starts at the stream's
+lock sample: G = phase(s0), and the walk starts at interval s0. Every phase
+comparison is a signed difference modulo 2^32, so the phase may wrap.
+
+For interval i (samples i and i+1), with D = phase(i+1) - phase(i):
+
+- if D <= 0 the interval holds no point and is stepped over;
+- otherwise, while G - phase(i+1) < 0, a point is emitted with index i and
+  numerator G - phase(i), and G = G + GRID_STEP;
+- then the walk moves to interval i+1.
+
+The walk keeps G - phase(i) >= 0, so every numerator lies in [0, D). A block
+k is walked (intervals 224k to 224k+223) once its pass has ended; the last
+block of a stream ends at interval N-2. In one cycle the selector can both
+step to the next interval and emit a point.
+
+Fraction
+~~~~~~~~
+
+``rsmp_frac_div`` forms t = floor(numerator * 2^16 / D), which is below 2^16.
+It is pipelined and takes one point a cycle.
+
+Weights
+~~~~~~~
+
+``rsmp_weights`` forms, with u = 2^16 - t and every product truncated:
+
+    w1 = t                 w0 = u
+    t2 = (t t) >> 16       t3 = (t2 t) >> 16      w3 = t3 - t
+    u2 = (u u) >> 16       u3 = (u2 u) >> 16      w2 = u3 - u
+
+Index, weights and valid are broadcast to all lanes.
+
+Evaluator
+---------
+
+Each lane's evaluator reads its knot buffer at the walk's address and keeps
+knots i and i+1 in a pair register. For a point in interval i, with y and the
+stored term Ms (Q14.6) of both knots:
+
+    acc = (w0 y(i) + w1 y(i+1)) << 6 + w2 Ms(i) + w3 Ms(i+1)
+    out = saturate16((acc + 2^19) >>> 20)
+
+so the output is Q14.2, in quarters of an ADC step. The 64-bit point carries
+lane 0 in bits 15:0, lane 1 in bits 31:16, and so on.
+
+Output
+------
+
+``rsmp_out_fifo`` holds 256 points in the two 256x32 macros (lanes 0 and 1 in
+one, lanes 2 and 3 in the other), with a small flop prefetch, so that
+``out_valid`` can stay high every cycle. ``out_valid`` depends on no input in
+the same cycle. The selector emits a point only when the FIFO has room for it
+and for every point already in the pipeline behind the selector, so the FIFO
+never overflows.
+
+Overload
+--------
+
+Samples are never held back, because the ADC cannot stall. When output stalls
+last longer than the FIFO and the buffers' margins, the selector falls behind
+the writers. A block's data is then lost at one of two places:
+
+- the phase buffer entry of sample j is rewritten when sample j+512 arrives;
+- the knot buffer half of block k is rewritten by pass k+2, whose first write
+  (knot 224k+224) comes 31 cycles after that pass starts.
+
+The selector abandons the rest of block k when the next phase it needs lies
+within four samples of being rewritten, or when pass k+2 has started. The
+same test on the knot buffer is made again at the evaluators' read port for
+every point, because a point reaches the evaluators several cycles after the
+selector emits it: a point whose block's half has been taken by pass k+2 by
+then is dropped. Each abandoned block increments ``OVERRUN_COUNT`` and sets
+the sticky ``OVERRUN`` bit.
+
+The selector then resumes at the next block whose pass has ended and whose
+phases are intact, at its first sample s. It moves G forward onto the first
+grid point at or after phase(s) without emitting: if G - phase(s) < 0, then
+for j = 15 down to 0, G = G + (GRID_STEP << j) wherever that sum stays below
+phase(s), and finally G = G + GRID_STEP (the pass of sixteen steps repeats
+while G + GRID_STEP is still below phase(s)). The grid is not moved, so every
+point output after an overrun is one that the unstalled stream would also
+have output.
+
+With ``out_ready`` high and the workload's grid (0.98 points a cycle), the
+margins are: the phase buffer 60 samples at the start of a block, and the knot
+buffer about 67 cycles at a block's last interval, less the pipeline delay
+from the selector to the evaluators' read port.
+
+Registers
+---------
+
+The register file lives in the core domain. A four-phase request and
+acknowledge carries each access from the ``cfg_clk`` side to the core and the
+acknowledge and read data back. The map, the access rules and the ordering of
+requests against the core's own use are in the interface description.
+
+Resets
+------
+
+Each of ``rst_n``, ``adc_rst_n`` and ``cfg_rst_n`` is asserted asynchronously
+in its own domain and released through a two-stage reset synchronizer on that
+domain's clock. To clear the far side of a crossing, a reset also passes
+through a reset synchronizer on the far clock and clears that side at its own
+clock edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Own domain
+     - Far side, cleared synchronously
+   * - ``rst_n``
+     - the core: every unit, register file, output FIFO
+     - ``adc_clk``: the ADC crossing's write side (samples dropped);
+       ``cfg_clk``: the register port's request side
+   * - ``adc_rst_n``
+     - the ADC crossing's write side
+     - ``clk``: the crossing's read side; the stream ends
+   * - ``cfg_rst_n``
+     - the register port's request side
+     - ``clk``: the register port's core side (an access under way is
+       dropped without effect unless its write has been made)
+
+Every reset must be held low for at least 320 ns, eight ``cfg_clk`` periods.
+That covers the two-stage synchronizers of the slowest far clock and every
+handshake that the reset clears. In ``scan_mode`` the reset synchronizers are
+bypassed from the pins.
+
+Scan and clock gating
+---------------------
+
+Every flop is on one of 16 scan chains: one for the ``cfg_clk`` domain, one
+for ``adc_clk``, and fourteen balanced core chains, so no chain crosses a
+clock domain and no lockup latch is needed. No chain ends on a synchronizer's
+first stage. Flops are replaced by scan flops after the floorplan and stitched
+by location after the first global placement. ``scan_out`` is tied low in the
+RTL.
+
+Clock gates (``rsmp_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``) are placed
+per unit: each lane's solvers and evaluator, the tracker, the selector and
+the output FIFO. The test enable is ``scan_en``, so the gates are transparent
+during shift.
+
+Reference model
+---------------
+
+The reference model in ``model/`` implements this document bit for bit in
+Python. It generates the bench's stimulus and expected points into
+``tests/cases/`` and reports the stored-term error against the number of CSD
+digits and the tag accuracy over a chirped sweep.
