@@ -122,8 +122,8 @@ The outcome of each ADC cycle:
      - the current stream ends at the previous sample; sticky
        ``STREAM_BREAK`` is set
    * - unequal
-     - the samples are dropped, ``LANE_SKEW`` and ``STREAM_BREAK`` are set,
-       and the stream ends
+     - the samples are dropped and ``LANE_SKEW`` is set; a running stream
+       ends and ``STREAM_BREAK`` is set
 
 Samples are dropped without any flag while ``adc_rst_n`` or ``rst_n`` is low,
 during the two ``adc_clk`` edges after either is released (the reset
@@ -243,7 +243,7 @@ writes to them are ignored. RO fields ignore writes.
    * - 1
      - ``STREAM_BREAK``
      - sticky, W1C
-     - a stream ended (valids low, unequal valids, ADC reset)
+     - a running stream ended (valids low, unequal valids, ADC reset)
    * - 2
      - ``OVERRUN``
      - sticky, W1C

@@ -166,6 +166,13 @@ The core ends a running stream at a break word and sets ``STREAM_BREAK``. A
 skew flag sets ``LANE_SKEW``, even with no stream running. A break word with
 no stream running has no other effect.
 
+The hold-off is the 1,024 edges after the edge that wrote the break word, so
+after a break at edge b the first sample of a new stream can come at edge
+b+1025. After an ADC reset, with u the first edge at which ``adc_rst_n`` is
+high, edges u and u+1 are still in reset (the synchronizer), edge u+2 writes
+the break word, edges u+3 to u+1026 are the hold-off, and the first sample can
+come at edge u+1027. Unequal valids during a hold-off raise no flag.
+
 The core reads one word a cycle whenever the FIFO is not empty. At 80 MS/s and
 104 MHz a sample reaches the core every 1.3 cycles on average, and two samples
 are never more than two core cycles apart within a stream. The core never
@@ -222,8 +229,9 @@ one step a cycle, with the same seven-digit multiply and one subtract.
 Normal passes
 ~~~~~~~~~~~~~
 
-Pass k starts once forward elimination has written sample 224k+255, and the
-previous pass has ended. It starts from M'(224k+256) = 0 and runs 256 steps,
+Pass k starts once forward elimination has written sample 224k+255 (the
+write of the last sample at a break counts), and the previous pass has ended.
+So pass k runs exactly when N-1 >= 224k+255. It starts from M'(224k+256) = 0 and runs 256 steps,
 from i = 224k+255 down to 224k, one a cycle, in every lane at once. The first
 31 results (the overlap) are discarded. The start error decays as g^31 (about
 2e-18), so the knots 224k+224 down to 224k are final. They are written to the
@@ -296,10 +304,17 @@ KP, KF, KC from ``LOOP_GAIN``:
     F(n+1) = F(n) + C(n) + (E >>> KF)        (mod 2^42)
     C(n+1) = C(n) + (E >>> KC)               (mod 2^42)
 
-The residual pipeline is: the input register (sample m+1 arrives), pre-rotation
-and CORDIC steps 0 to 2, steps 3 to 6, steps 7 to 10, steps 11 to 13, and the
-residual with the state update. Each stage takes one sample, so each has at
-least one core cycle.
+The residual pipeline is: the input register (sample m+1 arrives) with the
+filter, pre-rotation and CORDIC step 0, then steps 1 to 3, 4 to 6, 7 to 9 and
+10 to 13, and the state update. Four full-width steps do not fit a cycle at
+ss, so the first stage takes one. Each stage takes one sample, so each has at
+least one core cycle. The prediction P(m)[39:24] is subtracted at the start
+of the CORDIC's angle accumulator, so the last step leaves r(m) directly.
+
+The plan limits the latency from an auxiliary sample leaving the crossing to
+the state update that uses its residual to 10 core cycles. That span is six
+sample intervals. At 80 MS/s and 104 MHz six intervals take 7 or 8 cycles,
+and an assertion in the tracker checks the limit at every update.
 
 Acquisition and lock
 ~~~~~~~~~~~~~~~~~~~~
@@ -310,7 +325,8 @@ each stream seeds the loop from full-circle angles first:
 1. S(0) = 0 and the loop is open.
 2. With a(1) to a(9) known (a(9) arrives in the update that forms S(15)):
    W = the sum over j = 1..8 of wrap(a(j+1) - a(j)), each difference read as
-   Q0.16 signed and the sum in 20 bits. Then F(15) = (W << 24) >>> 3,
+   Q0.16 signed and the sum in 20 bits. Then F(15) = W * 2^21 (exactly,
+   without wrapping),
    C(15) = 0, and P(15) = (-16 << 40) + (a(9) << 24) + 6 F(15), replacing the
    update of that step. The phase origin is arbitrary. Starting 16 cycles
    below zero makes every increasing stream's tags pass through the 32-bit
@@ -322,8 +338,17 @@ each stream seeds the loop from full-circle angles first:
    sample s0 is m + 6, the first sample whose state is formed after it.
    ``STATUS.LOCKED`` is then high until the stream ends.
 
-The selector emits no point of a stream before s0. A stream that never locks
-gives no points.
+The angle a(m) exists for m = 1 to N-2. A residual of magnitude 4,096 or
+more (-4,096 included) restarts the count. A stream shorter than 16 samples is
+never seeded, and a lock sample beyond N-2 gives no point. The selector emits
+no point of a stream before s0, and a stream that never locks gives no points.
+
+With the three-tap filter the angle ripple grows at low fringe frequencies,
+and the model's study shows lock from about 6 to 34 MHz at 80 MS/s. Below
+that, the ripple exceeds the lock limit and the stream gives no points, with
+``LOCKED`` low. Once locked, the base revision keeps ``LOCKED`` high to the
+end of the stream, even if a fast mode hop throws the loop off. Detecting that
+is the purpose of ECO 2.
 
 Knot selector
 -------------
@@ -341,8 +366,10 @@ For interval i (samples i and i+1), with D = phase(i+1) - phase(i):
 - then the walk moves to interval i+1.
 
 The walk keeps G - phase(i) >= 0, so every numerator lies in [0, D). A block
-k is walked (intervals 224k to 224k+223) once its pass has ended; the last
-block of a stream ends at interval N-2. In one cycle the selector can both
+k is walked (intervals 224k to 224k+223) once its pass has ended. The last
+block, K, covers the intervals 224K to N-2 (at most 254) and is served by the
+last pass's knots, so interval i belongs to block min(i div 224, K). A
+``GRID_STEP`` of 0 emits no point. In one cycle the selector can both
 step to the next interval and emit a point.
 
 Fraction
@@ -480,3 +507,144 @@ The reference model in ``model/`` implements this document bit for bit in
 Python. It generates the bench's stimulus and expected points into
 ``tests/cases/`` and reports the stored-term error against the number of CSD
 digits and the tag accuracy over a chirped sweep.
+
+Clocks and timing budgets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 9.62 ns
+     - every unit, the register file, the SRAM clock pins
+   * - ``adc_clk``
+     - 12.5 ns
+     - the ADC crossing's write side
+   * - ``cfg_clk``
+     - 40 ns
+     - the register port's request side
+
+The three clocks are asynchronous to each other. In the ``shift`` mode every
+clock runs at 40 ns with ``scan_mode`` and ``scan_en`` at 1. Setup
+uncertainty is 0.30 ns and hold uncertainty 50 ps, with 5% derates on cells
+and nets and 10% on the SRAMs, whose views are typical only.
+
+At ss a scan flop has a clock-to-Q of about 0.9 ns and a setup of about
+0.5 ns. With 5% OCV, the 0.30 ns uncertainty and about 0.3 ns of skew, a
+register-to-register path has about 7.2 ns for logic and wire. A self-loop
+has no skew and gets about 7.5 ns. Every other path is designed to 6.5 ns.
+The one-cycle recursions are about 7.1 ns of cells, so each is placed as one
+compact cluster.
+
+SRAM read data appears after the falling edge and is captured at the next
+rising edge by a flop with nothing in between, so the macro's own timing sets
+that path. Every figure on an SRAM path is an estimate, because the macros
+have a typical view only.
+
+Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and have
+no hold check. Every exception carries its reason in the constraints.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget
+     - Counted from
+   * - ``adc_*`` data and valids
+     - func
+     - 5.6 ns in (min 0)
+     - ``adc_clk`` at the pin
+   * - ``out_ready``
+     - func
+     - 4.8 ns in
+     - mean ``clk`` arrival
+   * - ``out_valid``, ``out_data``
+     - func
+     - 4.3 ns out
+     - mean ``clk`` arrival
+   * - ``cfg_*``
+     - func
+     - 16 ns each way
+     - mean ``cfg_clk`` arrival
+   * - every port
+     - shift
+     - 16 ns each way
+     - mean arrival of its clock
+
+The ADC clock travels with its data, so the block's own ADC clock latency is
+paid for by hold buffers at the capture flops. The chip balances its core and
+configuration trees against the block's, so those budgets count from the mean
+arrival. Every port is driven by ``sky130_fd_sc_hd__buf_4`` and loaded with
+10 fF.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze from a starting utilization of 58%: the
+synthesized standard-cell area (before scan, taps and repair) plus the eleven
+macros over the core area, at about 1.3:1 and within 7 mm2 with the die
+margin.
+
+The macros take 2.94 mm2 (nine 683.1 x 416.54 um and two 479.78 x 397.5 um).
+With the planned 1.00 mm2 of synthesized cells, (2.94 + 1.00) / 0.58 gives a
+core of 6.80 mm2. The first floorplan is portrait, about 2.29 mm wide and
+2.97 mm tall, so that the channels between lane bands are about 260 um deep.
+The final figures are in *Wimereux-RSMP integration notes* and the README.
+
+- Four lane bands are stacked north to south. Each has its solve buffer to
+  the west and its knot buffer to the east, mirrored (MX), so that
+  back-substitution sits in the channel north of the band and forward
+  elimination and the evaluator in the channel south of it.
+- A west strip holds the ADC crossing, the scheduler and the tracker, next to
+  the ``adc_*`` pins.
+- An east strip holds the phase buffer (R90), the knot selector, the weight
+  broadcast and the two output FIFO macros, with the ``out_*`` port registers
+  between the FIFOs and the east edge.
+- Macros are at least 60 um apart and at least 40 um from the core edge,
+  because every edge of a macro carries pins. Soft blockages keep logic out of
+  channel mouths.
+
+Pins: ``adc_*`` on the west edge, ``out_*`` on the east edge, ``cfg_*`` and
+``scan_*`` on the north edge, ``clk`` and ``rst_n`` at the south centre, each
+bus in bit order.
+
+Power and layers
+----------------
+
+Signals route on met1 to met4. The grid is met1 rails, met4 vertical straps
+and met5 horizontal straps. The met5 straps are the chip's straps crossing
+the block and are the block's power pins. The SRAM rings join them through a
+macro grid. For the drop analysis the chip feeds every met5 strap at both
+ends (west and east edges), each SRAM adds 6 mW, and the limit is 3% per
+rail. The core clock enters at the south centre, and its tree balances the
+SRAM clock pins with the flops.
+
+ECO provisions
+--------------
+
+ECO 1 changes the stored back-substitution term from truncation to
+round-half-even. The truncation sits between the loop register ``m_term``
+(24 bits) and the knot buffer's write-data register, outside the one-cycle
+loop, and ``m_term[3:0]`` are register outputs. The ECO adds the half-even
+decision and a 20-bit increment in carry-skip groups of four or five bits,
+about 30 cells a lane. M' stays within 4,096 in magnitude, so the increment
+cannot overflow the stored word.
+
+ECO 2 adds mode-hop blanking. When a residual's magnitude exceeds the 8-bit
+threshold in ``SPARE`` (bits 7:0), the block that holds that residual's
+sample is marked, the selector drops that block's points at its emit, and
+the reserved sticky bit 3 of ``STATUS`` is set. The tracker gives each
+residual's phase-buffer index, the scheduler holds the block start, and the
+selector holds the block it walks, so the ECO adds a comparator, four block
+flags, the drop gate and the sticky bit, about 70 cells with five flops.
+
+Both ECOs are scripts on the routed base database. Macros, pins, grid and
+clock tree stay frozen, new flops take an existing clock leaf and join the
+nearest chain, and each ECO adds at most 150 cells and moves at most 1,000.

@@ -1,0 +1,417 @@
+Wimereux-RSMP reference model
+=============================
+
+The reference model is a bit-exact Python description of ``rsmp`` as the
+*Wimereux-RSMP specification* defines it. It takes the ADC cycles of a run and
+the register writes made before it, and gives the points that the block puts
+out with ``out_ready`` held high, together with ``STATUS``,
+``OVERRUN_COUNT`` and ``POINT_COUNT`` at the end. Every unit is also callable
+on its own, so that an RTL author can check a unit against it.
+
+The model needs Python 3 and its standard library. The studies also use
+NumPy.
+
+Running it
+----------
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py                # writes every case into tests/cases/
+   python3 model/gen_cases.py wrap gains     # only the named cases
+   python3 model/rsmp_model.py tests/cases/workload tests/cases/breaks
+   python3 model/studies.py                  # both studies, about 30 s
+   python3 model/studies.py digits --quick
+
+``rsmp_model.py`` given case prefixes reads each case's stimulus back from
+its files, reruns it and compares the result with the expected files. The
+generator is deterministic, so the files change only when the model or a case
+changes.
+
+Overload is not modelled. Stalls move the selector against the writers cycle
+by cycle, and the model gives the unstalled output only. The testbench checks
+a stalled run as an ordered subsequence of the expected points.
+
+Unit functions
+--------------
+
+All of these are in ``model/rsmp_model.py``. Words are Python integers in
+the hardware's bit layout, and signed quantities are plain signed integers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Returns
+   * - ``csd_g(value)``
+     - g times a signed value with the seven shifted terms, each shifted on
+       its own
+   * - ``forward_terms(samples)``
+     - z(n) in Q15.9 for n = 0 to N-2
+   * - ``forward_stream(samples)``
+     - solve-buffer words ``{y(n), z(n)[23:4]}`` for n = 0 to N-1, the last
+       with a stored z of 0
+   * - ``back_pass(words, start, count, first_zero)``
+     - knot words ``{y(i), M'(i)[23:4]}`` for i = start down to
+       start-count+1, in that order. ``first_zero`` makes it a last pass
+       (M'(start) = 0); otherwise M'(start+1) = 0 and the caller drops the
+       first 31 results
+   * - ``normal_pass_count(count)``, ``knot_blocks(words, complete=True)``
+     - the number of normal passes of a stream, and every block's knot words
+       keyed by block, each list starting at knot 224k
+   * - ``interval_block(index, count)``
+     - the block whose knots serve an interval (the last pass can hold up to
+       254 intervals)
+   * - ``quadrature(aux, m)``, ``cordic_angle(i, q)``, ``angles(aux)``
+     - I(m) and Q(m), the 16-bit angle, and a(m) of a whole stream
+   * - ``tracker(aux, gains)``
+     - ``(tags, residuals, lock_sample)``. ``gains`` is a ``LOOP_GAIN`` word
+       or a tuple (KP, KF, KC). Residuals are None where a(m) is undefined,
+       and the lock sample is None for a stream that never locks
+   * - ``tracker_states(aux, gains)``
+     - the same and P(n), F(n), C(n), a(m) and the seed sum W
+   * - ``select(tags, lock_sample, step, last_interval=None)``
+     - points ``(index, numerator, denominator)`` in walk order
+   * - ``fraction(numerator, denominator)``
+     - t
+   * - ``weights(t)``
+     - ``(w0, w1, w2, w3)``
+   * - ``evaluate((knot_i, knot_i1), weights)``
+     - one lane's Q14.2 output as a signed value
+   * - ``pack_point(values)``
+     - the 64-bit point, lane 0 in bits 15:0
+   * - ``resample_stream(aux, lanes, grid_step, loop_gain, ended=True)``
+     - one stream through every unit, with each point's index, t, weights
+       and values
+   * - ``adc_crossing(stim_cycles)``
+     - the words written into the ADC crossing, ``("sample", cycle, aux,
+       meas)`` or ``("break", cycle, skew)``
+   * - ``run_case(stim_cycles, cfg_writes)``
+     - ``(points, status, overrun_count, point_count)``
+   * - ``run_case_detail(stim_cycles, cfg_writes)``
+     - every stream with its tracker state, knots and points, and the
+       register file
+
+``stim_cycles`` holds ``AdcCycle`` objects or packed stimulus words, and
+``cfg_writes`` is a list of (address, data) pairs applied before the first
+ADC cycle. A stream still running at the end of the stimulus gives only the
+blocks of its normal passes. Every generated case ends idle, so this never
+applies to them.
+
+Case files
+----------
+
+Each case ``NAME`` has the files below in ``tests/cases/``. They are read by
+``$readmemh``, and each begins with a comment line naming the generator. A
+counted file holds the count of entries in its first word and the entries
+from word 1 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Counted
+     - Word
+   * - ``NAME.stim``
+     - yes
+     - one ADC cycle, 76 bits: ``adc_meas_data`` in 47:0, ``adc_aux_data``
+       in 59:48, ``adc_aux_valid`` in 64, ``adc_meas_valid`` in 71:68, and
+       in 72 a 1 where ``adc_rst_n`` is low at that cycle's edge
+   * - ``NAME.cfg``
+     - yes
+     - one register write, address in 39:32 and data in 31:0, made before
+       the first sample
+   * - ``NAME.exp``
+     - yes
+     - one expected point, 64 bits
+   * - ``NAME.sts``
+     - no
+     - ``STATUS``, ``OVERRUN_COUNT`` and ``POINT_COUNT`` after the run has
+       drained
+   * - ``NAME.streams``
+     - yes
+     - one stream, five 32-bit fields from the top: its first ADC cycle (the
+       stimulus word number less one), samples, lock sample (all ones if it
+       never locks), number of its first point, points
+   * - ``NAME.trace``
+     - yes
+     - one point, 40 bits: stream number in 39:32, interval in 31:16, t in
+       15:0
+
+The last two are for finding where a mismatch starts. Every case opens with
+40 cycles flagged as ADC reset and then 1,032 idle cycles, which cover the
+two synchronizer edges, the break word and the hold-off. The power-on writes
+fit well inside that idle time. Every case ends with 1,200 idle cycles,
+longer than the drain of the last stream.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ADC cycles
+     - Streams (samples)
+     - Points
+     - Exercises
+   * - ``workload``
+     - 5,272
+     - 3,000
+     - 3,724
+     - throughput and power activity. The auxiliary fringe chirps from
+       0.1225 to 0.1275 cycles per sample, the lanes are band-limited to
+       0.04 cycles per sample at a peak of 1,950 codes, and ``GRID_STEP`` is
+       0x1910. The stream asks for 0.983 points per core cycle, and its
+       busiest block for 291 points, the 291 core cycles of a block
+   * - ``breaks``
+     - 9,331
+     - 500, 520, 540, 600, 460
+     - 1,890
+     - the four stream ends with samples offered straight on: one cycle of
+       valids low, one cycle with lane 2 invalid, an idle gap, and 30 cycles
+       of ADC reset. Every stream locks and gives points from its last pass
+   * - ``short``
+     - 10,486
+     - 1, 2, 60, 300, 479, 480, 700
+     - 1,570
+     - streams with no interval, no lock and short last passes. At 479
+       samples the last pass is the longest, 255 knots. At 480 the break's
+       write of sample 479 starts normal pass 1 and the last pass has 32
+       knots
+   * - ``wrap``
+     - 4,704
+     - 500, 900
+     - 707
+     - tags running backward (no point), then the 32-bit wrap of the tags
+       after lock (interval 143), non-increasing intervals after lock (529
+       to 536), and a noise burst
+   * - ``saturate``
+     - 3,672
+     - 1,400
+     - 1,373
+     - the largest outputs that 12-bit samples can reach (-12,688 to
+       12,684) and full-scale steps
+   * - ``gains``
+     - 3,772
+     - 1,500
+     - 1,308
+     - ``LOOP_GAIN`` = 0x000D0803 (KP 3, KF 8, KC 13) and ``GRID_STEP`` =
+       0x1A00, written before streaming
+
+Every case ends with ``STATUS`` = 0x002 (``STREAM_BREAK``), except
+``breaks`` with 0x003, and ``OVERRUN_COUNT`` = 0.
+
+A real auxiliary signal carries no direction, because the quadrature filter
+turns a fringe of negative frequency into the same increasing angle as the
+positive one. The backward stream of ``wrap`` is therefore a fringe at
+exactly half the sample rate (codes +1,500 and -1,500 alternating, with no
+noise). Its angle steps by exactly half a cycle, which the seed reads as
+-0.5 (0x8000 is negative in Q0.16), so the tags fall by 0x8000 every sample
+and every interval is stepped over.
+
+A noise burst does not make an interval non-increasing. The frequency term
+carries the loop through 12 samples of full-scale noise, and the proportional
+term alone (at most half a cycle times 2^-3) cannot outweigh a frequency of
+0.118 cycles per sample. The forward stream of ``wrap`` has both a burst
+(samples 300 to 311) and a sweep that slows to 0.02 cycles per sample over
+samples 450 to 609. The loop frequency overshoots below zero during the slow
+part, so the tags of intervals 529 to 536 fall. The loop then settles again
+(largest residual 2,379 over the last 200 samples). Slowing more quickly
+than this, or more deeply, lost the track for the rest of the stream in our
+trials, while ``LOCKED`` stayed high.
+
+The outputs cannot saturate. With the magnitude of M' at most 4,096 and the
+magnitudes of w2 and w3 adding to at most 0.75 (at t = 1/2), an output is at most 2,048 + 0.75 x 4,096 = 5,120 codes,
+or 20,480 in Q14.2. The largest that a 12-bit stream actually reaches is set
+by the Lebesgue constant of the cubic spline, 1.549, which gives about 3,172
+codes. ``saturate`` reaches it on lanes 0 and 1 with full-scale codes that
+alternate except for one repeat every eight samples, matching the signs of
+the cardinal spline at t = 1/2. Lane 2 has full-scale steps every 37
+samples and lane 3 every 3 samples.
+
+Tracker latency
+---------------
+
+The model counts the loop in samples. The residual r(m) is used by the update
+at n = m + 5, which forms S(m + 6). Because a(m) needs x(m + 1), that update
+comes four samples after the sample that completes r(m).
+
+Study of CSD digits
+-------------------
+
+We compared the stored z (Q15.5) and the stored M' (Q14.6) of the
+fixed-point recursions with double-precision recursions using the exact g,
+over the same passes, on 40 streams of 2,000 uniform random full-scale
+samples. The digits are chosen greedily, each the signed power of two
+nearest to what is left of g. For seven digits this gives exactly the
+specification's terms. Errors are the stored word less the exact value, in
+stored LSBs, so truncation alone gives up to 1 LSB and 0.58 LSB rms. "Off"
+counts stored words more than 1 LSB from the exact value truncated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Digits
+     - g error
+     - z max
+     - z rms
+     - z off
+     - M' max
+     - M' rms
+     - M' off
+   * - 3
+     - -3.7e-4
+     - 167.1
+     - 52.4
+     - 78,191
+     - 515.9
+     - 159.7
+     - 71,492
+   * - 4
+     - 1.2e-4
+     - 52.9
+     - 16.6
+     - 74,447
+     - 163.3
+     - 50.5
+     - 70,395
+   * - 5
+     - -4.9e-6
+     - 2.88
+     - 0.85
+     - 3,424
+     - 7.60
+     - 2.20
+     - 35,965
+   * - 6
+     - -1.0e-6
+     - 1.33
+     - 0.50
+     - 0
+     - 2.60
+     - 0.82
+     - 413
+   * - 7
+     - -8.8e-8
+     - 1.02
+     - 0.46
+     - 0
+     - 1.58
+     - 0.68
+     - 0
+   * - 8
+     - -2.9e-8
+     - 1.02
+     - 0.44
+     - 0
+     - 1.57
+     - 0.67
+     - 0
+   * - 9
+     - 1.3e-9
+     - 1.02
+     - 0.43
+     - 0
+     - 1.65
+     - 0.67
+     - 0
+
+The table covers 79,960 stored z and 72,000 stored M' (``python3
+model/studies.py digits``). Six digits keep z within one LSB but not M', so
+seven is the fewest that keeps both stored terms within one LSB of the
+truncated exact value. More digits gain nothing that can be measured.
+
+Study of tag accuracy
+---------------------
+
+We ran the tracker on a fringe of 1,800 codes with 1 LSB rms of Gaussian
+noise, over linear chirps of 4,000 samples, eight random starting phases
+each, and compared each tag from lock on with the true phase after removing
+the whole-cycle offset of the seed (``python3 model/studies.py tags``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Lock sample (min, median, max)
+     - Max error
+     - RMS error
+   * - 9.2 to 10.8 MHz
+     - 84, 90, 122
+     - 28.3 mrad
+     - 11.2 mrad
+   * - 19.2 to 20.8 MHz
+     - 84, 84, 84
+     - 1.8 mrad
+     - 0.5 mrad
+   * - 29.2 to 30.8 MHz
+     - 84, 84, 89
+     - 22.8 mrad
+     - 11.4 mrad
+   * - 6 to 34 MHz
+     - 117, 132, 139
+     - 50.9 mrad
+     - 10.9 mrad
+
+The mean error is below 0.3 mrad in every sweep. Most of the error is the
+ripple of the three-tap quadrature filter at twice the fringe frequency,
+which the loop attenuates. The filter's Q to I ratio is sin(2 pi f), and the
+angle ripple is atan((1 - s) / (2 sqrt(s))) for a ratio s. That ripple is 172
+mrad at 10 and 30 MHz and vanishes at 20 MHz.
+
+The pull-in over 20 random phases of a constant fringe locks at sample 84,
+the earliest possible, at 10, 20 and 30 MHz. At 5 MHz the tracker never
+locks. There the ripple is 463 mrad, above the lock limit of 1/16 cycle (393
+mrad), so a loop that tracks the true phase never sees 64 small residuals in
+a row. Only a faster loop (KP 2), which follows part of the ripple, locked
+there in some trials, late and with tag errors above 100 mrad. The ripple
+reaches the limit at about 5.9 MHz and again at about 34.1 MHz, so the lock
+range with this filter is about 6 to 34 MHz.
+
+The default ``LOOP_GAIN`` (KP 3, KF 7, KC 12) is stable. Its largest
+closed-loop pole radius, with the five-sample residual delay, is 0.948, the
+smallest among the sets below. No other set is clearly better.
+
+.. list-table::
+   :header-rows: 1
+
+   * - KP, KF, KC
+     - Pole radius
+     - Max error, 9.2 to 10.8 MHz
+     - RMS error
+   * - 2, 7, 12
+     - 0.990
+     - 122.7 mrad
+     - 25.2 mrad
+   * - 3, 6, 11
+     - 1.006 (unstable)
+     - no lock
+     -
+   * - 3, 7, 11
+     - 0.988
+     - 123.5 mrad
+     - 13.5 mrad
+   * - 3, 7, 12
+     - 0.948
+     - 28.3 mrad
+     - 11.2 mrad
+   * - 3, 7, 13
+     - 0.978
+     - 38.8 mrad
+     - 11.3 mrad
+   * - 3, 8, 13
+     - 0.986
+     - 111.4 mrad
+     - 12.3 mrad
+   * - 4, 9, 15
+     - 0.981
+     - 161.8 mrad
+     - 9.1 mrad
+   * - 5, 10, 16
+     - 0.996
+     - 233.6 mrad
+     - 23.7 mrad
+
+The larger maxima of the slower sets come from the settling just after lock.
+The study prints a few more sets, all of which lock at sample 84 at 10, 20
+and 30 MHz except (3, 6, 11).
