@@ -242,10 +242,10 @@ module rsmp #(
   logic            final_done;
   logic [7:0]      final_block;
   logic [7:0]      final_end;
-  logic [7:0]      half_started [2];
-  logic [7:0]      half_written [2];
+  logic [1:0][7:0] half_started;
+  logic [1:0][7:0] half_written;
   logic            pass_busy;
-  logic            half_busy [2];
+  logic [1:0]      half_busy;
 
   rsmp_block_sched #(
     .SIDE (SIDE)
@@ -358,24 +358,24 @@ module rsmp #(
 
   // BROADCAST
   // One register stage per lane pair, placed between the two lanes it feeds.
-  logic                pair_forward_valid [PAIRS];
+  logic [PAIRS-1:0]    pair_forward_valid;
   logic                pair_forward_first [PAIRS];
-  logic                pair_forward_flush [PAIRS];
+  logic [PAIRS-1:0]    pair_forward_flush;
   logic [8:0]          pair_forward_address [PAIRS];
-  logic                pair_solve_read_enable [PAIRS];
+  logic [PAIRS-1:0]    pair_solve_read_enable;
   logic [8:0]          pair_solve_read_address [PAIRS];
-  logic                pair_step_valid [PAIRS];
+  logic [PAIRS-1:0]    pair_step_valid;
   logic                pair_step_first [PAIRS];
   logic [SIDE-1:0]     pair_step_side [PAIRS];
-  logic                pair_knot_read_enable [PAIRS];
+  logic [PAIRS-1:0]    pair_knot_read_enable;
   logic [8:0]          pair_knot_read_address [PAIRS];
   logic [1:0]          pair_knot_read_kind [PAIRS];
-  logic                pair_point_valid [PAIRS];
+  logic [PAIRS-1:0]    pair_point_valid;
   logic signed [17:0]  pair_weight0 [PAIRS];
   logic signed [17:0]  pair_weight1 [PAIRS];
   logic signed [17:0]  pair_weight2 [PAIRS];
   logic signed [17:0]  pair_weight3 [PAIRS];
-  logic                pair_lane_enable [PAIRS];
+  logic [PAIRS-1:0]    pair_lane_enable;
   logic [11:0]         lane_sample [LANES];
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair

@@ -14,7 +14,7 @@ module rsmp_block_sched #(
   input  logic            pass_written,
 
   // the selector may still read a knot-buffer half
-  input  logic            half_busy [2],
+  input  logic [1:0]      half_busy,
 
   // forward elimination, valid in the cycle of the solver's write
   output logic [8:0]      forward_address,
@@ -31,8 +31,8 @@ module rsmp_block_sched #(
   output logic            final_done,
   output logic [7:0]      final_block,
   output logic [7:0]      final_end,          // offset of sample N-1 in the last block
-  output logic [7:0]      half_started [2],   // newest pass started in each knot-buffer half
-  output logic [7:0]      half_written [2],   // newest pass that has begun writing each half
+  output logic [1:0][7:0] half_started,   // newest pass started in each knot-buffer half
+  output logic [1:0][7:0] half_written,   // newest pass that has begun writing each half
   output logic            pass_busy
 );
 

@@ -21,8 +21,8 @@ module rsmp_knot_select (
   input  logic               final_done,
   input  logic [7:0]         final_block,
   input  logic [7:0]         final_end,
-  input  logic [7:0]         half_started [2],
-  input  logic [7:0]         half_written [2],
+  input  logic [1:0][7:0]    half_started,
+  input  logic [1:0][7:0]    half_written,
 
   // output FIFO credits
   input  logic [8:0]         free_slots,
@@ -39,7 +39,7 @@ module rsmp_knot_select (
   output logic signed [17:0] weight3,
 
   output logic               set_overrun,
-  output logic               half_busy [2],    // a knot-buffer half may still be read
+  output logic [1:0]         half_busy,    // a knot-buffer half may still be read
   output logic               busy
 );
 
@@ -756,7 +756,7 @@ module rsmp_knot_select (
   // POINT DELAY
   // The lanes capture the knot two cycles after the read and shift their pair
   // one cycle later, so the point follows its read by three cycles.
-  logic               delay_valid [4];
+  logic [3:0]         delay_valid;
   logic signed [17:0] delay_weight [4][4];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -789,7 +789,7 @@ module rsmp_knot_select (
   // The last pass of a stream may follow the pass before it at once, so it
   // waits until the walk and every slot before the read port are out of the
   // half that it rewrites.
-  logic [5:0] parity_count [2];
+  logic [1:0][5:0] parity_count;
   logic [7:0] walk_use_block;
   logic       walk_use;
 

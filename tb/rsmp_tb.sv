@@ -185,6 +185,17 @@ module rsmp_tb;
     return span * real'((((longint'(seed) * 7919 + salt * 104729) % 1000) + 1000) % 1000) / 1000.0;
   endfunction
 
+  // A real falling edge on every reset at the start, so that a random start state is cleared at once.
+  initial begin
+    rst_n = 1'b1;
+    adc_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    #0.2;
+    rst_n = 1'b0;
+    adc_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+  end
+
   // CLOCKS
   initial begin
     clk = 1'b0;
