@@ -1,0 +1,155 @@
+BUILD ?= build/rsmp
+RTL_LIST ?= rtl/files.f
+LANES ?= 4
+SYNTH_THREADS ?= 4
+LAYOUT_THREADS ?= 8
+SIGNOFF_HOME ?= /opt/signoff
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+# KIT
+CELL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SLOW_CELLS = $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib)
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__sdf* \
+	sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlclkp*
+
+ORFS_WORK = $(BUILD)/orfs
+RESULTS = $(ORFS_WORK)/results/sky130hd/rsmp/base
+REPORTS = $(ORFS_WORK)/reports/sky130hd/rsmp/base
+PLATFORM_COPIES = $(foreach name,$(SRAM_NAMES),$(BUILD)/platform/$(name).lib $(BUILD)/platform/$(name).lef)
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# A stage runs again only when the content of its own inputs changes, whatever their dates say.
+define stamp
+$(shell mkdir -p $(BUILD)/stamps && sha256sum $(sort $(2)) 2>/dev/null | sha256sum > $(BUILD)/stamps/$(1).new && \
+	{ cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1).sum || mv $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1).sum; })$(BUILD)/stamps/$(1).sum
+endef
+
+RTL_WORDS = $(shell test -f $(RTL_LIST) && grep -v '^\s*\(#\|//\|+\|-\|$$\)' $(RTL_LIST))
+RTL_FILES = $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
+SYNTH_INPUTS := $(call stamp,synth,$(RTL_LIST) $(RTL_FILES) constraints/rsmp_func.sdc tools/synth.tcl tools/tools.mk)
+FLOORPLAN_INPUTS := $(call stamp,floorplan,flow/config.mk flow/floorplan.py flow/pins.tcl flow/pdn.tcl \
+	flow/layers.tcl flow/scan_replace.tcl)
+PLACE_INPUTS := $(call stamp,place,flow/scan_stitch.tcl flow/scan_reorder.tcl flow/scan_enable.tcl \
+	flow/tie_padding.tcl)
+CTS_INPUTS := $(call stamp,cts,flow/post_cts.tcl constraints/rsmp_func.sdc)
+ROUTE_INPUTS := $(call stamp,route,flow/pre_global_route.tcl)
+
+.PHONY: synth floorplan place cts route final views picture check-layout early timing clean
+synth: $(BUILD)/synth/rsmp.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(BUILD)/place/rsmp.def
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+# SYNTHESIS
+$(BUILD)/synth/rsmp.v: $(SYNTH_INPUTS)
+	mkdir -p $(BUILD)/synth
+	$(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|^cells|^area' $(BUILD)/synth/synth.log
+
+# RUN-TIME COPIES OF THE SRAM VIEWS
+# The Liberty loses the 0.04 ns slew limit on address and mask pins, which no cell meets, and the
+# LEF gets a gate area on every input pin, so that the router protects them against antennas.
+$(BUILD)/platform/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(BUILD)/platform/%.lef: $(SRAM_DIR)/lef/%.lef
+	mkdir -p $(@D)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+
+# FLOORPLAN
+$(RESULTS)/2_floorplan.odb: $(BUILD)/synth/rsmp.v $(FLOORPLAN_INPUTS) $(PLATFORM_COPIES)
+	python3 flow/floorplan.py --netlist $(BUILD)/synth/rsmp.v --lanes $(LANES) --out $(BUILD)/floorplan \
+		--lef $(CELL_LEF) $(SRAM_LEFS)
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/rsmp.v $(RESULTS)/1_2_yosys.v
+	cp constraints/rsmp_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT) do-1_synth do-floorplan
+
+# PLACEMENT
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+	$(LAYOUT) do-place
+
+$(BUILD)/place/rsmp.def: $(RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	DEF_IN=$< DEF_OUT=$@ $(LAYOUT_TCL) scripts/write_def.tcl
+
+# CLOCK TREE, ROUTING, FINISH
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(LAYOUT) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_INPUTS)
+	$(LAYOUT) do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(LAYOUT) do-finish do-gds
+	mkdir -p $(BUILD)/final
+	cp $(RESULTS)/6_final.def $(BUILD)/final/rsmp.def
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/rsmp.gds
+
+# HAND-OFF VIEWS
+# The timing views are written one corner at a time, so the fast view gets fast clock-to-output times.
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(BUILD)/views
+	$(LAYOUT) CORNERS=slow do-generate_abstract
+	cp $(RESULTS)/rsmp_slow.lib $(BUILD)/views/rsmp_ss_100C_1v60.lib
+	$(LAYOUT) CORNERS=fast do-generate_abstract
+	cp $(RESULTS)/rsmp_fast.lib $(BUILD)/views/rsmp_ff_n40C_1v95.lib
+	cp $(RESULTS)/rsmp.lef $(BUILD)/views/rsmp.lef
+	cp $(RESULTS)/6_final.gds $(BUILD)/views/rsmp.gds
+	cp $(RESULTS)/6_final.v $(BUILD)/views/rsmp.v
+	cp $(RESULTS)/6_final.spef $(BUILD)/views/rsmp.spef
+	cp constraints/rsmp_func.sdc $(BUILD)/views/rsmp_func.sdc
+	cp constraints/rsmp_shift.sdc $(BUILD)/views/rsmp_shift.sdc
+
+# CHECKS AND PICTURE
+LATEST_DEF = $(firstword $(wildcard $(BUILD)/final/rsmp.def) $(BUILD)/place/rsmp.def)
+LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach name,$(SRAM_NAMES),$(BUILD)/platform/$(name).lef)
+
+# The picture is drawn large, so that single cells show, and then scaled down.
+picture: $(LATEST_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(LATEST_DEF) PICTURE=$(BUILD)/picture/layout_large.png PICTURE_WIDTH=2400 \
+		PICTURE_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit scripts/layout_picture.tcl
+	convert $(BUILD)/picture/layout_large.png -resize 640x -colors 64 doc/layout.png
+
+check-layout: $(BUILD)/place/rsmp.def
+	python3 scripts/check_layout.py --def $(BUILD)/place/rsmp.def --floorplan $(BUILD)/floorplan/floorplan.json \
+		--config flow/config.mk --lef $(LAYOUT_LEFS) --fault $(BUILD)/check_layout
+
+# Worst paths of the latest database, at both corners, with wires estimated from placement.
+LATEST_DB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb))
+timing: $(BUILD)/place/rsmp.def
+	mkdir -p $(BUILD)/timing
+	CELL_LIB_DIR=$(CELL_DIR)/lib SRAM_LIBS="$(foreach name,$(SRAM_NAMES),$(BUILD)/platform/$(name).lib)" \
+		DB_IN=$(LATEST_DB) SDC_IN=constraints/rsmp_func.sdc FAILING=$(BUILD)/timing/failing_paths.tsv \
+		$(LAYOUT_TCL) scripts/placed_timing.tcl > $(BUILD)/timing/timing.rpt
+	grep -E '^(tns|wns|worst slack)' $(BUILD)/timing/timing.rpt
+
+early: $(BUILD)/place/rsmp.def
+	signoff run signoff/rsmp.toml --early $(BUILD)/place/rsmp.def
+
+clean:
+	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# The function checks, then the layout at full size as far as the flow goes today (placement), the
+# early sign-off run on the placed DEF and the layout check with its damaged copy.
+.PHONY: ci
+ci:
+	@for tool in $(TEAM_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	scripts/run_checks.sh \
+		"function=signoff run signoff/rsmp.toml --only lock,design,bench,mutants --out build/signoff/function" \
+		"place=$(MAKE) --no-print-directory place" \
+		"early=$(MAKE) --no-print-directory early" \
+		"layout=$(MAKE) --no-print-directory check-layout"
