@@ -56,7 +56,7 @@ First review
        newest sample's index are late by the group delay.
      - serious
      - Three-tap quadrature filter (one sample of group delay), full-circle
-       CORDIC of 14 steps over four sample stages, residual against the
+       CORDIC of 14 steps over five sample stages, residual against the
        prediction of the same sample, and a loop advanced once per sample
        with a delay of five samples. Tags are written at their own sample's
        index when the sample is taken.
@@ -159,8 +159,11 @@ Second set of cases
        cycle 607 leaves the knot read at 619, after pass k+2 overwrote it at
        613, and a wrong point is output with no flag.
      - serious
-     - The knot-buffer test is repeated at the evaluators' read port for
-       every point, and a point that fails it is dropped in every lane.
+     - The selector abandons a block when pass k+2 starts, about 38 cycles
+       before that pass first writes the block's half, and its points reach
+       the read port within 23 cycles. The test is repeated at the read port
+       for every point as a guard, and a point that fails it is dropped in
+       every lane.
      - Bench overload run just over the margin (every output point must be in
        the model's sequence, in order)
    * - S3

@@ -132,7 +132,8 @@ follows every break word and every release of the ADC side from reset. An ADC
 reset ends a running stream and sets ``STREAM_BREAK``.
 
 A stream's samples give output points only after the tracker has locked,
-which takes at least 84 samples from the stream's start.
+which takes at least 84 samples from the stream's start. The tracker locks
+on an auxiliary fringe from about 6 to 34 MHz.
 
 Output stream
 -------------
@@ -275,8 +276,11 @@ core's own use of the same register in one core cycle:
   set in the same cycle is seen by the next read.
 - A write to ``OVERRUN_COUNT`` in the cycle in which the selector abandons a
   block leaves the count at 1.
-- ``GRID_STEP`` and ``LOOP_GAIN`` take effect in the core cycle after the
-  write. A write during a stream changes the spacing of the following points
-  or the loop's gains from that point on; the reference vectors write them
-  only between streams.
+- ``LOOP_GAIN`` takes effect at the next sample after the write.
+  ``GRID_STEP`` takes effect from the second point after the write, because
+  the selector holds the next grid phase ahead. A write during a stream
+  changes the following points or the loop from then on. The reference
+  vectors write them only between streams.
+- ``STATUS.LOCKED`` is the tracker's lock while a stream runs, and 0 between
+  streams.
 - A read of ``POINT_COUNT`` returns the count before that cycle's point.

@@ -249,7 +249,10 @@ At the end of a stream of N samples, let K be the number of normal passes that
 have started. The last pass covers the knots 224K to N-1 (at most 255 of
 them): it starts from M'(N-1) = 0, writes that knot, and runs down to 224K,
 writing every result, in the half K mod 2 as above. It starts once the running
-pass, if any, has ended. A stream of fewer than two samples has no interval,
+pass, if any, has ended, and once the selector no longer reads the knot
+buffer half that it will write. The last pass can follow pass K-1 closely,
+while the selector still walks block K-2 in the same half, so this wait moves
+only its start and not its result. A stream of fewer than two samples has no interval,
 and no pass is run for it.
 
 Reference tracker
@@ -425,14 +428,18 @@ the writers. A block's data is then lost at one of two places:
 
 The selector abandons the rest of block k when the next phase it needs lies
 within four samples of being rewritten, or when pass k+2 has started. The
-same test on the knot buffer is made again at the evaluators' read port for
-every point, because a point reaches the evaluators several cycles after the
-selector emits it: a point whose block's half has been taken by pass k+2 by
-then is dropped. Each abandoned block increments ``OVERRUN_COUNT`` and sets
+knot buffer is tested again at the evaluators' read port for every point,
+because a point reaches the evaluators 23 cycles after the selector emits it:
+a point whose block's half pass k+2 has begun to write by then is dropped in
+every lane. Pass k+2 first writes that half about 38 cycles after it starts
+(seven cycles of pipeline and the 31 overlap steps), so while the selector
+abandons at the start of the pass the second test is a guard that does not
+fire. Each abandoned block increments ``OVERRUN_COUNT`` and sets
 the sticky ``OVERRUN`` bit.
 
 The selector then resumes at the next block whose pass has ended and whose
-phases are intact, at its first sample s. It moves G forward onto the first
+phases are intact, at its first sample s. A lock sample beyond offset 223 of
+the last block starts the walk at that offset of the last block. It moves G forward onto the first
 grid point at or after phase(s) without emitting: if G - phase(s) < 0, then
 for j = 15 down to 0, G = G + (GRID_STEP << j) wherever that sum stays below
 phase(s), and finally G = G + GRID_STEP (the pass of sixteen steps repeats
@@ -442,8 +449,14 @@ have output.
 
 With ``out_ready`` high and the workload's grid (0.98 points a cycle), the
 margins are: the phase buffer 60 samples at the start of a block, and the knot
-buffer about 67 cycles at a block's last interval, less the pipeline delay
-from the selector to the evaluators' read port.
+buffer about 67 cycles at a block's last interval. On the RTL the workload
+runs without loss through a stall of ``out_ready`` of 243 to 257 cycles,
+depending on where in the stream the stall falls.
+
+Pipeline from the selector's emit: fraction divider 17 cycles, weights 4,
+read-port test and knot read 2, lane-pair broadcast register 1, evaluator
+pair and weights 3, evaluator 4, output FIFO write 1. The selector emits only
+while the FIFO's free slots exceed the points in flight.
 
 Registers
 ---------
@@ -496,9 +509,12 @@ by location after the first global placement. ``scan_out`` is tied low in the
 RTL.
 
 Clock gates (``rsmp_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``) are placed
-per unit: each lane's solvers and evaluator, the tracker, the selector and
-the output FIFO. The test enable is ``scan_en``, so the gates are transparent
-during shift.
+per unit: each lane's solvers and evaluator, the tracker, and the selector
+with its divider and weights. The test enable is ``scan_en``, so the gates are
+transparent during shift. Each enable is the unit's activity (stream,
+samples, passes, reads, points) held for a few cycles after the last of it.
+The output FIFO is not gated yet: its macros need the free clock and its
+flops share the module, so it needs a second clock port first.
 
 Reference model
 ---------------

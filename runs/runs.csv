@@ -1,0 +1,5 @@
+run,date,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,record
+r01,2026-12-22,65368ae,synthesis,-2.34,,,,,450364,r01_first_synthesis.rst
+r02,2026-12-22,draft,placement,-0.28,-0.93,0.05,,,446585,r02_r04_placement.rst
+r03,2026-12-22,draft,placement,-2.13,-447.79,0.05,302136,,,r02_r04_placement.rst
+r04,2026-12-22,65368ae,global route (stopped),-6.14,-893.10,0.11,21484,,450364,r02_r04_placement.rst
