@@ -176,15 +176,35 @@ module rsmp #(
     .gated_clk   (tracker_clk)
   );
 
+  // LOOP GAIN COPY
+  // The gains are copied beside the tracker on the free-running clock, so
+  // that the long wire from the register file has a whole cycle. They are
+  // written only between streams, so the extra cycle is never seen.
+  logic [4:0] tracker_gain_phase;
+  logic [4:0] tracker_gain_frequency;
+  logic [4:0] tracker_gain_chirp;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tracker_gain_phase <= 5'd3;
+      tracker_gain_frequency <= 5'd7;
+      tracker_gain_chirp <= 5'd12;
+    end else begin
+      tracker_gain_phase <= gain_phase;
+      tracker_gain_frequency <= gain_frequency;
+      tracker_gain_chirp <= gain_chirp;
+    end
+  end
+
   rsmp_tracker u_tracker (
     .clk              (tracker_clk),
     .rst_n            (core_rst_n),
     .clear            (event_first),
     .in_valid         (event_sample),
     .in_sample        (event_aux),
-    .gain_phase       (gain_phase),
-    .gain_frequency   (gain_frequency),
-    .gain_chirp       (gain_chirp),
+    .gain_phase       (tracker_gain_phase),
+    .gain_frequency   (tracker_gain_frequency),
+    .gain_chirp       (tracker_gain_chirp),
     .tag_valid        (tag_valid),
     .tag              (tag),
     .tag_address      (tag_address),

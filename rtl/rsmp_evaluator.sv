@@ -25,29 +25,62 @@ module rsmp_evaluator (
   localparam logic [1:0] KNOT_CROSS = 2'd2;
 
   // KNOT CAPTURE
+  // The captured word waits one more cycle, so that the pair stays aligned
+  // with the lane's own weight stage below.
   logic        read_pending;
+  logic        knot_captured;
   logic        knot_ready;
   logic [1:0]  kind_pending;
+  logic [1:0]  kind_captured;
   logic [1:0]  knot_kind;
+  logic [31:0] knot_captured_data;
   logic [31:0] knot_data;
 
   always_ff @(posedge clk) begin
-    knot_data <= knot_read_data;
+    knot_captured_data <= knot_read_data;
+    knot_data <= knot_captured_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      knot_captured <= 1'b0;
       knot_ready <= 1'b0;
     end else begin
       read_pending <= knot_read_enable;
-      knot_ready <= read_pending;
+      knot_captured <= read_pending;
+      knot_ready <= knot_captured;
     end
   end
 
   always_ff @(posedge clk) begin
     kind_pending <= knot_read_kind;
-    knot_kind <= kind_pending;
+    kind_captured <= kind_pending;
+    knot_kind <= kind_captured;
+  end
+
+  // WEIGHT STAGE
+  // The weights arrive on a wire shared by a lane pair, and are registered
+  // here before the multiply.
+  logic               point_pending;
+  logic signed [17:0] lane_weight0;
+  logic signed [17:0] lane_weight1;
+  logic signed [17:0] lane_weight2;
+  logic signed [17:0] lane_weight3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_pending <= 1'b0;
+    end else begin
+      point_pending <= point_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_weight0 <= weight0;
+    lane_weight1 <= weight1;
+    lane_weight2 <= weight2;
+    lane_weight3 <= weight3;
   end
 
   // PAIR REGISTER
@@ -88,10 +121,10 @@ module rsmp_evaluator (
   logic signed [37:0] product3;
 
   always_ff @(posedge clk) begin
-    product0 <= weight0 * sample_left;
-    product1 <= weight1 * sample_right;
-    product2 <= weight2 * term_left;
-    product3 <= weight3 * term_right;
+    product0 <= lane_weight0 * sample_left;
+    product1 <= lane_weight1 * sample_right;
+    product2 <= lane_weight2 * term_left;
+    product3 <= lane_weight3 * term_right;
   end
 
   // PAIR SUMS
@@ -139,7 +172,7 @@ module rsmp_evaluator (
       valid_acc <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      valid_product <= point_valid;
+      valid_product <= point_pending;
       valid_sum <= valid_product;
       valid_acc <= valid_sum;
       out_valid <= valid_acc;
