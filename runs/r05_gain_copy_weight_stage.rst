@@ -62,3 +62,34 @@ The longest stall without loss is now 249 cycles (was 250), inside the 240
 and 270 that the overload runs use.
 
 Not run: a skew bound on the tree, detailed routing, extraction, sign-off.
+
+Report excerpts
+---------------
+
+Reproduced from a clean checkout of commit ``74a8871`` with ``make ci`` and
+``make timing``. Placement timing at ss (slacks and delays in ps)::
+
+    tns max -250.80
+    wns max -2.54
+    worst slack min 0.12
+
+    register                          slack   setup  launch   logic  buffer
+    g_lane[2].u_lane.solve_word     -2542.2   261.0   492.9     0.0  5627.2
+    u_tracker.angle_step            -2395.0   495.5   758.8  7084.2  1673.8
+    u_tracker.y_stage2              -1869.1   503.5   765.4  7199.0   356.7
+    u_tracker.x_stage2              -1460.3   469.4   765.4  6908.5   356.7
+    g_lane[3].u_lane.u_evaluator.curve
+                                    -1439.0   497.6   608.9  7080.9  1269.4
+    g_lane[2].u_lane.u_evaluator.product2
+                                    -1416.9   475.5   640.8  7420.9   812.8
+
+Early sign-off run on the placed DEF::
+
+    PASS  lock         2 of 2 items passed
+    PASS  constrained  19 of 19 items passed
+            note: timed by set_max_delay alone, with no port budget: adc_rst_n, cfg_rst_n, rst_n
+    PASS  sdc          22 of 22 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  placement    2 of 2 items passed
+    figures: timed_endpoints=37279 exceptions=24 excepted_endpoints=2812 max_delays_ns=65.62
+    SIGNOFF PARTIAL rsmp-base (not signed off): 5 passed
