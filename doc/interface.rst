@@ -277,10 +277,14 @@ core's own use of the same register in one core cycle:
 - A write to ``OVERRUN_COUNT`` in the cycle in which the selector abandons a
   block leaves the count at 1.
 - ``LOOP_GAIN`` takes effect at the next sample after the write.
-  ``GRID_STEP`` takes effect from the second point after the write, because
-  the selector holds the next grid phase ahead. A write during a stream
-  changes the following points or the loop from then on. The reference
-  vectors write them only between streams.
+- The selector keeps its own copy of ``GRID_STEP``, which follows the
+  register one core cycle later. A write therefore reaches the selector in
+  the second core cycle after it, and takes effect from the second point
+  emitted from that cycle on, because the selector holds the next grid phase
+  ahead. A ``GRID_STEP`` of 0 stops points from that same cycle.
+- A write of either register during a stream changes the following points or
+  the loop from then on. The reference vectors write them only between
+  streams.
 - ``STATUS.LOCKED`` is the tracker's lock while a stream runs, and 0 between
   streams.
 - A read of ``POINT_COUNT`` returns the count before that cycle's point.

@@ -49,6 +49,50 @@ module rsmp #(
     .reset_out_n (core_rst_n)
   );
 
+  // The synchronized reset reaches a release flop in each large unit, which
+  // then drives only that unit's flops. Every unit leaves reset in the same
+  // cycle, one after core_rst_n.
+  logic tracker_rst_n;
+  logic sched_rst_n;
+  logic select_rst_n;
+  logic fifo_rst_n;
+  logic top_rst_n;
+
+  rsmp_reset_leaf u_tracker_reset (
+    .clk         (clk),
+    .reset_in_n  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (tracker_rst_n)
+  );
+
+  rsmp_reset_leaf u_block_sched_reset (
+    .clk         (clk),
+    .reset_in_n  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (sched_rst_n)
+  );
+
+  rsmp_reset_leaf u_knot_select_reset (
+    .clk         (clk),
+    .reset_in_n  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (select_rst_n)
+  );
+
+  rsmp_reset_leaf u_out_fifo_reset (
+    .clk         (clk),
+    .reset_in_n  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (fifo_rst_n)
+  );
+
+  rsmp_reset_leaf u_top_reset (
+    .clk         (clk),
+    .reset_in_n  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (top_rst_n)
+  );
+
   // ADC CROSSING
   logic                word_valid;
   logic [1:0]          word_kind;
@@ -65,7 +109,7 @@ module rsmp #(
     .adc_meas_valid (adc_meas_valid),
     .adc_meas_data  (adc_meas_data),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (top_rst_n),
     .scan_mode      (scan_mode),
     .word_valid     (word_valid),
     .word_kind      (word_kind),
@@ -88,8 +132,8 @@ module rsmp #(
   assign word_sample = word_valid && word_kind == 2'd0;
   assign word_break = word_valid && word_kind[0];
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
       stream_active <= 1'b0;
       event_sample <= 1'b0;
       event_first <= 1'b0;
@@ -117,6 +161,33 @@ module rsmp #(
     end
   end
 
+  // UNIT COPIES
+  // The tracker in the west strip and the selector in the east one take
+  // stream events of their own, so that no event register is pulled between
+  // them and the lanes.
+  logic tracker_active;
+  logic tracker_sample;
+  logic tracker_first;
+  logic select_start;
+
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
+      tracker_active <= 1'b0;
+      tracker_sample <= 1'b0;
+      tracker_first <= 1'b0;
+      select_start <= 1'b0;
+    end else begin
+      if (word_sample) begin
+        tracker_active <= 1'b1;
+      end else if (word_break) begin
+        tracker_active <= 1'b0;
+      end
+      tracker_sample <= word_sample;
+      tracker_first <= word_sample && !tracker_active;
+      select_start <= word_sample && !stream_active;
+    end
+  end
+
   // REGISTERS
   logic [31:0] grid_step;
   logic [4:0]  gain_phase;
@@ -136,7 +207,7 @@ module rsmp #(
     .cfg_ack          (cfg_ack),
     .cfg_rdata        (cfg_rdata),
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (top_rst_n),
     .scan_mode        (scan_mode),
     .grid_step        (grid_step),
     .gain_phase       (gain_phase),
@@ -159,10 +230,10 @@ module rsmp #(
   logic [8:0] tag_address;
   logic       tag_locked;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
       tracker_hold <= '0;
-    end else if (stream_active || event_sample) begin
+    end else if (tracker_active || tracker_sample) begin
       tracker_hold <= TAIL_HOLD;
     end else if (tracker_hold != '0) begin
       tracker_hold <= tracker_hold - 3'd1;
@@ -171,7 +242,7 @@ module rsmp #(
 
   rsmp_clock_gate u_tracker_gate (
     .clk         (clk),
-    .enable      (stream_active || event_sample || tracker_hold != '0),
+    .enable      (tracker_active || tracker_sample || tracker_hold != '0),
     .test_enable (scan_en),
     .gated_clk   (tracker_clk)
   );
@@ -184,8 +255,8 @@ module rsmp #(
   logic [4:0] tracker_gain_frequency;
   logic [4:0] tracker_gain_chirp;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
       tracker_gain_phase <= 5'd3;
       tracker_gain_frequency <= 5'd7;
       tracker_gain_chirp <= 5'd12;
@@ -198,9 +269,9 @@ module rsmp #(
 
   rsmp_tracker u_tracker (
     .clk              (tracker_clk),
-    .rst_n            (core_rst_n),
-    .clear            (event_first),
-    .in_valid         (event_sample),
+    .rst_n            (tracker_rst_n),
+    .clear            (tracker_first),
+    .in_valid         (tracker_sample),
     .in_sample        (event_aux),
     .gain_phase       (tracker_gain_phase),
     .gain_frequency   (tracker_gain_frequency),
@@ -226,8 +297,8 @@ module rsmp #(
   logic [8:0]  phase_read_address;
   logic [31:0] phase_read_data;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
       tag_written <= 1'b0;
     end else begin
       tag_written <= tag_valid;
@@ -271,7 +342,7 @@ module rsmp #(
     .SIDE (SIDE)
   ) u_block_sched (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (sched_rst_n),
     .sample_valid       (event_sample),
     .sample_first       (event_first),
     .stream_end         (event_end),
@@ -306,8 +377,8 @@ module rsmp #(
   logic signed [17:0] weight2;
   logic signed [17:0] weight3;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
       select_hold <= '0;
     end else if (stream_active) begin
       select_hold <= TAIL_HOLD;
@@ -325,8 +396,8 @@ module rsmp #(
 
   rsmp_knot_select u_knot_select (
     .clk                (select_clk),
-    .rst_n              (core_rst_n),
-    .stream_start       (event_first),
+    .rst_n              (select_rst_n),
+    .stream_start       (select_start),
     .grid_step          (grid_step),
     .tag_written        (tag_written),
     .tag_locked         (tag_written_locked),
@@ -364,8 +435,8 @@ module rsmp #(
   assign lane_activity = stream_active || event_sample || event_end || pass_busy || pass_written
                       || solve_read_enable || knot_read_enable || point_valid;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
       lane_hold <= '0;
     end else if (lane_activity) begin
       lane_hold <= LANE_HOLD;
@@ -396,11 +467,10 @@ module rsmp #(
   logic signed [17:0]  pair_weight2 [PAIRS];
   logic signed [17:0]  pair_weight3 [PAIRS];
   logic [PAIRS-1:0]    pair_lane_enable;
-  logic [11:0]         lane_sample [LANES];
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    always_ff @(posedge clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge clk or negedge top_rst_n) begin
+      if (!top_rst_n) begin
         pair_forward_valid[pair] <= 1'b0;
         pair_forward_flush[pair] <= 1'b0;
         pair_solve_read_enable[pair] <= 1'b0;
@@ -434,29 +504,41 @@ module rsmp #(
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_sample
-    always_ff @(posedge clk) begin
-      lane_sample[lane] <= event_meas[12*lane +: 12];
-    end
-  end
-
   // LANES
   logic        lane_out_valid [LANES];
   logic [15:0] lane_out_value [LANES];
   logic        lane_pass_written [LANES];
 
+  // Each lane's sample register is named into the lane, so that it is placed
+  // beside forward elimination and the long wire from the west strip ends on
+  // a register.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [11:0] forward_sample;
+
+    always_ff @(posedge clk) begin
+      forward_sample <= event_meas[12*lane +: 12];
+    end
+
+    logic lane_rst_n;
+
+    rsmp_reset_leaf u_reset_leaf (
+      .clk         (clk),
+      .reset_in_n  (core_rst_n),
+      .scan_mode   (scan_mode),
+      .reset_out_n (lane_rst_n)
+    );
+
     rsmp_lane #(
       .SIDE (SIDE)
     ) u_lane (
       .clk                (clk),
-      .rst_n              (core_rst_n),
+      .rst_n              (lane_rst_n),
       .scan_en            (scan_en),
       .lane_enable        (pair_lane_enable[lane/2]),
       .forward_valid      (pair_forward_valid[lane/2]),
       .forward_first      (pair_forward_first[lane/2]),
       .forward_flush      (pair_forward_flush[lane/2]),
-      .forward_sample     (lane_sample[lane]),
+      .forward_sample     (forward_sample),
       .forward_address    (pair_forward_address[lane/2]),
       .solve_read_enable  (pair_solve_read_enable[lane/2]),
       .solve_read_address (pair_solve_read_address[lane/2]),
@@ -479,8 +561,8 @@ module rsmp #(
 
   // Every lane runs in lockstep, so lane 0 stands for all in pass completion
   // and point valid.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
       pass_written <= 1'b0;
     end else begin
       pass_written <= lane_pass_written[0];
@@ -490,8 +572,8 @@ module rsmp #(
   // POINT COLLECTION
   logic [16*LANES-1:0] point_data;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
       point_written <= 1'b0;
     end else begin
       point_written <= lane_out_valid[0];
@@ -509,7 +591,7 @@ module rsmp #(
     .LANES (LANES)
   ) u_out_fifo (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (fifo_rst_n),
     .in_valid   (point_written),
     .in_data    (point_data),
     .free_slots (free_slots),

@@ -15,7 +15,6 @@ module rsmp_bwd_solver #(
 
   localparam int LATENCY = 3;
   localparam int WIDTH = 24;
-  localparam int LEVELS = 5;
 
   // PRODUCT a = g*zx
   // The product always fits 24 bits, so the top bit of the 25-bit sum is dropped.
@@ -37,9 +36,7 @@ module rsmp_bwd_solver #(
   logic [SIDE-1:0]    side_a;
   logic               first_a;
   logic [LATENCY-1:0] valid_stage;
-  logic               valid_a;
 
-  assign valid_a = valid_stage[0];
   assign wr_valid = valid_stage[LATENCY-1];
 
   always_ff @(posedge clk) begin
@@ -58,79 +55,31 @@ module rsmp_bwd_solver #(
     end
   end
 
-  // CSD TERMS OF g*M'
+  // M' STEP
   logic [WIDTH-1:0] m_term;
-  logic [WIDTH-1:0] operand [9];
-
-  assign operand[0] = a_term;
-  assign operand[1] = ~($signed(m_term) >>> 2);
-  assign operand[2] = ~($signed(m_term) >>> 6);
-  assign operand[3] = ~($signed(m_term) >>> 9);
-  assign operand[4] = ~($signed(m_term) >>> 11);
-  assign operand[5] = $signed(m_term) >>> 13;
-  assign operand[6] = ~($signed(m_term) >>> 18);
-  assign operand[7] = ~($signed(m_term) >>> 20);
-  assign operand[8] = WIDTH'(6);  // +1 for each negated digit
-
-  // CARRY-SAVE TREE
-  logic [WIDTH-1:0] sum_1a, carry_1a, sum_1b, carry_1b, sum_1c, carry_1c;
-  logic [WIDTH-1:0] sum_2a, carry_2a, sum_2b, carry_2b;
-  logic [WIDTH-1:0] sum_3, carry_3;
-  logic [WIDTH-1:0] sum_4, carry_4;
-
-  assign sum_1a = operand[0] ^ operand[1] ^ operand[2];
-  assign carry_1a = ((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2])) << 1;
-  assign sum_1b = operand[3] ^ operand[4] ^ operand[5];
-  assign carry_1b = ((operand[3] & operand[4]) | (operand[3] & operand[5]) | (operand[4] & operand[5])) << 1;
-  assign sum_1c = operand[6] ^ operand[7] ^ operand[8];
-  assign carry_1c = ((operand[6] & operand[7]) | (operand[6] & operand[8]) | (operand[7] & operand[8])) << 1;
-
-  assign sum_2a = sum_1a ^ carry_1a ^ sum_1b;
-  assign carry_2a = ((sum_1a & carry_1a) | (sum_1a & sum_1b) | (carry_1a & sum_1b)) << 1;
-  assign sum_2b = carry_1b ^ sum_1c ^ carry_1c;
-  assign carry_2b = ((carry_1b & sum_1c) | (carry_1b & carry_1c) | (sum_1c & carry_1c)) << 1;
-
-  assign sum_3 = sum_2a ^ carry_2a ^ sum_2b;
-  assign carry_3 = ((sum_2a & carry_2a) | (sum_2a & sum_2b) | (carry_2a & sum_2b)) << 1;
-
-  assign sum_4 = sum_3 ^ carry_3 ^ carry_2b;
-  assign carry_4 = ((sum_3 & carry_3) | (sum_3 & carry_2b) | (carry_3 & carry_2b)) << 1;
-
-  // KOGGE-STONE ADDER
-  logic [WIDTH-1:0] generate_bit [LEVELS+1];
-  logic [WIDTH-1:0] propagate_bit [LEVELS+1];
+  logic [WIDTH-1:0] m_state;
   logic [WIDTH-1:0] m_next;
 
-  assign generate_bit[0] = sum_4 & carry_4;
-  assign propagate_bit[0] = sum_4 ^ carry_4;
+  // The first step of a pass takes M'(i+1) as 0 by clearing the state at the
+  // loop's input, so M'(i) comes out as a(i) with no select behind the adder.
+  assign m_state = first_a ? '0 : m_term;
 
-  for (genvar level = 1; level <= LEVELS; level++) begin : prefix
-    localparam int SPAN = 1 << (level - 1);
-    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : column
-      if (bit_index >= SPAN) begin : merge
-        assign generate_bit[level][bit_index] = generate_bit[level-1][bit_index]
-                                              | (propagate_bit[level-1][bit_index] & generate_bit[level-1][bit_index-SPAN]);
-        assign propagate_bit[level][bit_index] = propagate_bit[level-1][bit_index] & propagate_bit[level-1][bit_index-SPAN];
-      end else begin : pass
-        assign generate_bit[level][bit_index] = generate_bit[level-1][bit_index];
-        assign propagate_bit[level][bit_index] = propagate_bit[level-1][bit_index];
-      end
-    end
-  end
-
-  assign m_next = propagate_bit[0] ^ {generate_bit[LEVELS][WIDTH-2:0], 1'b0};
+  rsmp_csd_step #(
+    .WIDTH (WIDTH)
+  ) u_step (
+    .base  (a_term),
+    .state (m_state),
+    .next  (m_next)
+  );
 
   // M' LOOP
-  // The first step of a pass takes M'(i+1) as 0, so M'(i) is a(i) itself.
+  // The loop register takes a new value every cycle with no hold, because the
+  // steps of a pass come one a cycle and only those are written out.
   logic [11:0]     sample_m;
   logic [SIDE-1:0] side_m;
 
   always_ff @(posedge clk) begin
-    if (valid_a && !first_a) begin
-      m_term <= m_next;
-    end else if (valid_a) begin
-      m_term <= a_term;
-    end
+    m_term <= m_next;
     sample_m <= sample_a;
     side_m <= side_a;
   end

@@ -1,4 +1,4 @@
-// Pipelined restoring divider for the interpolation fraction.
+// Pipelined non-restoring divider for the interpolation fraction.
 module rsmp_frac_div #(
   parameter int SIDE = 1
 ) (
@@ -41,13 +41,19 @@ module rsmp_frac_div #(
   end
 
   // QUOTIENT STAGES
-  // Both operands stay below 2^31 and the remainder below the divisor, so a
-  // trial result at or above 2^31 can only be a borrow. The subtraction is
-  // kept to 32 bits and bit 31 decides the quotient bit.
+  // Non-restoring: a stage adds the divisor where the trial before it went
+  // negative and subtracts it otherwise, so the trial is always that of the
+  // restoring divider and its sign gives the same quotient bit. The remainder
+  // register takes the sum directly, with no select after the carry chain.
+  // The trial stays within plus or minus the divisor, below 2^31, so 32 bits
+  // hold it.
   for (genvar stage = 1; stage <= BITS; stage++) begin : step
     logic [30:0]      remainder_before;
     logic [30:0]      divisor_before;
     logic [SIDE-1:0]  side_before;
+    logic             subtract;        // trial before this stage was not negative
+    logic [31:0]      addend;
+    logic [31:0]      trial;
     logic             quotient_bit;
     logic [stage-1:0] quotient;
     logic [SIDE-1:0]  side;
@@ -56,26 +62,26 @@ module rsmp_frac_div #(
       assign remainder_before = remainder_in;
       assign divisor_before = divisor_in;
       assign side_before = side_in;
+      assign subtract = 1'b1;
     end else begin : from_stage
       assign remainder_before = step[stage-1].partial.remainder;
       assign divisor_before = step[stage-1].partial.divisor;
       assign side_before = step[stage-1].side;
+      assign subtract = step[stage-1].quotient[0];
     end
 
+    assign addend = subtract ? ~{1'b0, divisor_before} : {1'b0, divisor_before};
+    assign trial = {remainder_before, 1'b0} + addend + {31'd0, subtract};
+    assign quotient_bit = !trial[31];
+
     if (stage < BITS) begin : partial
-      logic [31:0] trial;
       logic [30:0] remainder;
       logic [30:0] divisor;
 
-      assign trial = {remainder_before, 1'b0} - {1'b0, divisor_before};
-      assign quotient_bit = !trial[31];
-
       always_ff @(posedge clk) begin
-        remainder <= quotient_bit ? trial[30:0] : {remainder_before[29:0], 1'b0};
+        remainder <= trial[30:0];
         divisor <= divisor_before;
       end
-    end else begin : last
-      assign quotient_bit = {remainder_before, 1'b0} >= {1'b0, divisor_before};
     end
 
     if (stage == 1) begin : first_bit

@@ -11,7 +11,6 @@ module rsmp_fwd_solver (
 );
 
   localparam int WIDTH = 24;
-  localparam int LEVELS = 5;
 
   // SAMPLE HISTORY
   logic        advance;
@@ -69,66 +68,17 @@ module rsmp_fwd_solver (
     end
   end
 
-  // CSD TERMS OF g*z
+  // Z STEP
   logic [WIDTH-1:0] z_term;
-  logic [WIDTH-1:0] operand [8];
-
-  // The low bits of D(n) are zero, so they carry the +6 of the six negated
-  // digits for free.
-  assign operand[0] = {d_term[13], d_term, 9'd6};
-  assign operand[1] = ~($signed(z_term) >>> 2);
-  assign operand[2] = ~($signed(z_term) >>> 6);
-  assign operand[3] = ~($signed(z_term) >>> 9);
-  assign operand[4] = ~($signed(z_term) >>> 11);
-  assign operand[5] = $signed(z_term) >>> 13;
-  assign operand[6] = ~($signed(z_term) >>> 18);
-  assign operand[7] = ~($signed(z_term) >>> 20);
-
-  // CARRY-SAVE TREE
-  logic [WIDTH-1:0] sum_1a, carry_1a, sum_1b, carry_1b;
-  logic [WIDTH-1:0] sum_2a, carry_2a, sum_2b, carry_2b;
-  logic [WIDTH-1:0] sum_3, carry_3;
-  logic [WIDTH-1:0] sum_4, carry_4;
-
-  assign sum_1a = operand[0] ^ operand[1] ^ operand[2];
-  assign carry_1a = ((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2])) << 1;
-  assign sum_1b = operand[3] ^ operand[4] ^ operand[5];
-  assign carry_1b = ((operand[3] & operand[4]) | (operand[3] & operand[5]) | (operand[4] & operand[5])) << 1;
-
-  assign sum_2a = sum_1a ^ carry_1a ^ sum_1b;
-  assign carry_2a = ((sum_1a & carry_1a) | (sum_1a & sum_1b) | (carry_1a & sum_1b)) << 1;
-  assign sum_2b = carry_1b ^ operand[6] ^ operand[7];
-  assign carry_2b = ((carry_1b & operand[6]) | (carry_1b & operand[7]) | (operand[6] & operand[7])) << 1;
-
-  assign sum_3 = sum_2a ^ carry_2a ^ sum_2b;
-  assign carry_3 = ((sum_2a & carry_2a) | (sum_2a & sum_2b) | (carry_2a & sum_2b)) << 1;
-
-  assign sum_4 = sum_3 ^ carry_3 ^ carry_2b;
-  assign carry_4 = ((sum_3 & carry_3) | (sum_3 & carry_2b) | (carry_3 & carry_2b)) << 1;
-
-  // KOGGE-STONE ADDER
-  logic [WIDTH-1:0] generate_bit [LEVELS+1];
-  logic [WIDTH-1:0] propagate_bit [LEVELS+1];
   logic [WIDTH-1:0] z_next;
 
-  assign generate_bit[0] = sum_4 & carry_4;
-  assign propagate_bit[0] = sum_4 ^ carry_4;
-
-  for (genvar level = 1; level <= LEVELS; level++) begin : prefix
-    localparam int SPAN = 1 << (level - 1);
-    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : column
-      if (bit_index >= SPAN) begin : merge
-        assign generate_bit[level][bit_index] = generate_bit[level-1][bit_index]
-                                              | (propagate_bit[level-1][bit_index] & generate_bit[level-1][bit_index-SPAN]);
-        assign propagate_bit[level][bit_index] = propagate_bit[level-1][bit_index] & propagate_bit[level-1][bit_index-SPAN];
-      end else begin : pass
-        assign generate_bit[level][bit_index] = generate_bit[level-1][bit_index];
-        assign propagate_bit[level][bit_index] = propagate_bit[level-1][bit_index];
-      end
-    end
-  end
-
-  assign z_next = propagate_bit[0] ^ {generate_bit[LEVELS][WIDTH-2:0], 1'b0};
+  rsmp_csd_step #(
+    .WIDTH (WIDTH)
+  ) u_step (
+    .base  ({d_term[13], d_term, 9'd0}),
+    .state (z_term),
+    .next  (z_next)
+  );
 
   // Z LOOP
   always_ff @(posedge clk) begin

@@ -48,6 +48,7 @@ module rsmp_knot_select (
   localparam logic [7:0]  PHASE_LAST = 8'd224;      // last phase of a normal block
   localparam logic [10:0] DISTANCE_LIMIT = 11'd509; // tags written past the next phase read
   localparam int SIDE = 24;
+  localparam logic [31:0] STEP_RESET = 32'h0000_2000; // GRID_STEP after reset
 
   localparam logic [1:0] PAIR_NONE = 2'd0;          // lanes hold no knot of this interval
   localparam logic [1:0] PAIR_LEFT = 2'd1;          // right knot of the lanes' pair is knot i
@@ -329,10 +330,22 @@ module rsmp_knot_select (
   logic [46:0] align_shift;      // GRID_STEP << align_count
   logic        half_taken;
   logic [7:0]  half_taken_block;
+  logic [31:0] walk_step;        // GRID_STEP, one cycle behind the register file
   logic        step_zero;
   logic        credit;
 
-  assign step_zero = grid_step == '0;
+  // GRID STEP COPY
+  // The register file sits far from the selector, so the step and its zero
+  // test are registered here and the walk sees a write one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_step <= STEP_RESET;
+      step_zero <= 1'b0;
+    end else begin
+      walk_step <= grid_step;
+      step_zero <= grid_step == '0;
+    end
+  end
 
   // WALK DECISION
   // Every slot carries at most one knot read. The first knot of the next block
@@ -433,7 +446,7 @@ module rsmp_knot_select (
   assign align_trial = grid + align_shift[31:0];
   assign align_test = align_trial - phase_left;
   assign grid_to_left = grid - phase_left;
-  assign close_sum = grid + grid_step;
+  assign close_sum = grid + walk_step;
   assign close_test = close_sum - phase_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -541,7 +554,7 @@ module rsmp_knot_select (
 
     if (walk_state == WALK_ALIGN) begin
       if (align_count[4]) begin
-        align_shift <= {grid_step, 15'd0};
+        align_shift <= {walk_step, 15'd0};
       end else begin
         align_shift <= align_shift >> 1;
         if (align_test[31]) begin
@@ -554,10 +567,10 @@ module rsmp_knot_select (
     end
 
     if (walk_state == WALK_FIX) begin
-      grid_next <= grid + grid_step;
+      grid_next <= grid + walk_step;
     end else if (emit) begin
       grid <= grid_next;
-      grid_next <= grid_next + grid_step;
+      grid_next <= grid_next + walk_step;
     end
 
     if (fill || advance) begin
