@@ -311,8 +311,15 @@ The residual pipeline is: the input register (sample m+1 arrives) with the
 filter, pre-rotation and CORDIC step 0, then steps 1 to 3, 4 to 6, 7 to 9 and
 10 to 13, and the state update. Four full-width steps do not fit a cycle at
 ss, so the first stage takes one. Each stage takes one sample, so each has at
-least one core cycle. The prediction P(m)[39:24] is subtracted at the start
-of the CORDIC's angle accumulator, so the last step leaves r(m) directly.
+least one core cycle.
+
+Within a stage only X and Y run in series. A stage keeps its decisions as
+bits, and the angle accumulator adds their arctangents in the next stage, so
+the last stage adds those of steps 7 to 13. The prediction P(m)[39:24] is
+subtracted at the start of the angle accumulator, so the last stage leaves
+r(m) directly. The second step of each stage is formed for both directions
+from the stage's inputs and picked by the sign of the first step's Y. The
+last stage forms only the signs of Y that its four decisions need.
 
 The plan limits the latency from an auxiliary sample leaving the crossing to
 the state update that uses its residual to 10 core cycles. That span is six
@@ -493,10 +500,18 @@ clock edge:
      - ``clk``: the register port's core side (an access under way is
        dropped without effect unless its write has been made)
 
+The core's synchronized reset does not drive the core's flops itself. It
+clears a release flop in each large unit (the tracker, the scheduler, the knot
+selector, the output FIFO, each lane, and one for the rest), and each release
+flop drives only its own unit, so the recovery paths stay inside a unit. All
+of them are released by the same edge, one core cycle after the
+synchronizer's, so every core flop leaves reset three edges after ``rst_n``
+rises.
+
 Every reset must be held low for at least 320 ns, eight ``cfg_clk`` periods.
 That covers the two-stage synchronizers of the slowest far clock and every
-handshake that the reset clears. In ``scan_mode`` the reset synchronizers are
-bypassed from the pins.
+handshake that the reset clears. In ``scan_mode`` the reset synchronizers and
+the release flops are bypassed from the pins.
 
 Scan and clock gating
 ---------------------
@@ -614,22 +629,38 @@ core of 6.80 mm2. The first floorplan is portrait, about 2.29 mm wide and
 2.97 mm tall, so that the channels between lane bands are about 260 um deep.
 The final figures are in *Wimereux-RSMP integration notes* and the README.
 
-- Four lane bands are stacked north to south. Each has its solve buffer to
-  the west and its knot buffer to the east, mirrored (MX), so that
+- Four lane bands are stacked north to south. Each has its solve buffer at
+  the west keep-out and its knot buffer to the east, mirrored (MX), so that
   back-substitution sits in the channel north of the band and forward
   elimination and the evaluator in the channel south of it.
-- A west strip holds the ADC crossing, the scheduler and the tracker, next to
-  the ``adc_*`` pins.
-- An east strip holds the phase buffer (R90), the knot selector, the weight
-  broadcast and the two output FIFO macros, with the ``out_*`` port registers
-  between the FIFOs and the east edge.
+- The units that talk to every lane (ADC crossing and tracker at the west
+  end, knot selector and weights east of them) sit in a slab across the
+  middle channel, between lanes 1 and 2, so that no broadcast travels more
+  than two bands. The slab is sized from their synthesized area at 60%.
+- An east column holds the phase buffer (R90) beside the slab, its top edge
+  level with the slab's, and the two output FIFOs (R270), each with its write
+  pins facing the channel of the lane pair that writes it and its read pins
+  facing the east edge. An 80 um strip east of the column holds the read
+  capture, the prefetch queue and the ``out_*`` port registers.
+- Each recursion (forward and backward) is fenced into a region 300 um wide,
+  so that its one-cycle loop stays compact. Back-substitution is centred on
+  the middle gap, forward elimination is at the west end of its channel, and
+  the evaluator takes the rest of the channel.
+- The middle gap and the east gap are each about 130 um wide and carry the
+  wires between the slab and the lanes. Soft blockages keep cells out of
+  them beside the bands and out of the channel mouths.
 - Macros are at least 60 um apart and at least 40 um from the core edge,
-  because every edge of a macro carries pins. Soft blockages keep logic out of
-  channel mouths.
+  because every edge of a macro carries pins.
 
-Pins: ``adc_*`` on the west edge, ``out_*`` on the east edge, ``cfg_*`` and
-``scan_*`` on the north edge, ``clk`` and ``rst_n`` at the south centre, each
-bus in bit order.
+The plan's first arrangement, with west and east strips beside the lane
+columns, needs a core over 2.4 mm wide to route at this cell count, which a
+1.3:1 outline at 58% does not give. The slab takes that traffic off the
+strips, and the turned FIFOs narrow the east column by 82 um.
+
+Pins: ``adc_*`` on the west edge beside the slab, ``out_*`` on the east edge
+beside the phase buffer, ``cfg_*`` (centred at 45% of the width, above the
+middle gap) and ``scan_*`` on the north edge, ``clk`` and ``rst_n`` at the
+south centre, each bus in bit order.
 
 Power and layers
 ----------------

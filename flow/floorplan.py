@@ -8,14 +8,16 @@ from pathlib import Path
 
 # TARGETS
 START_UTILIZATION = 0.58
-ASPECT = 1.3                    # core height over width
+ASPECT = 1.25                   # core height over width
 DIE_CAP_UM2 = 7.0e6
 MARGIN_RANGE_UM = (10.0, 20.0)  # die edge to core edge
 MACRO_SPACING_UM = 60.0
 EDGE_KEEPOUT_UM = 40.0
+OUTPUT_STRIP_UM = 80.0          # east of the east macros: FIFO read capture, prefetch queue and port registers
 CHANNEL_DENSITY = 0.60
 GROWTH = 1.30                   # scan, taps, clock tree and repair over the synthesized area
 MOUTH_UM = 20.0
+LOOP_CLUSTER_UM = 300.0         # width of the regions that hold a solver's one-cycle recursion
 TOP_EDGE_PITCH_UM = 6.9         # SRAM top edges sit just above this grid so their pins meet the tracks
 TOP_EDGE_OFFSET_UM = 0.8
 MET5_PITCH_UM = 27.2            # the chip's met5 straps, a VDD strap centre at this offset from the core origin
@@ -35,7 +37,8 @@ NORTH_OF_BAND = re.compile(r"bwd|backward|back_sub")
 FORWARD = re.compile(r"fwd|forward")
 WEST_STRIP = re.compile(r"adc_cdc|sched|tracker")
 WEST_UNITS = r"adc_cdc|tracker"
-EAST_UNITS = r"knot_select|out_fifo"
+EAST_UNITS = r"knot_select"
+OUTPUT_UNITS = r"out_fifo"
 SOLVE = re.compile(r"solve")
 KNOT = re.compile(r"knot")
 CELL = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
@@ -101,6 +104,8 @@ def unit_areas(cells, sizes, lanes):
                 area[("forward", lane)] += width * height
         elif WEST_STRIP.search(name):
             key = ("west", None)
+        elif re.search(OUTPUT_UNITS, name):
+            key = ("output", None)
         else:
             key = ("east", None)
         area[key] += width * height
@@ -195,30 +200,31 @@ def plan(cells, sizes, lanes):
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, _, _ in cells if m in macro_size)
     areas = unit_areas(cells, sizes, lanes)
 
-    # Columns: west strip, solve buffers, middle gap, knot buffers, east gap, east macros, east margin.
-    # A small netlist gives a core too narrow for the columns; it then widens at the same area.
+    # Columns: solve buffers at the west keep-out, middle gap, knot buffers, east gap, east macros at the east
+    # keep-out. The strips carry wires only; the units that talk to every lane sit in a slab in the middle
+    # channel, between the ADC pins and the phase buffer.
     phase_w, phase_h = solve_h, solve_w
-    east_macro_w = max(phase_w, fifo_w)
-    east_margin = EDGE_KEEPOUT_UM + 20.0
+    fifo_turned_w, fifo_turned_h = fifo_h, fifo_w
+    east_macro_w = max(phase_w, fifo_turned_w)
+    east_margin = OUTPUT_STRIP_UM
     least_width = 0.0
     while True:
         width, height, margin = outline(std_area, macro_area, least_width)
-        inner_h = height - 2 * EDGE_KEEPOUT_UM
-        west_need = max(EDGE_KEEPOUT_UM, areas[("west", None)] * GROWTH / (CHANNEL_DENSITY * inner_h))
-        east_need = max(MACRO_SPACING_UM, areas[("east", None)] * GROWTH / (CHANNEL_DENSITY * inner_h))
-        middle_need = MACRO_SPACING_UM
-        fixed = 2 * solve_w + east_macro_w + east_margin
-        if width - fixed >= west_need + middle_need + east_need:
+        fixed = EDGE_KEEPOUT_UM + 2 * solve_w + east_macro_w + east_margin
+        if width - fixed >= 2 * MACRO_SPACING_UM:
             break
-        least_width = fixed + west_need + middle_need + east_need + SITE_UM[0]
-    room = width - fixed
-    west_w, middle_w, _ = share([west_need, middle_need, east_need], room)
-    solve_x = snap(west_w, SITE_UM[0])
+        least_width = fixed + 2 * MACRO_SPACING_UM + SITE_UM[0]
+    middle_w, _ = share([MACRO_SPACING_UM, MACRO_SPACING_UM], width - fixed)
+    solve_x = EDGE_KEEPOUT_UM
     knot_x = snap_up(solve_x + solve_w + middle_w, SITE_UM[0])
-    east_x = snap(width - east_margin - east_macro_w, SITE_UM[0])
+    east_x = snap_down(width - east_margin - east_macro_w, SITE_UM[0])
 
-    # Rows: five channels around four lane bands, each sized from the logic that sits in it.
+    # Rows: five channels around four lane bands, each sized from the logic that sits in it. The middle
+    # channel also holds the slab of shared units, which spans from the west edge to the phase buffer.
     lane_w = knot_x + solve_w - solve_x - 2 * MOUTH_UM
+    middle_channel = lanes // 2
+    slab_w = east_x
+    slab_area = (areas[("west", None)] + areas[("east", None)]) * GROWTH / CHANNEL_DENSITY
     channel_area = []
     for index in range(lanes + 1):
         area = 0.0
@@ -231,7 +237,9 @@ def plan(cells, sizes, lanes):
     for index, area in enumerate(channel_area):
         least = EDGE_KEEPOUT_UM if index in (0, lanes) else MACRO_SPACING_UM
         need.append(max(least, area * GROWTH / (CHANNEL_DENSITY * lane_w)))
-    depth = share(need, height - lanes * solve_h)
+    slab_depth = snap_up(slab_area / slab_w, SITE_UM[1])
+    depth = share(need, height - lanes * solve_h - slab_depth)
+    depth[middle_channel] += slab_depth
 
     placements = []
     bands = []
@@ -244,66 +252,59 @@ def plan(cells, sizes, lanes):
         placements.append(("solve", lane, solve_x, y, "R0"))
         placements.append(("knot", lane, knot_x, y, "MX"))
 
-    # East strip: the phase buffer at the middle, each output FIFO beside the lane pair that writes it.
-    middle = height / 2
-    phase_y = align_strap(middle - phase_h / 2)
-    placements.append(("phase", None, snap(east_x + east_macro_w - phase_w, SITE_UM[0]), phase_y, "R90"))
-    pair_centres = []
-    for pair in range(0, lanes, 2):
-        centre = (bands[pair] + (bands[min(pair + 1, lanes - 1)])) / 2 + solve_h / 2
-        pair_centres.append(centre)
-    fifo_x = snap(east_x + east_macro_w - fifo_w, SITE_UM[0])
-    for order, centre in enumerate(pair_centres):
-        y = centre - fifo_h / 2
-        if order == 0:
-            y = max(y, phase_y + phase_h + MACRO_SPACING_UM)
-            y = min(y, height - EDGE_KEEPOUT_UM - fifo_h)
-        else:
-            y = min(y, phase_y - MACRO_SPACING_UM - fifo_h)
-            y = max(y, EDGE_KEEPOUT_UM)
-        placements.append(("fifo", order, fifo_x, align_top(y, fifo_h, margin[1]), "R0"))
-
-    verify(placements, macro_size, width, height)
-
-    # Unit regions, each lane pair's weight registers at the east end of the channel between its two
-    # lanes.
-    middle_channel = lanes // 2
+    # Slab: back-substitution of the lane below keeps the bottom of the middle channel, the lane above
+    # keeps the top, and the slab lies between them.
     middle_y0 = bands[middle_channel] + solve_h
     middle_y1 = bands[middle_channel - 1]
-    middle_depth = middle_y1 - middle_y0
-    lane_x0, lane_x1 = solve_x, knot_x + solve_w
-    regions = {}
+    bwd_depth = max(40.0, areas[("north", middle_channel)] * GROWTH / CHANNEL_DENSITY / (solve_w + middle_w))
+    upper_depth = max(40.0, areas[("south", middle_channel - 1)] * GROWTH / CHANNEL_DENSITY / lane_w)
+    spare = (middle_y1 - middle_y0) - slab_depth - bwd_depth - upper_depth
+    slab_y0 = snap_up(middle_y0 + bwd_depth + spare * bwd_depth / (bwd_depth + upper_depth), SITE_UM[1])
+    slab_y1 = snap_down(slab_y0 + slab_depth, SITE_UM[1])
+    west_share = areas[("west", None)] / (areas[("west", None)] + areas[("east", None)])
+    slab_split = snap(slab_w * west_share, SITE_UM[0])
 
-    # The west units sit beside the ADC pins and the east units in the column beside the phase buffer.
-    # Both spill into the ends of the middle channel as far as its lanes leave room, and their strips
-    # grow taller for the rest.
-    west_area = areas[("west", None)] * GROWTH / CHANNEL_DENSITY
-    east_area = areas[("east", None)] * GROWTH / CHANNEL_DENSITY
-    lanes_area = (areas[("south", middle_channel - 1)] + areas[("north", middle_channel)]) * GROWTH / CHANNEL_DENSITY
-    free_w = max(0.0, lane_x1 - lane_x0 - 1.15 * lanes_area / middle_depth - 100.0)
-    strip_y0 = max(EDGE_KEEPOUT_UM, middle_y0 - solve_h / 2)
-    strip_y1 = min(height - EDGE_KEEPOUT_UM, middle_y1 + solve_h / 2)
-    gap_y0 = max(EDGE_KEEPOUT_UM, height / 6)
-    gap_y1 = min(height - EDGE_KEEPOUT_UM, 5 * height / 6)
-    west_want = max(0.0, west_area - lane_x0 * (strip_y1 - strip_y0)) / middle_depth
-    east_want = max(0.0, east_area - (east_x - lane_x1) * (gap_y1 - gap_y0)) / middle_depth
-    scale = min(1.0, free_w / max(1.0, west_want + east_want))
-    spill = snap_down(west_want * scale, SITE_UM[0])
-    east_spill = snap_down(east_want * scale, SITE_UM[0])
-    grow = max(0.0, west_area - spill * middle_depth - lane_x0 * (strip_y1 - strip_y0)) / max(1.0, lane_x0)
-    strip_y0, strip_y1 = max(EDGE_KEEPOUT_UM, strip_y0 - grow / 2), min(height - EDGE_KEEPOUT_UM, strip_y1 + grow / 2)
-    grow = max(0.0, east_area - east_spill * middle_depth - (east_x - lane_x1) * (gap_y1 - gap_y0)) / (east_x - lane_x1)
-    gap_y0, gap_y1 = max(EDGE_KEEPOUT_UM, gap_y0 - grow / 2), min(height - EDGE_KEEPOUT_UM, gap_y1 + grow / 2)
-    regions["west_units"] = [(0.0, strip_y0, lane_x0, strip_y1), (lane_x0, middle_y0, lane_x0 + spill, middle_y1)]
-    regions["east_units"] = [(lane_x1, gap_y0, east_x, gap_y1), (lane_x1 - east_spill, middle_y0, lane_x1, middle_y1)]
+    # East column: the phase buffer beside the slab with its top edge level with the slab's, so that the
+    # wires that leave the slab northwards find the east column open, and each output FIFO beside the
+    # lane pair that writes it.
+    phase_y = align_strap(slab_y1 - phase_h)
+    placements.append(("phase", None, snap(east_x + east_macro_w - phase_w, SITE_UM[0]), phase_y, "R90"))
+    # The FIFOs are turned by R270, so that the write data face the lanes and the read data face the
+    # output pins, and their lower ring sides sit under straps like the phase buffer's.
+    pair_channels = []
+    for pair in range(0, lanes, 2):
+        pair_channels.append((bands[pair] + bands[min(pair + 1, lanes - 1)] + solve_h) / 2)
+    fifo_x = snap(east_x + east_macro_w - fifo_turned_w, SITE_UM[0])
+    for order, channel_centre in enumerate(pair_channels):
+        y = channel_centre
+        if order == 0:
+            y = max(y, phase_y + phase_h + MACRO_SPACING_UM)
+            y = min(y, height - EDGE_KEEPOUT_UM - fifo_turned_h)
+        else:
+            y = min(y, phase_y - MACRO_SPACING_UM - fifo_turned_h)
+            y = max(y, EDGE_KEEPOUT_UM)
+        y = align_strap(y)
+        if order == 0 and y < phase_y + phase_h + MACRO_SPACING_UM:
+            y = round(y + MET5_PITCH_UM, 3)
+        if order > 0 and y + fifo_turned_h > phase_y - MACRO_SPACING_UM:
+            y = round(y - MET5_PITCH_UM, 3)
+        placements.append(("fifo", order, fifo_x, y, "R270"))
+
+    verify(placements, macro_size, width, height)
+    output_box = (east_x + east_macro_w, phase_y - 2 * MACRO_SPACING_UM, width, phase_y + phase_h + 2 * MACRO_SPACING_UM)
+
+    lane_x0, lane_x1 = solve_x, knot_x + solve_w
+    regions = {
+        "west_units": [(0.0, slab_y0, slab_split, slab_y1)],
+        "east_units": [(slab_split, slab_y0, east_x, slab_y1)],
+        "output_units": [output_box],
+    }
 
     lane_boxes = {}
     for index in range(lanes + 1):
         y0 = bands[index] + solve_h if index < lanes else 0.0
         y1 = bands[index - 1] if index > 0 else height
         lane_boxes[index] = [lane_x0, y0, lane_x1, y1]
-    lane_boxes[middle_channel][0] = lane_x0 + spill
-    lane_boxes[middle_channel][2] = lane_x1 - east_spill
     pair_w = 100.0
     for pair in range(0, lanes, 2):
         index = pair + 1
@@ -323,18 +324,24 @@ def plan(cells, sizes, lanes):
         upper_lane, lower_lane = index - 1, index
         split = y0
         if lower_lane < lanes:
-            left = max(x0, snap(solve_x + solve_w / 2, SITE_UM[0]))
-            right = min(x1, snap(knot_x + solve_w / 2, SITE_UM[0]))
+            # The recursion closes in one cycle, so its cluster is kept compact around the middle gap.
+            gap_centre = solve_x + solve_w + middle_w / 2
+            left = max(x0, snap(gap_centre - LOOP_CLUSTER_UM / 2, SITE_UM[0]))
+            right = min(x1, snap(gap_centre + LOOP_CLUSTER_UM / 2, SITE_UM[0]))
             depth = areas[("north", lower_lane)] * GROWTH / CHANNEL_DENSITY / (right - left)
             split = y1 if upper_lane < 0 else snap_up(y0 + max(depth, 40.0), SITE_UM[1])
+            if index == middle_channel:
+                split = slab_y0
             regions[f"lane_{lower_lane}_backward"] = [(left, y0, right, split)]
+        if index == middle_channel:
+            split = slab_y1
         if upper_lane >= 0:
-            share_forward = areas[("forward", upper_lane)] / max(1.0, areas[("south", upper_lane)])
-            divide = min(max(x0 + 100.0, snap(x0 + (x1 - x0) * share_forward, SITE_UM[0])), x1 - 100.0)
+            forward_w = areas[("forward", upper_lane)] * GROWTH / CHANNEL_DENSITY / max(1.0, y1 - split)
+            divide = snap(x0 + max(LOOP_CLUSTER_UM / 2, forward_w), SITE_UM[0])
             regions[f"lane_{upper_lane}_forward"] = [(x0, split, divide, y1)]
             regions[f"lane_{upper_lane}_evaluator"] = [(divide, split, x1, y1)]
 
-    region_area = {"west_units": areas[("west", None)], "east_units": areas[("east", None)]}
+    region_area = {"west_units": areas[("west", None)], "east_units": areas[("east", None)], "output_units": areas[("output", None)]}
     for lane in range(lanes):
         region_area[f"lane_{lane}_backward"] = areas[("north", lane)]
         region_area[f"lane_{lane}_forward"] = areas[("forward", lane)]
@@ -363,6 +370,9 @@ def plan(cells, sizes, lanes):
         "core": [width, height],
         "margin": margin,
         "columns": {"west": solve_x, "middle": knot_x - solve_x - solve_w, "east": east_x - knot_x - solve_w},
+        "slab": [0.0, slab_y0, east_x, slab_y1],
+        "gaps": [[solve_x + solve_w, knot_x], [knot_x + solve_w, east_x]],
+        "bands": [[y, y + solve_h] for y in bands],
         "placements": placements,
         "channels": channels,
         "units": {f"{kind}{'' if lane is None else lane}": area for (kind, lane), area in sorted(areas.items(), key=str)},
@@ -419,13 +429,26 @@ def write_tcl(path, result, roles, margin):
     ]
     x0 = result["lane_span"][0] + margin[0]
     x1 = result["lane_span"][1] + margin[0]
+    slab = result["slab"]
     for channel in result["channels"]:
-        y0 = channel["y0"] + margin[1]
-        y1 = channel["y1"] + margin[1]
-        for left in (x0, x1 - MOUTH_UM):
+        spans = [(channel["y0"], channel["y1"])]
+        if channel["y0"] < slab[1] < channel["y1"]:
+            spans = [(channel["y0"], slab[1]), (slab[3], channel["y1"])]
+        for low, high in spans:
+            for left in (x0, x1 - MOUTH_UM):
+                box = (left, low + margin[1], left + MOUTH_UM, high + margin[1])
+                lines.append(
+                    "[odb::dbBlockage_create $block "
+                    + " ".join(f"[expr {{round({value:.3f} * $dbu)}}]" for value in box)
+                    + "] setSoft"
+                )
+    lines += ["# The gaps beside each band keep room for the wires that climb them."]
+    for gap_x0, gap_x1 in result["gaps"]:
+        for band_y0, band_y1 in result["bands"]:
+            box = (gap_x0 + margin[0], band_y0 + margin[1], gap_x1 + margin[0], band_y1 + margin[1])
             lines.append(
                 "[odb::dbBlockage_create $block "
-                + " ".join(f"[expr {{round({value:.3f} * $dbu)}}]" for value in (left, y0, left + MOUTH_UM, y1))
+                + " ".join(f"[expr {{round({value:.3f} * $dbu)}}]" for value in box)
                 + "] setSoft"
             )
     lines += [
@@ -480,14 +503,14 @@ def write_tcl(path, result, roles, margin):
         "",
     ]
     lanes = len(result["channels"]) - 1
-    patterns = {"west_units": WEST_UNITS, "east_units": EAST_UNITS}
+    patterns = {"west_units": WEST_UNITS, "east_units": EAST_UNITS, "output_units": OUTPUT_UNITS}
+    for pair in range(lanes // 2):
+        patterns[f"pair_{pair}"] = rf"^pair_\w+\[{pair}\]"
     for lane in range(lanes):
         lane_pattern = LANE_TCL.replace(r"(\d+)", str(lane)) + r"\D"
         patterns[f"lane_{lane}_backward"] = f"{lane_pattern}.*({NORTH_OF_BAND.pattern})"
         patterns[f"lane_{lane}_forward"] = f"{lane_pattern}.*({FORWARD.pattern})"
         patterns[f"lane_{lane}_evaluator"] = f"^(?!.*({NORTH_OF_BAND.pattern}|{FORWARD.pattern})).*{lane_pattern}"
-    for pair in range(lanes // 2):
-        patterns[f"pair_{pair}"] = rf"^pair_\w+\[{pair}\]"
     lines += [
         "",
         "# UNIT REGIONS",
