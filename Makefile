@@ -127,14 +127,62 @@ check-layout: $(BUILD)/place/rsmp.def
 	python3 scripts/check_layout.py --def $(BUILD)/place/rsmp.def --floorplan $(BUILD)/floorplan/floorplan.json \
 		--config flow/config.mk --lef $(LAYOUT_LEFS) --fault $(BUILD)/check_layout
 
-# Worst paths of the latest database, at both corners, with wires estimated from placement.
-LATEST_DB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb))
+# Worst paths at placement, at both corners, with wires estimated from placement.
+SRAM_RUN_LIBS = $(foreach name,$(SRAM_NAMES),$(BUILD)/platform/$(name).lib)
 timing: $(BUILD)/place/rsmp.def
 	mkdir -p $(BUILD)/timing
-	CELL_LIB_DIR=$(CELL_DIR)/lib SRAM_LIBS="$(foreach name,$(SRAM_NAMES),$(BUILD)/platform/$(name).lib)" \
-		DB_IN=$(LATEST_DB) SDC_IN=constraints/rsmp_func.sdc FAILING=$(BUILD)/timing/failing_paths.tsv \
+	CELL_LIB_DIR=$(CELL_DIR)/lib SRAM_LIBS="$(SRAM_RUN_LIBS)" \
+		DB_IN=$(RESULTS)/3_place.odb SDC_IN=constraints/rsmp_func.sdc FAILING=$(BUILD)/timing/failing_paths.tsv \
 		$(LAYOUT_TCL) scripts/placed_timing.tcl > $(BUILD)/timing/timing.rpt
 	grep -E '^(tns|wns|worst slack)' $(BUILD)/timing/timing.rpt
+
+# SCAN SHIFT, RESET AND TARGET CHECKS
+CELL_MODELS = $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
+SCAN_DB = $(lastword $(RESULTS)/3_place.odb $(wildcard $(RESULTS)/6_final.odb))
+CLOCK_DB = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb))
+CLOCK_REPORT = $(if $(CLOCK_DB),$(BUILD)/clocks/clocks.rpt)
+
+.PHONY: scan-flush reset-xcheck check-targets own-checks
+
+# The netlist of the latest database, with its scan chains.
+$(BUILD)/scan_flush/rsmp.v: $(SCAN_DB)
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
+	$(LAYOUT_TCL) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log
+
+scan-flush: $(BUILD)/scan_flush/rsmp.v
+	python3 scripts/scan_flush.py --netlist $< --cells $(CELL_MODELS) --simulator '$(SIMULATE)' \
+		--work $(BUILD)/scan_flush --fault $(BUILD)/scan_flush/damaged
+
+reset-xcheck:
+	python3 scripts/reset_xcheck.py --rtl $(RTL_LIST) --cells $(CELL_MODELS) --simulator '$(SIMULATE)' \
+		--work $(BUILD)/reset_xcheck --fault
+
+# Insertion delay and skew per clock, once the tree exists; extracted wires once the layout is finished.
+$(BUILD)/clocks/clocks.rpt: $(CLOCK_DB)
+	mkdir -p $(@D)
+	CELL_LIB_DIR=$(CELL_DIR)/lib SRAM_LIBS="$(SRAM_RUN_LIBS)" DB_IN=$< SDC_IN=constraints/rsmp_func.sdc \
+		$(if $(wildcard $(RESULTS)/6_final.spef),SPEF_IN=$(RESULTS)/6_final.spef) REPORT=$@ \
+		$(LAYOUT_TCL) scripts/clock_report.tcl > $(@D)/clock_report.log
+
+check-targets: reset-xcheck $(LATEST_DEF) $(CLOCK_REPORT)
+	python3 scripts/check_targets.py --def $(LATEST_DEF) --floorplan $(BUILD)/floorplan/floorplan.json \
+		--lef $(LAYOUT_LEFS) $(if $(CLOCK_REPORT),--clocks $(CLOCK_REPORT)) \
+		--bench-log $(BUILD)/reset_xcheck/rtl/simulation.log --fault $(BUILD)/check_targets
+
+own-checks:
+	scripts/run_checks.sh \
+		"layout=$(MAKE) --no-print-directory check-layout" \
+		"scan=$(MAKE) --no-print-directory scan-flush" \
+		"targets=$(MAKE) --no-print-directory check-targets"
+
+# SIGN-OFF
+# Every result from the committed files to GDS, then the whole sign-off in both modes and the project's
+# own checks.
+.PHONY: signoff
+signoff: final
+	signoff run signoff/rsmp.toml --out build/signoff/rsmp; status=$$?; \
+		$(MAKE) --no-print-directory own-checks equivalence && exit $$status
 
 early: $(BUILD)/place/rsmp.def
 	signoff run signoff/rsmp.toml --early $(BUILD)/place/rsmp.def
@@ -143,13 +191,19 @@ clean:
 	rm -rf $(BUILD)
 
 # CONTINUOUS INTEGRATION
-# The function checks, then the layout at full size as far as the flow goes today (placement), the
-# early sign-off run on the placed DEF and the layout check with its damaged copy.
+# The function checks, the layout at full size to GDS, the early run on the placed DEF, the routed
+# layout's timing, routing, placement and grid checks (a miss passes only where signoff/pending lists
+# it), equivalence, and the project's own checks, each with its damaged copy.
 .PHONY: ci
 ci:
 	@for tool in $(TEAM_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	scripts/run_checks.sh \
-		"function=signoff run signoff/rsmp.toml --only lock,design,bench,mutants --out build/signoff/function" \
-		"place=$(MAKE) --no-print-directory place" \
+		"function=signoff run signoff/rsmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/function" \
+		"flow=$(MAKE) --no-print-directory final" \
 		"early=$(MAKE) --no-print-directory early" \
-		"layout=$(MAKE) --no-print-directory check-layout"
+		"routed=signoff run signoff/rsmp.toml --only timing,routing,placement,grid --out build/signoff/routed" \
+		"equivalence=$(MAKE) --no-print-directory equivalence" \
+		"layout=$(MAKE) --no-print-directory check-layout" \
+		"reset=$(MAKE) --no-print-directory reset-xcheck" \
+		"scan=$(MAKE) --no-print-directory scan-flush" \
+		"targets=$(MAKE) --no-print-directory check-targets"
