@@ -50,7 +50,10 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
 # SYNTHESIS
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is. Stages of an
+# earlier run are removed first, so that none is left behind for the check to read.
+file delete -force $::env(SYNTH_STAGES)
+synthesize -stages $::env(SYNTH_STAGES)
 report_results
 report_cell_usage -flat > $::env(SYNTH_REPORT_DIR)/cells.rpt
 report_design_area > $::env(SYNTH_REPORT_DIR)/area.rpt

@@ -9,7 +9,8 @@ SYNTH_ENV = SYNTH_TOP=rsmp \
 	SYNTH_LANES=$(LANES) \
 	SYNTH_SDC=constraints/rsmp_func.sdc \
 	SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
-	SYNTH_REPORT_DIR=$(BUILD)/synth
+	SYNTH_REPORT_DIR=$(BUILD)/synth \
+	SYNTH_STAGES=$(BUILD)/synth/stages
 SYNTHESIZE = $(SYNTH_ENV) gatesyn tools/synth.tcl
 
 # LAYOUT
@@ -22,5 +23,27 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LAYOUT_THREADS)
 LAYOUT_TCL = $(ROUTER_EXE) -no_init -exit -threads $(LAYOUT_THREADS)
 
+# EQUIVALENCE
+# Every proof runs against the RTL with the stages of the synthesis run. The scan outputs are taken
+# off both sides and scan_en and scan_mode are held low, so the chains are not part of the claim.
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET ?= 900
+EQUIVALENCE = python3 tools/equivalence.py \
+	--work $(BUILD)/equivalence \
+	--stages $(BUILD)/synth/stages \
+	--file-list $(RTL_LIST) \
+	--top rsmp \
+	--parameters LANES=$(LANES) \
+	--liberty $(SLOW_CELLS) $(SRAM_SLOW_LIBS) \
+	--clocks clk adc_clk cfg_clk \
+	--constants scan_en=0 scan_mode=0 \
+	--remove-outputs scan_out \
+	--threads $(EQUIVALENCE_THREADS) \
+	--budget $(EQUIVALENCE_BUDGET)
+
 # PRESENCE
 TEAM_TOOLS = gatesyn laypnr poppy eqcheck
+
+# SIMULATION
+# Command of the check scripts: {list} is a file list, {top} the bench's top module.
+SIMULATE = poppy sim -f {list} --top {top} --threads 4
