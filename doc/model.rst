@@ -155,14 +155,15 @@ Cases
      - Points
      - Exercises
    * - ``workload``
-     - 5,272
-     - 3,000
-     - 3,724
+     - 9,972
+     - 7,700
+     - 9,710
      - throughput and power activity. The auxiliary fringe chirps from
        0.1225 to 0.1275 cycles per sample, the lanes are band-limited to
        0.04 cycles per sample at a peak of 1,950 codes, and ``GRID_STEP`` is
-       0x1910. The stream asks for 0.983 points per core cycle, and its
-       busiest block for 291 points, the 291 core cycles of a block
+       0x191A. The stream asks for 0.981 points per core cycle, and its
+       busiest block for 291 points, the 291 core cycles of a block. At 35
+       blocks the stream takes the block number past 32
    * - ``breaks``
      - 9,331
      - 500, 520, 540, 600, 460

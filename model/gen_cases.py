@@ -61,7 +61,7 @@ def fringe_signal(count, generator, start_frequency, end_frequency=None, amplitu
 
 def workload_case():
     generator = signals.make_generator(101)
-    count = 3000
+    count = 7700
     aux = fringe_signal(count, generator, 0.1225, 0.1275)
     lanes = lane_signals(count, generator)
 

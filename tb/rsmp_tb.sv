@@ -51,7 +51,7 @@ module rsmp_tb;
   typedef enum int {CHECK_NONE, CHECK_EXACT, CHECK_ORDERED, CHECK_PREFIX} check_t;
   typedef enum int {READY_HIGH, READY_STALL, READY_RANDOM} ready_t;
   typedef enum int {OVERRUN_NEVER, OVERRUN_ALWAYS, OVERRUN_MAYBE} overrun_t;
-  typedef enum int {DISRUPT_NONE, DISRUPT_CORE, DISRUPT_ADC, DISRUPT_CFG, DISRUPT_ALL} disrupt_t;
+  typedef enum int {DISRUPT_NONE, DISRUPT_CORE, DISRUPT_ADC, DISRUPT_CFG, DISRUPT_ALL, DISRUPT_FROZEN} disrupt_t;
 
   // PORTS
   logic                  clk;
@@ -123,6 +123,7 @@ module rsmp_tb;
   real clk_period;
   realtime clk_edge_time;
   realtime cfg_edge_time;
+  bit clk_stopped;
   bit core_armed;
   bit cfg_armed;
 
@@ -158,6 +159,7 @@ module rsmp_tb;
   int window_best;
 
   realtime ack_time;
+  int ack_cycles;
   realtime reset_time;
   logic ack_before;
   bit reset_in_cycle;
@@ -199,11 +201,12 @@ module rsmp_tb;
   // CLOCKS
   initial begin
     clk = 1'b0;
+    clk_stopped = 1'b0;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 9.62;
     if (!$value$plusargs("seed=%d", seed)) seed = 0;
     #(1.0 + phase_of(1, clk_period));
     forever begin
-      clk = 1'b1;
+      clk = !clk_stopped;
       #(clk_period / 2.0);
       clk = 1'b0;
       #(clk_period / 2.0);
@@ -391,9 +394,10 @@ module rsmp_tb;
   end
 
   // REGISTER ACCESS
-  // The request is raised at once, so the caller places it in the cfg_clk cycle it wants.
+  // The request is raised at once, so the caller places it in the cfg_clk cycle it wants. A hold keeps
+  // cfg_req high for that many cfg_clk cycles after cfg_ack, which the handshake allows.
   task automatic access_now(input logic write, input logic [7:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data);
+                            output logic [31:0] read_data, input int hold = 0);
     int cycles;
     cfg_write = write;
     cfg_addr = address;
@@ -407,7 +411,12 @@ module rsmp_tb;
     end while (cfg_ack !== 1'b1);
     read_data = cfg_rdata;
     ack_time = $realtime;
+    ack_cycles = cycles;
     if (!write && $isunknown(read_data)) fail($sformatf("read of 0x%02h returned %08h", address, read_data));
+    repeat (hold) begin
+      @(posedge cfg_clk);
+      if (cfg_ack !== 1'b1) fail($sformatf("cfg_ack fell while cfg_req was held for the access to 0x%02h", address));
+    end
     #(DRIVE_DELAY);
     cfg_req = 1'b0;
     cycles = 0;
@@ -565,6 +574,7 @@ module rsmp_tb;
   endtask
 
   // A reset in mid-traffic. A read is raised in the last cfg_clk cycle of the reset and held across its release.
+  // The frozen kind stops clk for the whole core reset, which in scan mode must act from the pin alone.
   task automatic disrupt();
     realtime released;
     logic [31:0] data;
@@ -573,19 +583,39 @@ module rsmp_tb;
     bit adc;
     bit configuration;
 
-    core = (disrupt_kind == DISRUPT_CORE || disrupt_kind == DISRUPT_ALL);
+    core = (disrupt_kind == DISRUPT_CORE || disrupt_kind == DISRUPT_ALL || disrupt_kind == DISRUPT_FROZEN);
     adc = (disrupt_kind == DISRUPT_ADC || disrupt_kind == DISRUPT_ALL);
     configuration = (disrupt_kind == DISRUPT_CFG || disrupt_kind == DISRUPT_ALL);
     address = (disrupt_kind == DISRUPT_CFG) ? ADDR_GRID_STEP : ADDR_STATUS;
 
-    wait (received >= disrupt_at);
+    wait (received >= disrupt_at || stim_line > stim_count);
+    if (received < disrupt_at)
+      fail($sformatf("case %s: %0d points by the end of the stimulus, the reset in traffic waits for %0d", case_name,
+                     received, disrupt_at));
     #(0.7 + phase_of(4, CFG_PERIOD));
     fork
       begin
+        if (disrupt_kind == DISRUPT_FROZEN) begin
+          @(negedge clk);
+          clk_stopped = 1'b1;
+        end
         if (core) check_mode = CHECK_NONE;
         if (adc) strict_until = $realtime;
         if (core || adc) stop_line = stim_line + 26 + AFTER_RESET_CYCLES;
-        pulse_resets(core, adc, configuration);
+        if (disrupt_kind == DISRUPT_FROZEN) begin
+          #(DRIVE_DELAY);
+          if (out_valid !== 1'b1) fail("out_valid is low just before the frozen reset, so the reset shows nothing");
+          reset_time = $realtime;
+          rst_n = 1'b0;
+          #(DRIVE_DELAY);
+          if (out_valid !== 1'b0) fail("out_valid did not fall at once when rst_n fell in scan mode");
+          #(RESET_LENGTH - DRIVE_DELAY);
+          rst_n = 1'b1;
+          #(DRIVE_DELAY);
+          clk_stopped = 1'b0;
+        end else begin
+          pulse_resets(core, adc, configuration);
+        end
         released = $realtime;
       end
       begin
@@ -678,7 +708,7 @@ module rsmp_tb;
              received, point_count, status, overruns, delta);
     if (mode == CHECK_PREFIX) $display("%0.3f ns: case %s: %0d points matched before the first difference", $realtime, name, cursor);
 
-    if (disrupt_kind == DISRUPT_CORE || disrupt_kind == DISRUPT_ALL) begin
+    if (disrupt_kind == DISRUPT_CORE || disrupt_kind == DISRUPT_ALL || disrupt_kind == DISRUPT_FROZEN) begin
       if (status !== 32'h0 || overruns !== 32'h0 || points !== 32'h0)
         fail($sformatf("case %s: registers not cleared by the core reset", name));
     end else if (disrupt_kind == DISRUPT_ADC) begin
@@ -806,6 +836,24 @@ module rsmp_tb;
     expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing every bit");
     drive_adc(HOLD_OFF_WAIT, 5'b00000);
 
+    // a stream that ends while the request of a clearing write is still held
+    fork
+      begin
+        drive_adc(300, 5'b11111);
+        drive_adc(20, 5'b00000);
+      end
+      begin
+        repeat (100) @(posedge adc_clk);
+        @(posedge cfg_clk);
+        #(DRIVE_DELAY);
+        access_now(1'b1, ADDR_STATUS, 32'hFFFFFFFF, data, 100);
+      end
+    join
+    expect_register(ADDR_STATUS, STREAM_BREAK, "STATUS after a stream end during a held clearing write");
+    write_register(ADDR_STATUS, 32'hFFFFFFFF);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing every bit");
+    drive_adc(HOLD_OFF_WAIT, 5'b00000);
+
     // unequal valids with no stream running
     drive_adc(1, 5'b11110);
     drive_adc(20, 5'b00000);
@@ -911,6 +959,107 @@ module rsmp_tb;
     disrupt_at = 400;
     run_case("workload", 1'b0, CHECK_EXACT, OVERRUN_NEVER);
     run_case("short", 1'b0, CHECK_EXACT, OVERRUN_NEVER);
+
+    test_scan_capture();
+  endtask
+
+  // SCAN CAPTURE
+  // With the synchronizers bypassed, the write side leaves reset at the first adc_clk edge u with the
+  // reset high and writes its break word there, so the hold-off covers edges u+1 to u+1024. A skew at
+  // u+1024 must be dropped silently and a sample at u+1025 must start a stream.
+  task automatic probe_hold_off(input bit core);
+    string what;
+    what = core ? "rst_n" : "adc_rst_n";
+    write_register(ADDR_STATUS, 32'hFFFFFFFF);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS before the hold-off probe");
+
+    @(posedge adc_clk);
+    #(5.0);
+    reset_time = $realtime;
+    if (core) rst_n = 1'b0;
+    else adc_rst_n = 1'b0;
+    repeat (26) @(posedge adc_clk);
+    #(5.0);
+    rst_n = 1'b1;
+    adc_rst_n = 1'b1;
+
+    drive_adc(1023, 5'b00000);
+    drive_adc(1, 5'b00110);
+    drive_adc(1, 5'b11111);
+    drive_adc(20, 5'b00000);
+    expect_register(ADDR_STATUS, STREAM_BREAK,
+                    $sformatf("STATUS after a skew and a sample at the end of the hold-off after %s", what));
+    drive_adc(HOLD_OFF_WAIT, 5'b00000);
+  endtask
+
+  task automatic test_scan_capture();
+    logic [31:0] data;
+    int slowest;
+
+    // values that the reset must clear
+    write_register(ADDR_GRID_STEP, 32'h00003A00);
+    write_register(ADDR_LOOP_GAIN, 32'h00050402);
+    write_register(ADDR_SPARE, 32'h2468ACE1);
+    read_register(ADDR_POINT_COUNT, data);
+    if (data == 32'h0) fail("POINT_COUNT is 0 before the scan-mode reset, so the reset shows nothing");
+
+    // every reset with clk stopped, and scan_mode raised while they are low
+    @(negedge clk);
+    clk_stopped = 1'b1;
+    fork
+      pulse_resets(1'b1, 1'b1, 1'b1);
+      begin
+        #(RESET_LENGTH / 2.0);
+        scan_mode = 1'b1;
+        scan_en = 1'b0;
+      end
+    join
+    #(DRIVE_DELAY);
+    clk_stopped = 1'b0;
+    expect_register(ADDR_ID, ID_VALUE, "ID in scan mode");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after a reset with clk stopped");
+    expect_register(ADDR_GRID_STEP, GRID_STEP_RESET, "GRID_STEP after a reset with clk stopped");
+    expect_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET, "LOOP_GAIN after a reset with clk stopped");
+    expect_register(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after a reset with clk stopped");
+    expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT after a reset with clk stopped");
+    expect_register(ADDR_SPARE, 32'h0, "SPARE after a reset with clk stopped");
+
+    // a request held across a configuration reset is as fast as any other
+    slowest = 0;
+    repeat (8) begin
+      read_register(ADDR_ID, data);
+      if (ack_cycles > slowest) slowest = ack_cycles;
+    end
+    @(posedge cfg_clk);
+    #(5.0);
+    fork
+      pulse_resets(1'b0, 1'b0, 1'b1);
+      begin
+        repeat (8) @(posedge cfg_clk);
+        #(DRIVE_DELAY);
+        access_now(1'b0, ADDR_SPARE, 32'h0, data);
+      end
+    join
+    if (data !== 32'h0) fail($sformatf("SPARE reads %08h across a configuration reset", data));
+    if (ack_cycles > slowest)
+      fail($sformatf("the access held across the configuration reset took %0d cfg_clk cycles, others at most %0d",
+                     ack_cycles, slowest));
+
+    // end of the hold-off after each reset of the write side
+    probe_hold_off(1'b1);
+    probe_hold_off(1'b0);
+    $display("%0.3f ns: scan-mode reset probes done", $realtime);
+
+    // traffic with a frozen core reset, then clean traffic
+    // The stall just before leaves the output FIFO full, so the reset lands while its reads are in flight.
+    ready_mode = READY_STALL;
+    stall_at = 1200;
+    stall_length = 120;
+    disrupt_kind = DISRUPT_FROZEN;
+    disrupt_at = stall_at + 16;
+    run_case("workload", 1'b1, CHECK_EXACT, OVERRUN_NEVER);
+    ready_mode = READY_HIGH;
+    run_case("gains", 1'b0, CHECK_EXACT, OVERRUN_NEVER);
   endtask
 
   task automatic test_stall(input bit long_stall);
