@@ -501,9 +501,12 @@ clock edge:
        dropped without effect unless its write has been made)
 
 The core's synchronized reset does not drive the core's flops itself. It
-clears a release flop in each large unit (the tracker, the scheduler, the knot
-selector, the output FIFO, each lane, and one for the rest), and each release
-flop drives only its own unit, so the recovery paths stay inside a unit. All
+clears a release flop (``rsmp_reset_leaf``) in each large unit: the tracker
+(``u_tracker_reset``), the scheduler (``u_block_sched_reset``), the knot
+selector (``u_knot_select_reset``), the output FIFO (``u_out_fifo_reset``),
+each lane (``g_lane[i].u_reset_leaf``) and one for the rest (``u_top_reset``).
+Each release flop drives only its own unit, so the recovery paths stay inside
+a unit. All
 of them are released by the same edge, one core cycle after the
 synchronizer's, so every core flop leaves reset three edges after ``rst_n``
 rises.
@@ -524,12 +527,34 @@ by location after the first global placement. ``scan_out`` is tied low in the
 RTL.
 
 Clock gates (``rsmp_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``) are placed
-per unit: each lane's solvers and evaluator, the tracker, and the selector
-with its divider and weights. The test enable is ``scan_en``, so the gates are
-transparent during shift. Each enable is the unit's activity (stream,
-samples, passes, reads, points) held for a few cycles after the last of it.
-The output FIFO is not gated yet: its macros need the free clock and its
-flops share the module, so it needs a second clock port first.
+per unit: each lane's solvers and evaluator, the tracker, the selector with
+its divider and weights, and the output FIFO's read capture and prefetch
+queue. The test enable is ``scan_en``, so the gates are transparent during
+shift. Each enable is the unit's activity, held for a fixed number of core
+cycles after the last cycle of it. Once that hold has run out, the unit's
+clock stops until its activity starts again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Activity
+     - Hold
+   * - tracker (``u_tracker_gate``)
+     - a stream running, or a sample word from the crossing
+     - 7 cycles, for the last tags after a stream end
+   * - selector (``u_select_gate``)
+     - a stream running, or the selector busy with a block
+     - 7 cycles
+   * - each lane (``u_clock_gate`` in ``rsmp_lane``)
+     - a stream, a sample or stream end, a pass under way or written, a
+       solve or knot read, a point
+     - 15 cycles, for the evaluator and forward write tails
+   * - output queue (``u_queue_gate`` in ``rsmp_out_fifo``)
+     - a read in flight, or a point in the queue
+     - none
+
+The output FIFO's macros, pointers and counters stay on the free clock.
 
 Reference model
 ---------------

@@ -590,14 +590,15 @@ module rsmp #(
   rsmp_out_fifo #(
     .LANES (LANES)
   ) u_out_fifo (
-    .clk        (clk),
-    .rst_n      (fifo_rst_n),
-    .in_valid   (point_written),
-    .in_data    (point_data),
-    .free_slots (free_slots),
-    .out_valid  (out_valid),
-    .out_data   (out_data),
-    .out_ready  (out_ready)
+    .clk         (clk),
+    .rst_n       (fifo_rst_n),
+    .test_enable (scan_en),
+    .in_valid    (point_written),
+    .in_data     (point_data),
+    .free_slots  (free_slots),
+    .out_valid   (out_valid),
+    .out_data    (out_data),
+    .out_ready   (out_ready)
   );
 
 endmodule

@@ -4,6 +4,7 @@ module rsmp_out_fifo #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic                in_valid,
   input  logic [16*LANES-1:0] in_data,
   output logic [8:0]          free_slots,
@@ -78,7 +79,20 @@ module rsmp_out_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // QUEUE CLOCK GATE
+  // The capture and queue registers need the clock only while a read is in
+  // flight or the queue holds a point. The enable comes from flops alone, so
+  // out_ready reaches no gate either.
+  logic queue_clk;
+
+  rsmp_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (read_pending || capture_valid || out_valid),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     capture_data <= read_data;
   end
 
@@ -109,7 +123,7 @@ module rsmp_out_fifo #(
 
   // Each entry shifts down on a transfer and takes the captured word at the
   // first free place.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < QUEUE; i++) begin
       if (pop) begin
         if (capture_valid && 3'(i) == queue_count - 3'd1) begin
