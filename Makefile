@@ -176,6 +176,26 @@ own-checks:
 		"scan=$(MAKE) --no-print-directory scan-flush" \
 		"targets=$(MAKE) --no-print-directory check-targets"
 
+# EQUIVALENCE
+# The synthesized netlist and the flow's last netlist (routed, else placed) are proved against the
+# RTL. A copy of the last one with one gate of the register file's read path changed must fail.
+LAYOUT_NETLIST = $(firstword $(wildcard $(RESULTS)/6_final.v) $(BUILD)/equivalence/placed.v)
+EQUIVALENCE_DAMAGE = --unit u_regs --index 1
+.PHONY: equivalence
+
+$(BUILD)/equivalence/placed.v: $(RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
+	$(LAYOUT_TCL) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log
+
+equivalence: $(BUILD)/synth/rsmp.v $(LAYOUT_NETLIST)
+	$(EQUIVALENCE) --name synth --netlist $(BUILD)/synth/rsmp.v
+	$(EQUIVALENCE) --name layout --netlist $(LAYOUT_NETLIST)
+	python3 scripts/mutate_netlist.py --netlist $(LAYOUT_NETLIST) --out $(BUILD)/equivalence/damaged.v \
+		$(EQUIVALENCE_DAMAGE) > $(BUILD)/equivalence/damaged.txt
+	$(EQUIVALENCE) --name damaged --netlist $(BUILD)/equivalence/damaged.v \
+		--expect-difference "$$(cut -f1 $(BUILD)/equivalence/damaged.txt)"
+
 # SIGN-OFF
 # Every result from the committed files to GDS, then the whole sign-off in both modes and the project's
 # own checks.
