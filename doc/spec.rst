@@ -544,8 +544,8 @@ clock stops until its activity starts again:
      - a stream running, or a sample word from the crossing
      - 7 cycles, for the last tags after a stream end
    * - selector (``u_select_gate``)
-     - a stream running, or the selector busy with a block
-     - 7 cycles
+     - a stream running; the selector busy with a block
+     - 7 cycles after the stream; none after the selector is no longer busy
    * - each lane (``u_clock_gate`` in ``rsmp_lane``)
      - a stream, a sample or stream end, a pass under way or written, a
        solve or knot read, a point
