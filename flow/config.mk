@@ -32,6 +32,10 @@ export FASTROUTE_TCL = flow/layers.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 
 # PLACEMENT
+# Repairs keep a fifth of the slew limit in hand, which sign-off's extraction took up by 4 to 10% on
+# long nets.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_reorder.tcl
@@ -53,3 +57,4 @@ export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/post_detail_route.tcl

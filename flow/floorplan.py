@@ -6,6 +6,12 @@ import re
 from collections import defaultdict
 from pathlib import Path
 
+# OUTLINE
+# Fixed at RTL freeze from the frozen netlist (0.4581 mm2 of cells and 2.9423 mm2 of macros at 58%),
+# so that later netlists keep the die. Empty, the outline follows the netlist as below.
+FROZEN_CORE_UM = (2165.68, 2706.40)
+FROZEN_MARGIN_UM = (19.78, 19.04)
+
 # TARGETS
 START_UTILIZATION = 0.58
 ASPECT = 1.25                   # core height over width
@@ -144,6 +150,8 @@ def classify_macros(cells, lanes):
 
 
 def outline(std_area, macro_area, least_width=0.0):
+    if FROZEN_CORE_UM:
+        return FROZEN_CORE_UM[0], FROZEN_CORE_UM[1], list(FROZEN_MARGIN_UM)
     core_area = (std_area + macro_area) / START_UTILIZATION
     width = snap(max(math.sqrt(core_area / ASPECT), least_width), SITE_UM[0])
     height = snap(core_area / width, SITE_UM[1])
