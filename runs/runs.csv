@@ -5,3 +5,10 @@ r03,2026-12-22,draft,placement,-2.13,-447.79,0.05,302136,,,r02_r04_placement.rst
 r04,2026-12-22,65368ae,global route (stopped),-6.14,-893.10,0.11,21484,,450364,r02_r04_placement.rst
 r05,2026-12-22,a2d84a1,global route (stopped),-2.54,-250.80,0.12,19760,,456000,r05_gain_copy_weight_stage.rst
 r06,2026-12-23,a2d84a1,global route,-1.28,-158.67,0.15,552,,456000,r06_strip_widths_trial.rst
+r07,2026-12-23,a2d84a1,global route,-1.20,-56.09,0.03,1599,,450400,r07_r13_slab_floorplan.rst
+r13,2026-12-23,1752d0d,detailed route (trial),-2.60,-241.76,0.06,2748,0,453200,r07_r13_slab_floorplan.rst
+r14,2026-12-23,1752d0d,detailed route (trial),-0.39,-5.09,0.05,765,0,453200,r14_local_reset_release.rst
+r15,2026-12-23,1752d0d,GDS and whole sign-off,-0.39,-5.09,0.05,410,0,453200,r15_first_full_pass.rst
+r18,2026-12-23,1752d0d,GDS,-0.39,-5.09,0.05,119,0,453200,r16_r29_tree_and_limits.rst
+r22,2026-12-23,f70c770,GDS,-0.19,-0.65,0.06,188,0,458100,r16_r29_tree_and_limits.rst
+r29,2026-12-23,f70c770,GDS and whole sign-off,-0.22,-0.78,0.05,221,0,458100,r16_r29_tree_and_limits.rst

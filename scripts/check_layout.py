@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 import floorplan  # noqa: E402
 
 ORIENTATION = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
-EXPECTED_ORIENTATION = {"solve": "R0", "knot": "MX", "phase": "R90", "fifo": "R0"}
+EXPECTED_ORIENTATION = {"solve": "R0", "knot": "MX", "phase": "R90", "fifo": "R270"}
 SIDES = [
     (re.compile(r"^adc_"), "west"),
     (re.compile(r"^out_"), "east"),

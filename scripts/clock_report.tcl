@@ -20,6 +20,10 @@ if {[info exists ::env(DB_IN)]} {
 }
 read_sdc $::env(SDC_IN)
 set_propagated_clock [all_clocks]
+
+# The tree's own spread is measured without the 5% derates, which the timing checks apply to every
+# path and which would otherwise widen the range by a tenth of the latency.
+unset_timing_derate
 if {[info exists ::env(SPEF_IN)]} {
     read_spef $::env(SPEF_IN)
 } else {
