@@ -99,13 +99,18 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/rsmp.gds
 
 # HAND-OFF VIEWS
-# The timing views are written one corner at a time, so the fast view gets fast clock-to-output times.
+# The timing views are written one corner at a time, so the fast view gets fast clock-to-output times,
+# and from the final SDC without its driving cells, which name the slow library and would be counted
+# into every arc of the model.
 views: $(RESULTS)/6_final.gds
-	mkdir -p $(BUILD)/views
+	mkdir -p $(BUILD)/views $(BUILD)/abstract
+	cp $(RESULTS)/6_final.sdc $(BUILD)/abstract/6_final_flow.sdc
+	grep -v '^set_driving_cell' $(BUILD)/abstract/6_final_flow.sdc > $(RESULTS)/6_final.sdc
 	$(LAYOUT) CORNERS=slow do-generate_abstract
 	cp $(RESULTS)/rsmp_slow.lib $(BUILD)/views/rsmp_ss_100C_1v60.lib
 	$(LAYOUT) CORNERS=fast do-generate_abstract
 	cp $(RESULTS)/rsmp_fast.lib $(BUILD)/views/rsmp_ff_n40C_1v95.lib
+	cp $(BUILD)/abstract/6_final_flow.sdc $(RESULTS)/6_final.sdc
 	cp $(RESULTS)/rsmp.lef $(BUILD)/views/rsmp.lef
 	cp $(RESULTS)/6_final.gds $(BUILD)/views/rsmp.gds
 	cp $(RESULTS)/6_final.v $(BUILD)/views/rsmp.v
