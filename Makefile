@@ -6,6 +6,7 @@ LAYOUT_THREADS ?= 8
 SIGNOFF_HOME ?= /opt/signoff
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 
 # KIT
 CELL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
