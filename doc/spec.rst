@@ -649,10 +649,34 @@ macros over the core area, at about 1.3:1 and within 7 mm2 with the die
 margin.
 
 The macros take 2.94 mm2 (nine 683.1 x 416.54 um and two 479.78 x 397.5 um).
-With the planned 1.00 mm2 of synthesized cells, (2.94 + 1.00) / 0.58 gives a
-core of 6.80 mm2. The first floorplan is portrait, about 2.29 mm wide and
-2.97 mm tall, so that the channels between lane bands are about 260 um deep.
-The final figures are in *Wimereux-RSMP integration notes* and the README.
+The plan assumed 1.00 mm2 of synthesized cells, which would give a core of
+(2.94 + 1.00) / 0.58 = 6.80 mm2. The frozen RTL synthesizes to 44,806 cells
+and 0.4581 mm2, so the outline is smaller:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Core area
+     - (0.4581 + 2.9423) mm2 / 0.58
+     - 5.861 mm2
+   * - Core
+     - width sqrt(5.861 / 1.25), on the 0.46 um site; height the rest, on
+       the 2.72 um row
+     - 2165.68 x 2706.40 um (1.25:1)
+   * - Die margin
+     - the largest whole number of sites and rows up to 20 um
+     - 19.78 um in x, 19.04 um in y
+   * - Die
+     - core and margins
+     - 2205.24 x 2744.48 um, 6.052 mm2 (limit 7 mm2)
+
+An aspect of 1.25 rather than 1.3 leaves the two lane columns, the east
+column and the two gaps 131 um each, which routing needs; at 1.3 the gaps
+would be 100 um. The outline is fixed in the floorplan script from RTL freeze
+on, so that the ECO netlists keep it.
 
 - Four lane bands are stacked north to south. Each has its solve buffer at
   the west keep-out and its knot buffer to the east, mirrored (MX), so that
@@ -697,6 +721,17 @@ macro grid. For the drop analysis the chip feeds every met5 strap at both
 ends (west and east edges), each SRAM adds 6 mW, and the limit is 3% per
 rail. The core clock enters at the south centre, and its tree balances the
 SRAM clock pins with the flops.
+
+RTL freeze
+----------
+
+The RTL is frozen from this revision of the specification on, with the
+outline above. The first full layout and sign-off run asked for the last
+changes: the local reset release flops, the output queue's clock gate and the
+timing changes in the tracker, solvers, evaluator and selector. Coverage is
+met (90% of lines and branches). A later RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and the two functional
+changes are made as ECOs on the routed base design.
 
 ECO provisions
 --------------
