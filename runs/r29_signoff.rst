@@ -48,6 +48,16 @@ Results
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL rsmp-base (not signed off): 28 passed; failed: antenna
 
+With the antenna item in ``signoff/pending``, the whole run was made again
+on commit ``f7a4f4b`` (54 minutes)::
+
+    OPEN  antenna      0 of 1 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN rsmp-base (not signed off): 29 passed; open: antenna; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` check holds the figures within 2% of the first run's.
+
 Figures of the run (``runs/signoff.csv`` records them):
 
 .. list-table::
