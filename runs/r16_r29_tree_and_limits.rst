@@ -110,3 +110,8 @@ Every run routed with no router DRC violation and passed sign-off's
 r27 and failed on one SRAM address net in r28 and r29. Placed timing of
 r22: WNS -0.19 ns, TNS -0.65 ns, five endpoints (the tracker's first CORDIC
 stage and two solver loops).
+
+Placed timing was measured (``make timing``'s script on the placement
+database) only for r22, r24 and r29 in this series; ``runs/runs.csv`` leaves
+the timing columns empty for the other runs. Overflow is the global route's
+last figure, and DRC the router's violation count after detailed routing.

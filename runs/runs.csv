@@ -6,9 +6,25 @@ r04,2026-12-22,65368ae,global route (stopped),-6.14,-893.10,0.11,21484,,450364,r
 r05,2026-12-22,a2d84a1,global route (stopped),-2.54,-250.80,0.12,19760,,456000,r05_gain_copy_weight_stage.rst
 r06,2026-12-23,a2d84a1,global route,-1.28,-158.67,0.15,552,,456000,r06_strip_widths_trial.rst
 r07,2026-12-23,a2d84a1,global route,-1.20,-56.09,0.03,1599,,450400,r07_r13_slab_floorplan.rst
+r08,2026-12-23,a2d84a1,global route,,,,1422,,450400,r07_r13_slab_floorplan.rst
+r09,2026-12-23,a2d84a1,global route,,,,1869,,450400,r07_r13_slab_floorplan.rst
+r10,2026-12-23,a2d84a1,global route (stopped),,,,2808,,450400,r07_r13_slab_floorplan.rst
+r11,2026-12-23,draft,global route,,,,4809,,,r07_r13_slab_floorplan.rst
+r12,2026-12-23,draft,global route,,,,3585,,,r07_r13_slab_floorplan.rst
 r13,2026-12-23,1752d0d,detailed route (trial),-2.60,-241.76,0.06,2748,0,453200,r07_r13_slab_floorplan.rst
 r14,2026-12-23,1752d0d,detailed route (trial),-0.39,-5.09,0.05,765,0,453200,r14_local_reset_release.rst
 r15,2026-12-23,1752d0d,GDS and whole sign-off,-0.39,-5.09,0.05,410,0,453200,r15_first_full_pass.rst
-r18,2026-12-23,1752d0d,GDS,-0.39,-5.09,0.05,119,0,453200,r16_r29_tree_and_limits.rst
+r16,2026-12-23,draft,GDS,,,,4752,0,458100,r16_r29_tree_and_limits.rst
+r17,2026-12-23,draft,GDS,,,,1080,0,458100,r16_r29_tree_and_limits.rst
+r18,2026-12-23,1752d0d,GDS,,,,119,0,453200,r16_r29_tree_and_limits.rst
+r19,2026-12-23,f70c770,GDS,,,,1948,0,458100,r16_r29_tree_and_limits.rst
+r20,2026-12-23,f70c770,GDS,,,,1995,0,458100,r16_r29_tree_and_limits.rst
+r21,2026-12-23,f70c770,GDS,,,,1995,0,458100,r16_r29_tree_and_limits.rst
 r22,2026-12-23,f70c770,GDS,-0.19,-0.65,0.06,188,0,458100,r16_r29_tree_and_limits.rst
+r23,2026-12-23,f70c770,GDS,,,,125,0,458100,r16_r29_tree_and_limits.rst
+r24,2026-12-23,f70c770,GDS,-0.19,-0.58,0.05,187,0,458100,r16_r29_tree_and_limits.rst
+r25,2026-12-23,f70c770,GDS,,,,160,0,458100,r16_r29_tree_and_limits.rst
+r26,2026-12-23,f70c770,GDS,,,,110,0,458100,r16_r29_tree_and_limits.rst
+r27,2026-12-23,f70c770,GDS,,,,185,0,458100,r16_r29_tree_and_limits.rst
+r28,2026-12-23,f70c770,GDS,,,,252,0,458100,r16_r29_tree_and_limits.rst
 r29,2026-12-23,f70c770,GDS and whole sign-off,-0.22,-0.78,0.05,221,0,458100,r16_r29_tree_and_limits.rst
