@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 176000                  # ceiling: twice the planned 88,000 at four lanes
+cells = 90000                   # ceiling: twice the first synthesis at four lanes (44,800 cells)
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -91,3 +91,10 @@ min = 80.0
 [[goal]]
 figure = "bench_points_per_cycle"
 min = 0.95
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 2205.24 x 2744.48 um, from 58% starting utilization and within 7 mm2.
+[[goal]]
+figure = "die_area_um2"
+min = 6052200
+max = 6052300
