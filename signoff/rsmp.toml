@@ -1,14 +1,8 @@
-include = ["signoff/rsmp.limits.toml", "signoff/rsmp.sources.toml"]
+include = ["signoff/rsmp.limits.toml", "signoff/rsmp.sources.toml", "signoff/rsmp.$variant.toml"]
 name = "rsmp-$variant"
-design = "design.json"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/rsmp/synth/rsmp.v"
-def = "build/rsmp/final/rsmp.def"
-gds = "build/rsmp/final/rsmp.gds"
 
 [[mode]]
 name = "func"
