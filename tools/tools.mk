@@ -15,8 +15,12 @@ SYNTHESIZE = $(SYNTH_ENV) gatesyn tools/synth.tcl
 
 # LAYOUT
 ROUTER_EXE := $(shell command -v laypnr)
+# The router's own commands stand in hooks that flow/config.mk sources by these names.
+ROUTED_REPAIR_TCL = tools/hooks/routed_repair.tcl
+ROUTER_HOOKS = $(ROUTED_REPAIR_TCL)
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
+	ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
 	WORK_HOME=$(ORFS_WORK) \
 	FLOW_BUILD=$(BUILD) \
 	ROUTER_EXE=$(ROUTER_EXE) \
