@@ -42,7 +42,7 @@ FLOORPLAN_INPUTS := $(call stamp,floorplan,flow/config.mk flow/floorplan.py flow
 PLACE_INPUTS := $(call stamp,place,flow/scan_stitch.tcl flow/scan_reorder.tcl flow/scan_enable.tcl \
 	flow/tie_padding.tcl)
 CTS_INPUTS := $(call stamp,cts,flow/post_cts.tcl constraints/rsmp_func.sdc)
-ROUTE_INPUTS := $(call stamp,route,flow/pre_global_route.tcl flow/post_detail_route.tcl)
+ROUTE_INPUTS := $(call stamp,route,flow/pre_global_route.tcl flow/post_detail_route.tcl $(ROUTER_HOOKS))
 
 .PHONY: synth floorplan place cts route final views picture check-layout early timing clean
 synth: $(BUILD)/synth/rsmp.v
@@ -138,7 +138,7 @@ SRAM_RUN_LIBS = $(foreach name,$(SRAM_NAMES),$(BUILD)/platform/$(name).lib)
 timing: $(BUILD)/place/rsmp.def
 	mkdir -p $(BUILD)/timing
 	CELL_LIB_DIR=$(CELL_DIR)/lib SRAM_LIBS="$(SRAM_RUN_LIBS)" \
-		DB_IN=$(RESULTS)/3_place.odb SDC_IN=constraints/rsmp_func.sdc FAILING=$(BUILD)/timing/failing_paths.tsv \
+		DB_IN=$(RESULTS)/3_place.odb SDC_IN=constraints/rsmp_func.sdc \
 		$(LAYOUT_TCL) scripts/placed_timing.tcl > $(BUILD)/timing/timing.rpt
 	grep -E '^(tns|wns|worst slack)' $(BUILD)/timing/timing.rpt
 

@@ -58,3 +58,4 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/post_detail_route.tcl
+export ROUTED_REPAIR_TCL

@@ -19,8 +19,6 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 estimate_parasitics -placement
 
 # REPORTS
-file mkdir [file dirname $::env(FAILING)]
-
 report_tns
 report_wns
 report_worst_slack -max
@@ -29,4 +27,3 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -format end -corner fast
 report_checks -path_delay max -group_path_count 5 -corner slow -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -violators
-report_failing_paths -format tsv -scene slow -file $::env(FAILING)
