@@ -42,7 +42,8 @@ FLOORPLAN_INPUTS := $(call stamp,floorplan,flow/config.mk flow/floorplan.py flow
 PLACE_INPUTS := $(call stamp,place,flow/scan_stitch.tcl flow/scan_reorder.tcl flow/scan_enable.tcl \
 	flow/tie_padding.tcl)
 CTS_INPUTS := $(call stamp,cts,flow/post_cts.tcl constraints/rsmp_func.sdc)
-ROUTE_INPUTS := $(call stamp,route,flow/pre_global_route.tcl flow/post_detail_route.tcl $(ROUTER_HOOKS))
+ROUTE_INPUTS := $(call stamp,route,flow/pre_global_route.tcl flow/post_detail_route.tcl flow/macro_antennas.tcl \
+	$(ROUTER_HOOKS))
 
 .PHONY: synth floorplan place cts route final views picture check-layout early timing clean
 synth: $(BUILD)/synth/rsmp.v

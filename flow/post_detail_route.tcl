@@ -7,3 +7,6 @@ source $::env(ROUTED_REPAIR_TCL)
 # which sign-off does not grant. A fifth in hand is asked for, and the router runs again.
 repair_antennas -ratio_margin 20
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# SRAM INPUTS
+source flow/macro_antennas.tcl
