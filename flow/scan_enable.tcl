@@ -28,7 +28,7 @@ proc groups_of {items limit span} {
 # FLATTEN
 # Timing-driven placement buffers the held ports with small inverter chains. The cells that it added
 # are taken out again, each pin going back to the port at the polarity it had, so that scan_en gets the tree
-# below and scan_mode a plain net for repair_design -case_ports.
+# below and scan_mode a plain net that the repairs after the tree and after routing can buffer.
 proc strip_port_cone {port_name} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $port_name] getNet]
@@ -100,8 +100,8 @@ foreach iterm [$enable getITerms] {
 }
 
 # LEAVES
-# Only the leaves are built here. Their inputs stay on the port, whose net repair_design -case_ports
-# buffers after the clock tree with its own slew targets, so no branch spans the die unrepaired.
+# Only the leaves are built here. Their inputs stay on the port, whose net the repair after the clock
+# tree buffers with its own slew targets, so no branch spans the die unrepaired.
 set tree_cells {}
 set tree_nets {}
 set count 0
