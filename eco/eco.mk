@@ -1,0 +1,33 @@
+# ECO REVISIONS
+# A revision is the base tree with its patches applied in order, in a copy of its own, with the
+# copy's design.json and file list pointed into it. The copy is built in a staging folder and moved
+# into place, so that a patch that fails to apply leaves no copy behind.
+ECO ?= eco1
+ECO_PATCHES.eco1 = eco/eco1.patch
+ECO_PATCHES.eco2 = eco/eco1.patch eco/eco2.patch
+ECO_BASE = rtl tb model tests design.json
+ECO_SOURCE = build/$(ECO)/src
+ECO_STAGING = build/$(ECO)/src.staging
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+
+ifneq ($(filter eco-source,$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCHES.$(ECO)),)
+$(error ECO=$(ECO) is not a revision; the revisions are eco1 and eco2)
+endif
+ECO_FILES = $(shell find $(ECO_BASE) -type f -not -path '*/__pycache__/*')
+ECO_INPUTS := $(call stamp,source-$(ECO),$(ECO_FILES) $(ECO_PATCHES.$(ECO)) eco/eco.mk eco/relocate.py)
+endif
+
+$(ECO_SOURCE)/design.json: $(ECO_INPUTS)
+	rm -rf $(ECO_STAGING)
+	mkdir -p $(ECO_STAGING)
+	tar -cf - --exclude=__pycache__ $(ECO_BASE) | tar -xf - -C $(ECO_STAGING)
+	for patch in $(ECO_PATCHES.$(ECO)); do \
+		echo "applying $$patch"; \
+		patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_STAGING) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	python3 eco/relocate.py --staging $(ECO_STAGING) --copy $(ECO_SOURCE)
+	rm -rf $(ECO_SOURCE)
+	mv $(ECO_STAGING) $(ECO_SOURCE)
