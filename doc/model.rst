@@ -322,6 +322,98 @@ model/studies.py digits``). Six digits keep z within one LSB but not M', so
 seven is the fewest that keeps both stored terms within one LSB of the
 truncated exact value. More digits gain nothing that can be measured.
 
+Rounding of the stored term
+---------------------------
+
+The base model truncates the stored M', as the base revision does. The ECO 1
+revision (``eco/eco1.patch``, built into ``build/eco1/src`` by ``make
+eco-source ECO=eco1``) rounds it half to even. Its model takes a
+``rounding`` option, ``"truncate"`` or ``"half_even"`` (``TRUNCATE`` and
+``HALF_EVEN``), in ``back_pass``, ``knot_blocks``, ``resample_stream``,
+``run_case_detail``, ``run_case`` and ``check_case``. The default,
+``ROUNDING``, is ``"half_even"`` in that revision, so its generator and its
+case check give the revision's values, and ``rounding="truncate"`` gives the
+base revision's. The loop keeps M' at full width, and the stored z is still
+truncated. The revision adds three unit functions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Returns
+   * - ``stored_term(term, rounding)``
+     - one M' cut from Q14.10 to the stored Q14.6
+   * - ``pass_terms(words, start, count, first_zero)``
+     - M' in Q14.10 of one pass, for i = start down to start-count+1
+   * - ``knot_writes(words, rounding=...)``
+     - the knot buffer writes of an ended stream in write order, as
+       ``(address, M' in Q14.10, word)``: the normal passes from knot 224k+224
+       down to 224k, then the last pass, block k in the half k mod 2
+
+``python3 build/eco1/src/model/gen_cases.py`` writes the revision's cases
+into the copy, and the case files in the patch are the output of that
+command. Every expected file (``.exp``) changes, in 5% of the points (498 of
+the workload's 9,710), and the stimulus, register and stream files stay as in
+the base. The revision adds one case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ADC cycles
+     - Streams (samples)
+     - Points
+     - Exercises
+   * - ``rounding``
+     - 3,472
+     - 1,200
+     - 1,072
+     - the stored terms that the rounding decides. Each lane walks through
+       segments of 150 samples of alternating full-scale codes (the largest
+       M', 4,094.99), random full-scale codes, small codes (-3 to 3) and
+       sparse single steps, each lane starting at its own kind. Every lane
+       stores exact halves of both parities and both signs, and terms from
+       -8 to -1 in Q14.10, whose rounding to 0 carries through every bit of
+       the word
+
+For that case the generator also writes ``rounding.knots``, counted, one
+knot buffer write a word of 56 bits: the lane in 55:52, flags in 48:44, the
+address in 40:32 and the word in 31:0, lane after lane and in write order
+within a lane. The flags mark an exact half kept even (bit 44), an exact half
+rounded up to even (45), a negative term (46), a term of magnitude 4,094 or
+more (47) and a term from -8 to -1 (48). The generator stops if a lane lacks
+any of the five. Per lane the case has 1,205 writes, 155 to 159 halves kept
+even, 18 to 31 rounded up, 276 or 277 largest and 6 or 7 that carry through every
+bit.
+
+We reran the stored-term error study of seven digits with each rounding
+(``python3 build/eco1/src/model/studies.py rounding``), on the streams of
+the digit study (40 streams of 2,000 uniform random full-scale samples,
+72,000 stored M'). Errors are the stored word less the exact value, in
+stored LSBs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounding
+     - Mean
+     - RMS
+     - Largest
+   * - truncate (base)
+     - -0.585
+     - 0.677
+     - 1.581
+   * - half_even (ECO 1)
+     - -0.116
+     - 0.363
+     - 1.099
+
+The mean left after rounding is the loop's own, because every shifted term
+of the multiply is truncated: M' in the loop register is 1.86 LSB of Q14.10
+(0.116 stored LSB) low on average over the same passes. The digit study
+keeps truncation in both revisions, since the digits were chosen against
+it.
+
 Study of tag accuracy
 ---------------------
 

@@ -739,7 +739,8 @@ ECO provisions
 ECO 1 changes the stored back-substitution term from truncation to
 round-half-even. The truncation sits between the loop register ``m_term``
 (24 bits) and the knot buffer's write-data register, outside the one-cycle
-loop, and ``m_term[3:0]`` are register outputs. The ECO adds the half-even
+loop, and ``m_term[3:0]`` are register outputs in the RTL (but see *ECO 1
+revision* for the two lowest in the netlist). The ECO adds the half-even
 decision and a 20-bit increment in carry-skip groups of four or five bits,
 about 30 cells a lane. M' stays within 4,096 in magnitude, so the increment
 cannot overflow the stored word.
@@ -755,3 +756,113 @@ flags, the drop gate and the sticky bit, about 70 cells with five flops.
 Both ECOs are scripts on the routed base database. Macros, pins, grid and
 clock tree stay frozen, new flops take an existing clock leaf and join the
 nearest chain, and each ECO adds at most 150 cells and moves at most 1,000.
+
+Each revision is the base tree with its patches applied: ``eco/eco1.patch``
+for ``eco1``, and that patch then ``eco/eco2.patch`` for ``eco2``. ``make
+eco-source ECO=eco1`` builds the patched copy in ``build/eco1/src``, whose
+``design.json`` points into the copy, and sign-off takes it with ``-D
+variant=eco1``. The base files stay unchanged, so make still rebuilds the
+base revision.
+
+ECO 1 revision
+~~~~~~~~~~~~~~
+
+The ``eco1`` revision stores M' rounded half to even. With Ms =
+``m_term[23:4]``, the word that the base revision stores, the stored term is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``m_term[3:0]``
+     - ``m_term[4]`` (Ms odd)
+     - Stored term
+   * - 0 to 7
+     - either
+     - Ms
+   * - 8
+     - 0
+     - Ms
+   * - 8
+     - 1
+     - Ms + 1
+   * - 9 to 15
+     - either
+     - Ms + 1
+
+The loop is unchanged and keeps M' at 24 bits, so only the stored term and
+the outputs formed from it differ from the base revision. The decision and
+the increment sit between ``m_term`` and ``knot_word`` in
+``rsmp_bwd_solver``. The increment is five groups of four bits. A group's
+carry-in is the decision ANDed with the all-ones terms of the groups below
+it, and within a group the carry ripples, so the longest path is the
+decision, four skips, three ripple steps and an XOR. |M'| <= 4,096 gives
+|Ms| <= 2^18, well inside the 20-bit word (2^19), so the increment never
+carries out of bit 19 and that carry is dropped.
+
+Synthesis of the base revision removes ``m_term[1:0]``. The loop reads M'
+only through shifts of two and more, and the base stores ``m_term[23:4]``,
+so nothing uses those two bits. The half-even decision needs them to tell
+``m_term[3:0]`` = 8 from 9 to 11, so the ECO restores two flops in every
+lane (eight in all) with the two low sum bits of the loop's adder in front
+of them. They take the lane clock like the rest of ``m_term``.
+
+Synthesis of the patched copy (``make synth BUILD=build/eco1-synth
+RTL_LIST=build/eco1/src/rtl/files.f``) against the base (``make synth
+BUILD=build/base-synth``), both from the tree of the first ECO 1 commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (all lanes)
+     - Base
+     - ``eco1``
+     - Difference
+   * - back-substitution (``u_bwd_solver``)
+     - 2,532, 556 flops
+     - 2,680, 564 flops
+     - +148
+   * - lane glue (``u_lane``)
+     - 140
+     - 148
+     - +8
+   * - evaluators
+     - 15,840
+     - 15,888
+     - +48
+   * - tracker
+     - 6,680
+     - 6,459
+     - -221
+   * - selector, divider and weights
+     - 11,699
+     - 11,454
+     - -245
+   * - crossing, scheduler, registers, FIFO, top
+     - 4,502
+     - 4,483
+     - -19
+   * - whole block
+     - 44,806
+     - 44,525
+     - -281
+
+The ECO's own logic is the back-substitution difference, 37 cells a lane of
+which two are the restored flops. That is above the estimate of 30 because
+of those flops and the loop's low sum bits. The other units do not change in
+the RTL. Synthesis gives the same netlist for the same inputs (the base
+synthesized twice came out identical), so their differences are its response
+to the changed source and not part of the ECO, which is made on the routed
+base database. On the synthesized netlist the increment path arrives at
+5.73 ns at ss with ideal clocks and no wires (OpenSTA, 3.31 ns of slack
+against the 9.62 ns period).
+
+The revision adds the bench case ``rounding`` (see *Wimereux-RSMP reference
+model*), which the main bench runs after ``saturate``. Its lanes walk
+through alternating full-scale codes (the largest M', about 4,095), random
+full-scale codes, small codes and sparse single-step codes, so every lane
+stores exact halves of both parities and signs and terms just below zero,
+whose rounding carries through every bit. The bench compares its points with
+the model. A white-box bench, ``tb/rsmp_knot_tb.sv``, checks every knot
+buffer write of that case against the model, address and word, and counts
+each kind of term. It is not yet listed in the revision's sign-off
+configuration.
