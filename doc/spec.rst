@@ -866,3 +866,34 @@ the model. A white-box bench, ``tb/rsmp_knot_tb.sv``, checks every knot
 buffer write of that case against the model, address and word, and counts
 each kind of term. It is not yet listed in the revision's sign-off
 configuration.
+
+Both checks were run on the revision's cases with the RTL below, each bench
+built by Verilator with the flags that sign-off uses, outside sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Main bench, ``+test=rounding``
+     - Knot bench
+   * - ``eco1``
+     - pass, 1,072 points
+     - pass, 1,205 writes a lane
+   * - base (truncation)
+     - fails at point 7
+     - fails at lane 0, write 0 (a negative term)
+   * - half rounded up (``round_up = m_term[3]``)
+     - fails at point 7
+     - fails at lane 3, write 1 (a largest term at a half)
+   * - ``m_term[1:0]`` left out of the decision
+     - fails at point 338
+     - fails at lane 0, write 0
+   * - every group skips its carry
+     - fails at point 1
+     - fails at lane 0, write 0
+   * - no carry into bit 19
+     - fails at point 100
+     - fails at lane 2, write 28 (a term from -8 to -1)
+
+The base RTL also fails the revision's ``saturate``, ``gains`` and
+``workload`` runs of the main bench, at points 18, 5 and 28.
