@@ -45,7 +45,7 @@ CTS_INPUTS := $(call stamp,cts,flow/post_cts.tcl constraints/rsmp_func.sdc)
 ROUTE_INPUTS := $(call stamp,route,flow/pre_global_route.tcl flow/post_detail_route.tcl flow/macro_antennas.tcl \
 	$(ROUTER_HOOKS))
 
-.PHONY: synth floorplan place cts route final views picture check-layout early timing clean
+.PHONY: synth floorplan place cts route final views picture congestion-picture check-layout early timing clean
 synth: $(BUILD)/synth/rsmp.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(BUILD)/place/rsmp.def
@@ -129,6 +129,13 @@ picture: $(LATEST_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(LATEST_DEF) PICTURE=$(BUILD)/picture/layout_large.png PICTURE_WIDTH=2400 \
 		PICTURE_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit scripts/layout_picture.tcl
 	convert $(BUILD)/picture/layout_large.png -resize 640x -colors 64 doc/layout.png
+
+# Overflow of the last global route over the macros, for the run records.
+CONGESTION_REPORT = $(REPORTS)/congestion.rpt
+congestion-picture: $(BUILD)/place/rsmp.def
+	mkdir -p $(BUILD)/picture
+	python3 scripts/congestion_picture.py --def $(BUILD)/place/rsmp.def --lef $(LAYOUT_LEFS) \
+		--congestion $(CONGESTION_REPORT) --out $(BUILD)/picture/congestion.png
 
 check-layout: $(BUILD)/place/rsmp.def
 	python3 scripts/check_layout.py --def $(BUILD)/place/rsmp.def --floorplan $(BUILD)/floorplan/floorplan.json \

@@ -20,10 +20,9 @@ Cause and fix
 - r19 and r20: sign-off still found 856 and then 817 pins over the 1 ns slew
   limit, on the nets of ``scan_en`` and ``scan_mode``. Both are held
   constant in both modes, so the flow's repairs do not see their slew.
-  a repair of the held ports' nets after the tree and the router's own repair
+  A repair of the held ports' nets after the tree and the router's own repair
   on extracted parasitics after detailed routing (``tools/README.rst``) were
-  added;
-  the count stayed, because the placer had already split ``scan_en`` into
+  added. The count stayed, because the placer had already split ``scan_en`` into
   chains of small inverters, which the scan enable tree script then took
   for a tree (r21 confirmed it built nothing).
 - r22: the script takes the placer's cells off ``scan_en`` and builds its

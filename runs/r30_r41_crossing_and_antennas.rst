@@ -1,0 +1,151 @@
+r30 to r41: the first channel's crossing and the SRAM input antennas
+=====================================================================
+
+These runs take the two layout misses that r29 left: 221 tracks of global
+route overflow and one antenna failure at sign-off. Each run is a build from
+the floorplan to global and detailed routing on eight threads (about four
+minutes), judged at global route, except r32 and r33, which ran on four
+threads and so are not comparable with the rest. The RTL is f70c770
+throughout.
+
+Overflow at the first channel's crossing
+----------------------------------------
+
+r29 reached detailed routing with 221 tracks over on 181 gcell edges, 170 of
+them at (850 to 950, 2050 to 2220) um, where the channel between lanes 0 and
+1 crosses the middle gap. Nearly all were horizontal, on met1 (127) and met3
+(57). The same crossing in the channel between lanes 2 and 3, which holds the
+same units, had none.
+
+::
+
+    [INFO GRT-9010] 210 gcell edges exceed the adjusted capacity by 221 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (855.6, 2056.2) (883.2, 2083.8) um: 100% of what detailed routing can fill
+
+The wires through the window were counted by the units that their chains of
+repair buffers join. Lane 0's evaluator (3,800 um) and lane 1's
+back-substitution (1,600 um) matched their twins at the lower crossing
+(4,300 and 1,300 um). What only the upper crossing carried was the register
+file: 2,500 um of its own nets and 1,100 um from it to the selector. The
+register file was left free of any region. Its port sat on the north edge
+above the middle gap, so the placer pulled it down between the port and the
+slab, into the first channel and onto the crossing.
+
+- r30 and r31: the lane evaluators were first held east of the middle gap
+  (r30, 199 tracks) and east of the knot buffer's edge (r31, 164). The hot
+  spot followed the evaluator's west end, and in r31 the evaluator was
+  packed to 67%.
+- r32 and r33: back-substitution strips at 45% in place of 60% gave 444 and
+  368 tracks on four threads, with the crossing still the worst place.
+- r34: the register file in the slab with the selector, and the scheduler
+  with the tracker (370). The crossing now carried the port's own wires,
+  which climbed the middle gap to the slab.
+- r35 and r36: the register file in a strip at the slab's east end (330) and
+  in its north-east corner (564). The crossing was clean, but the register
+  file made a hot spot of its own where the port's wires ran east along the
+  middle channel to reach it.
+- r37: the register file in the north channel under its port (133). Its
+  outputs crossed the first channel at the middle gap again.
+- r38: the register file in the free part of the east column between the
+  phase buffer and the upper FIFO, and the configuration port moved on the
+  north edge from 45% to 73.6% of the width, above the east gap. Port wires
+  and register outputs then climb the east gap, and the crossing is clean
+  (80 tracks).
+- r39: r38 with the evaluators spread over the whole channel again (191).
+- r40: r38 with each evaluator as wide as its area needs at the channel
+  density after growth (60%), measured west from the knot buffer's east end
+  (51 tracks). This is the layout that is kept.
+- r41: r40 with the middle channel's back-substitution as deep as in the
+  other channels, which gives lane 1's evaluator 11 um more (59).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow (tracks)
+     - Edges
+     - Worst place
+   * - r29
+     - 221
+     - 210
+     - first channel at the middle gap
+   * - r30
+     - 199
+     - 189
+     - same, at the evaluator's west end
+   * - r31
+     - 164
+     - 160
+     - evaluator's west end, 950 to 1000 um
+   * - r34
+     - 370
+     - 327
+     - first channel at the middle gap
+   * - r35
+     - 330
+     - 286
+     - slab's east end and the east gap
+   * - r36
+     - 564
+     - 471
+     - register file in the slab's corner
+   * - r37
+     - 133
+     - 130
+     - first channel at the middle gap
+   * - r38
+     - 80
+     - 79
+     - under lane 1's knot buffer
+   * - r40
+     - 51
+     - 51
+     - under lane 1's knot buffer, at its read port
+
+``r29_congestion.png`` and ``r40_congestion.png`` show the overflowing gcell
+edges of the last global route over the macros, orange for horizontal and
+purple for vertical. Both were drawn by ``scripts/congestion_picture.py``
+(``make congestion-picture``) from that run's congestion report.
+
+What is left in r40 lies at the pins of the knot buffers' read ports and at
+the corners of the first channel, up to five tracks an edge, all of them with
+free tracks in detailed routing, which ended with no violation. The placed
+timing of r40 (``make timing``) is -0.10 ns worst and -0.66 ns total at ss,
+against -0.22 and -0.78 ns in r29, and 0.06 ns of hold.
+
+The overflow is not zero. r40 is the best of these runs, and the remaining
+tracks are spread over the SRAM pin edges rather than at one cause.
+
+SRAM input antennas
+-------------------
+
+Sign-off's antenna check failed net2024, from a repair buffer into lane 2's
+knot buffer pin ``addr1[1]`` and an inverter, while the router's check passed
+it. Both read one met4 piece of the net, 174.8 um long, which joins the net's
+met3 trunk at one end and the inverter's branch at the other, and whose
+side area is 281 um2. OpenROAD's check counts it once for each gate:
+
+::
+
+    Pin: g_lane\[2\].u_lane.u_knot_buffer.u_macro/addr1[1]
+      Layer: met4  Partial area ratio: 4688.67  Required ratio: 400.00 (Side area) (VIOLATED)
+    Pin: rebuffer9818/A
+      Layer: met4  Partial area ratio:  505.80  Required ratio: 3134.60 (Side area)
+
+For the inverter it divides by the gate area of both pins (0.556 um2) and
+allows for the driver's diffusion. For the SRAM pin it divides by that pin's
+0.06 um2 alone and allows no diffusion, although the same met3 and met2 join
+the driver to both. Of the 623 SRAM input pins, 215 sit on nets that also
+feed a cell. On a net into SRAM pins alone the check allows for the diffusion
+(a required ratio of 2,778 to 4,026).
+
+The flow now judges every net into an SRAM input by OpenROAD's own check after
+detailed routing (``flow/macro_antennas.tcl``): the routed layout is written
+as DEF, OpenROAD checks it, and each SRAM pin that fails gets a buffer of its
+own beside the pin, so that the pin's net is a short stub. The changed nets
+are routed again and the check is repeated, at most three times; a cell pin
+that fails, or an SRAM pin still failing, stops the flow.
+
+On r29's routed database the stage found net2024, placed ``buf_2`` 6.9 um
+from its legal site at the pin, and the check after one round found no
+violation. On r40 the check found none, so nothing was added.
