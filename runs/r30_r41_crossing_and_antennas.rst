@@ -149,3 +149,26 @@ that fails, or an SRAM pin still failing, stops the flow.
 On r29's routed database the stage found net2024, placed ``buf_2`` 6.9 um
 from its legal site at the pin, and the check after one round found no
 violation. On r40 the check found none, so nothing was added.
+
+Sign-off on r40
+---------------
+
+``signoff run signoff/rsmp.toml --only slack,electrical,antenna,routing,placement``
+on r40 (commit 1cd3ecb's layout files):
+
+::
+
+    PASS  placement    4 of 4 items passed, 87 s
+    FAIL  antenna      1 of 2 items passed, 177 s
+            fail pending/nets: nothing fails under the pending row rsmp:antenna:nets: remove the row
+    PASS  electrical   19 of 19 items passed, 180 s
+    PASS  slack        45 of 45 items passed, 181 s
+    PASS  routing      5 of 5 items passed, 521 s
+    figures: ... setup_slack_ns=0.22128 hold_slack_ns=0.12904
+
+The only antenna failure is the pending row itself, which was removed. Setup
+slack fell from 0.551 ns (r29) to 0.221 ns, on the tracker's first CORDIC
+stage (``y_stage0`` to ``x_stage1``). At placement r40's worst paths are the
+selector's weights (``u_weights.t3``) and the register file's point count, at
+-0.10 ns, and repair after the tree closes them. The tracker's stage was not
+compared path by path with r29.
