@@ -211,11 +211,12 @@ equivalence: $(BUILD)/synth/rsmp.v $(LAYOUT_NETLIST)
 		--expect-difference "$$(cut -f1 $(BUILD)/equivalence/damaged.txt)"
 
 # SIGN-OFF
-# Every result from the committed files to GDS, then the whole sign-off in both modes and the project's
-# own checks.
+# Every result from the committed files to GDS, then the whole sign-off in both modes under the release
+# bars, recorded into runs/signoff.csv, and the project's own checks.
+SIGNOFF_FLAGS ?= --release --record
 .PHONY: signoff
 signoff: final
-	signoff run signoff/rsmp.toml --out build/signoff/rsmp; status=$$?; \
+	signoff run signoff/rsmp.toml $(SIGNOFF_FLAGS) --out build/signoff/rsmp; status=$$?; \
 		$(MAKE) --no-print-directory own-checks equivalence && exit $$status
 
 early: $(BUILD)/place/rsmp.def
