@@ -227,7 +227,7 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # The function checks, the layout at full size to GDS, the early run on the placed DEF, the routed
-# layout's timing, routing, placement and grid checks (a miss passes only where signoff/pending lists
+# layout's timing, routing, placement, grid and antenna checks (a miss passes only where signoff/pending lists
 # it), equivalence, and the project's own checks, each with its damaged copy.
 .PHONY: ci
 ci:
@@ -236,7 +236,7 @@ ci:
 		"function=signoff run signoff/rsmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/function" \
 		"flow=$(MAKE) --no-print-directory final" \
 		"early=$(MAKE) --no-print-directory early" \
-		"routed=signoff run signoff/rsmp.toml --only timing,routing,placement,grid --out build/signoff/routed" \
+		"routed=signoff run signoff/rsmp.toml --only timing,routing,placement,grid,antenna --out build/signoff/routed" \
 		"equivalence=$(MAKE) --no-print-directory equivalence" \
 		"layout=$(MAKE) --no-print-directory check-layout" \
 		"reset=$(MAKE) --no-print-directory reset-xcheck" \
