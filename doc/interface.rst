@@ -226,7 +226,8 @@ writes to them are ignored. RO fields ignore writes.
      - ``SPARE``
      - RW
      - 0
-     - no function in this revision
+     - ``eco2`` revision: mode-hop threshold in 7:0, bits 31:8 stored only.
+       No function in the base and ``eco1`` revisions
 
 ``STATUS`` fields:
 
@@ -250,9 +251,10 @@ writes to them are ignored. RO fields ignore writes.
      - sticky, W1C
      - the selector abandoned a block
    * - 3
-     - reserved
+     - ``MODE_HOP``
      - sticky, W1C
-     - never in this revision; reads 0
+     - ``eco2`` revision: a residual of the locked tracker exceeded the
+       ``SPARE`` threshold. Never set in the base and ``eco1`` revisions
    * - 8
      - ``LOCKED``
      - live
@@ -288,3 +290,37 @@ core's own use of the same register in one core cycle:
 - ``STATUS.LOCKED`` is the tracker's lock while a stream runs, and 0 between
   streams.
 - A read of ``POINT_COUNT`` returns the count before that cycle's point.
+
+Mode-hop blanking (``eco2`` revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mode hop of the laser is a jump of the auxiliary fringe's phase. The
+``eco2`` revision compares every residual of the tracker, while ``LOCKED``
+is set, with the threshold T in ``SPARE[7:0]`` and drops every point of a
+block (224 samples) in which a residual exceeded it. The other points come
+out unchanged and in order, so the output has a gap of whole blocks in every
+lane at once. The specification gives the exact rule. For verification:
+
+- The residual r is the phase error in 1/65,536 cycle. With T from 1 to 254
+  it exceeds the threshold when r >= 128 (T + 1) or r < -128 (T + 1), that
+  is, by more than about (T + 1)/512 cycle.
+- T = 0 turns the check off, and no residual exceeds T = 255, so neither
+  marks a block or sets ``MODE_HOP``. The reset value is 0, so the revision
+  behaves as ``eco1`` until ``SPARE`` is written.
+- Residuals before lock are not checked. The last block of a stream can
+  hold up to 255 samples, and a residual of its samples from the 225th on
+  marks no block that gives points, but still sets ``MODE_HOP``.
+- A write of ``SPARE`` takes effect from the next residual that the core
+  checks, about two ``cfg_clk`` cycles after ``cfg_req`` rises. Blocks
+  already marked stay marked, also by a write of 0, and a block whose points
+  are under way keeps the marks that its residuals gave. So a write during a
+  stream changes which of the following blocks are marked, and which residual
+  is the first to see the new threshold depends on the timing of the two
+  clocks. The reference vectors write the threshold during a stream only
+  where the residuals are far below both values.
+- ``MODE_HOP`` is set in the core cycle in which a residual exceeds the
+  threshold, also for a block that gives no point. It stays set until a write
+  of ``STATUS`` with bit 3 high, and a residual in the same cycle as that
+  write leaves it set. Writes that clear other sticky bits leave it alone.
+- ``POINT_COUNT`` counts only the points given. ``OVERRUN`` and
+  ``OVERRUN_COUNT`` are independent of blanking.
