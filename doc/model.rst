@@ -508,3 +508,122 @@ smallest among the sets below. No other set is clearly better.
 The larger maxima of the slower sets come from the settling just after lock.
 The study prints a few more sets, all of which lock at sample 84 at 10, 20
 and 30 MHz except (3, 6, 11).
+
+ECO 2 revision
+--------------
+
+The model of the ``eco2`` copy (``make eco-source ECO=eco2``, then
+``build/eco2/src/model/``) adds mode-hop blanking as the specification's
+*ECO 2 revision* defines it. The switch ``BLANKING`` (True in that copy)
+and the keyword ``blanking`` of ``resample_stream``, ``run_case_detail``,
+``run_case`` and ``check_case`` turn it off, which gives the ``eco1``
+model. The base and ``eco1`` models have no blanking.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Returns
+   * - ``residual_size(r)``
+     - the size of a residual in 1/512 cycle as the comparator forms it
+   * - ``hop_marks(residuals, lock_sample, thresholds)``
+     - the set of marked blocks of a stream, and whether any residual
+       exceeded its threshold. ``thresholds[m]`` is ``SPARE`` when r(m) is
+       checked
+   * - ``resample_stream(..., thresholds=None, blanking=BLANKING)``
+     - as before, without the points of marked blocks, and with
+       ``hop_marks`` and ``hop_seen`` on the result
+
+In this copy a register write may also be (address, data, cycle): a write of
+``SPARE`` that the bench makes once the stimulus has reached that ADC cycle.
+It sets the threshold of the residuals of every sample from that cycle on,
+and the model refuses such a write to any other register. In ``NAME.cfg``
+the cycle is in bits 63:40, and a file with such a write has 16 digits a
+word. The real write reaches the core some 10 ADC cycles later, so a case
+may make it only where every residual within 64 samples of it is below both
+thresholds, which the generator checks.
+
+Two cases exercise blanking. The bench runs both at the end of its
+``registers`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ADC cycles
+     - Streams (samples)
+     - Points
+     - Exercises
+   * - ``hops``
+     - 5,880
+     - 2,076, 500
+     - 1,611
+     - a fringe at 0.12 cycles per sample with hops of +0.25, -0.2, +0.2 and
+       +0.3 cycle at samples 300, 772, 1,119 and 2,030. ``SPARE`` is 0 for
+       the first hop and written to 24 at sample 560, during the stream.
+       The hops mark blocks 3, 4, 5 and 9: the one at 1,119 marks block 4
+       by its first residual alone, at the block's last sample, and block 9
+       is the last block, whose flag is still set when the second stream
+       starts and walks block 1 (flag 1). Blocks 7 and 8 reuse the flags of
+       blocks 3 and 4. ``STATUS`` ends at 0x00A
+   * - ``hops_under``
+     - 3,372
+     - 1,100
+     - 966
+     - ``SPARE`` = 24 before the stream, and hops of +0.0182 and -0.0178
+       cycle at samples 330 and 780, whose largest residual sizes are exactly
+       24, so nothing is dropped. Residuals before lock reach size 36, so
+       only the lock keeps block 0 unmarked. ``STATUS`` ends at 0x002
+
+Study of mode hops
+~~~~~~~~~~~~~~~~~~
+
+We hopped the phase of a constant fringe of 1,800 codes (1 LSB rms noise) at
+sample 800 of 1,600, with eight random starting phases for each frequency
+and hop, and ran the same fringe without the hop for the quiet residuals
+(``python3 build/eco2/src/model/hop_study.py``, about 40 s). The
+threshold must stay above the quiet residuals, which are the filter ripple.
+The table gives, for two thresholds, the smallest hop (either sign) that
+marked every trial, how many samples after the hop the last marking residual
+came, and the largest tag error left after that residual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fringe
+     - Quiet size
+     - T = 24: smallest hop, spread, tail
+     - T = 40: smallest hop, spread, tail
+   * - 6.5 MHz
+     - 27
+     - every trial marked without a hop
+     - 1/16 cycle, 32 to 75 samples, 301 mrad
+   * - 10 MHz
+     - 16
+     - 1/32 cycle, 27 to 74 samples, 232 mrad
+     - 1/16 cycle, 24 to 68 samples, 445 mrad
+   * - 20 MHz
+     - 0
+     - 1/16 cycle, 27 to 71 samples, 307 mrad
+     - 1/8 cycle, 29 to 66 samples, 502 mrad
+   * - 30 MHz
+     - 16
+     - 1/32 cycle, 28 to 77 samples, 221 mrad
+     - 1/16 cycle, 24 to 69 samples, 455 mrad
+   * - 33.5 MHz
+     - 27
+     - every trial marked without a hop
+     - 1/16 cycle, 31 to 75 samples, 335 mrad
+
+Hops of 1/64 cycle were never caught at T = 40, and hops of 1/32 cycle in 3
+to 7 of 8 trials at the edges of the lock range. A residual of a hop of size
+J cycles peaks at about 512 J in size for hops up to 1/4 cycle, so a hop is
+caught when it is larger than about T/512 cycle, and the tags keep an error
+of up to about (T+1)/512 cycle (307 mrad for T = 24, 503 for T = 40) after
+the last marking residual. The points after it are given. The marks end
+within 77 samples of the hop, so a hop marks its own block, and the next one
+when it falls within about 77 samples of the block's end. Over the lock
+range a threshold of 27 or more kept every quiet stream unmarked in these
+trials. A higher one misses more of the small hops and leaves a larger tag
+error behind. T = 24 suits only fringes well inside the range, such as the
+cases' fringe at 9.6 MHz (quiet size 17).

@@ -897,3 +897,186 @@ built by Verilator with the flags that sign-off uses, outside sign-off:
 
 The base RTL also fails the revision's ``saturate``, ``gains`` and
 ``workload`` runs of the main bench, at points 18, 5 and 28.
+
+ECO 2 revision
+~~~~~~~~~~~~~~
+
+The ``eco2`` revision is ECO 1 with mode-hop blanking (the requirements,
+section ECOs after netlist freeze, and finding R8 of *Wimereux-RSMP design
+review*). A laser mode hop throws the tracker off for a few tens of samples,
+and the points resampled at the wrong tags are dropped. The threshold T is
+``SPARE[7:0]``, and its reset value of 0 turns the check off, so the revision
+behaves as ``eco1`` until ``SPARE`` is written.
+
+The comparator takes bits 15:7 of the tracker's error register, which holds
+r(m) in the cycle after sample m+5 arrives. Its size, in 1/512 cycle, is
+
+    s(m) = (r(m) >= 0 ? r(m) : -r(m) - 1) >> 7
+
+and r(m) exceeds the threshold when T is not 0 and s(m) > T, that is, when
+r(m) >= 128 (T+1) or r(m) < -128 (T+1). s(m) is at most 255, so T = 255
+never fires either. A residual counts only while ``LOCKED`` is set, which
+takes r(s0-5) to r(N-6) of a stream, so the pull-in before lock marks
+nothing.
+
+r(m) marks block m div 224. The tracker gives the buffer address of sample
+m+5 with r(m), and the scheduler holds ``pass_base``, the address of sample
+224K' with K' the passes started. At the check m - 224K' lies between 28 and
+about 260, far from both wraps of the 9-bit difference, so one compare of
+(address - ``pass_base``) mod 512 against 224 + 5 tells block K' from block
+K'+1. The timing of the tracker against the scheduler does not enter.
+
+Four flags, one per block number mod 4, hold the marks in the scheduler.
+The flag of block k is cleared when pass k+2 first writes the block's knot
+buffer half, and every flag is cleared at a stream start. By then the
+selector has left block k (it abandons block k when pass k+2 starts), and the
+first residual of block k+4 comes about 165 samples later, so four flags
+serve every block that the selector may still walk. Every residual of block
+k is checked before pass k ends, so its flag is complete before the walk of
+block k starts.
+
+The selector reads the flag of ``walk_block`` at its emit. A point of a
+flagged block is walked like any other: the grid moves on, its knot read goes
+to the lanes and the walk advances, but the slot carries no point and takes
+no FIFO credit. Nothing new travels down the lanes, a dropped point is
+missing in every lane alike, ``POINT_COUNT`` does not count it, and every
+point given is one that ``eco1`` gives, in the same order. A blanked point
+still waits for a credit, so a stalled output stalls the walk of a blanked
+block too.
+
+``MODE_HOP`` (``STATUS`` bit 3) is set by every residual over the threshold,
+whether or not its block gives points, because the requirements tie the bit
+to the phase error and not to the output. It is sticky, and a write of 1 to
+bit 3 clears it, with setting winning in the same cycle, like the other
+sticky bits.
+
+In the model's study (*Wimereux-RSMP reference model*, Study of mode hops)
+the marks of a hop end within 77 samples of it, so a hop marks its own block,
+and the next one when it falls near the block's end. The rule has these
+limits:
+
+- The last block K of a stream also serves the intervals from 224K+224 to
+  N-2, but the residuals of samples 224K+224 on mark block K+1, which is
+  never walked.
+- Interval 224k+223 uses sample 224k+224, whose residual marks block k+1
+  only.
+- A write of ``SPARE`` takes effect from the next residual checked. Marks
+  already made stay, also after a write of 0, so a threshold write changes
+  only what later residuals mark.
+
+The new logic taps only signals that the base netlist keeps: the flops
+``u_tracker.error[15:7]``, ``u_tracker.sample_address``,
+``u_tracker.tag_valid`` and ``u_tracker.locked``, the scheduler's
+``pass_base``, ``next_block[1:0]``, ``pass_block[1:0]``, ``pass_running``,
+``pass_write_all``, ``pass_offset`` and ``pass_has_written``, the stream
+event ``event_first``, ``u_regs.spare[7:0]`` and the register port's
+``access``, ``held_write``, ``held_address`` and ``held_wdata[3]``, the
+selector's ``walk_block[1:0]``, and the net ``emit``, which is the D input of
+``u_knot_select.slot_point``. The tracker's own residual outputs are unused in
+the base, so synthesis removes them, and the ECO reads the error register
+instead.
+
+Synthesis of the ``eco2`` copy (``make synth BUILD=build/eco2-synth
+RTL_LIST=build/eco2/src/rtl/files.f``) against the base and the ECO 1
+figures above, by the units that the cell names carry (the rest holds the
+crossing, the output FIFO, the top's registers and the 11 macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Base
+     - ``eco1``
+     - ``eco2``
+     - ``eco2`` less ``eco1``
+   * - lanes
+     - 20,432
+     - 20,636
+     - 20,636
+     - 0
+   * - scheduler (``u_block_sched``)
+     - 564, 164 flops
+     - 562, 164 flops
+     - 598, 168 flops
+     - +36
+   * - registers (``u_regs``)
+     - 725, 250 flops
+     - 720, 250 flops
+     - 730, 251 flops
+     - +10
+   * - selector, divider and weights
+     - 13,149
+     - 12,904
+     - 13,046
+     - +142
+   * - tracker
+     - 6,680
+     - 6,459
+     - 6,399
+     - -60
+   * - rest
+     - 3,256
+     - 3,244
+     - 3,279
+     - +35
+   * - whole block
+     - 44,806, 9,016 flops
+     - 44,525, 9,024 flops
+     - 44,688, 9,029 flops
+     - +163
+
+The ECO adds exactly five flops. Its logic sits in the scheduler and the
+registers, with one gate in the selector and the wiring in the top, so the
+scheduler and register differences (+46) are the ECO's logic as this netlist
+builds it. The
+selector, the tracker and the rest do not change in the RTL beyond that
+gate, and their differences are the response of synthesis to the changed
+source, as for ECO 1. Here it is larger: the estimate of the layout misses
+the clock by 1.82 ns (the base by 0.76 ns), over the 15% at which synthesis
+aims at what is in reach instead, and that moves the tracker and
+the selector. The ECO itself is made on the routed base database, where
+nothing else moves. On the synthesized netlist (OpenSTA, ideal clocks, no
+wires, the function constraints) the flags have 1.66 ns of slack, the
+selector's credit count 2.64 ns, ``slot_point`` 4.73 ns and ``MODE_HOP``
+5.60 ns.
+
+The revision's bench checks blanking at the end of its ``registers`` run
+with the cases ``hops`` and ``hops_under`` (see *Wimereux-RSMP reference
+model*), comparing every point with the model and ``STATUS`` after each.
+Each check was seen to fail on a copy with one change, built by Verilator
+with the flags that sign-off uses and run with ``+test=registers`` outside
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - the ``eco1`` RTL
+     - ``hops`` fails at point 567 (a point of block 3)
+   * - no drop at the emit (``slot_point <= emit``)
+     - ``hops`` fails at point 567
+   * - offset compare against 228 instead of 229
+     - ``hops`` fails at point 567 (block 4 is kept)
+   * - ``>=`` instead of ``>`` against the threshold
+     - ``hops_under`` fails at point 126
+   * - threshold 0 not taken as off
+     - ``hops`` fails at point 0
+   * - residuals checked before lock
+     - fails at the first ``STATUS`` check (bit 3 set by an unlocked stream)
+   * - flag not cleared when pass k+2 writes
+     - ``hops`` fails at point 782 (block 7 dropped)
+   * - flags not cleared at a stream start
+     - ``hops`` fails at point 1,347 (block 1 of the second stream dropped)
+   * - no clearing write of ``MODE_HOP``
+     - fails at the ``STATUS`` check after the clearing write
+   * - ``hops`` with its ``SPARE`` write before the stream
+     - ``hops`` fails at point 135 (block 1 dropped)
+
+The revision passes lock, design and bench (``signoff run signoff/rsmp.toml
+-D variant=eco2 --only lock,design,bench,mutants --out
+build/signoff/eco2-function``, 59 s of bench). Its mutant check did not run:
+with no mutant on, the white-box bench ``rsmp_gating_tb`` of the sign-off
+configuration, which names the base bench and reads the base cases, fails
+at point 5 of its own case against the rounded terms, as it does for
+``eco1``.
