@@ -1075,8 +1075,9 @@ sign-off:
 
 The revision passes lock, design and bench (``signoff run signoff/rsmp.toml
 -D variant=eco2 --only lock,design,bench,mutants --out
-build/signoff/eco2-function``, 59 s of bench). Its mutant check did not run:
-with no mutant on, the white-box bench ``rsmp_gating_tb`` of the sign-off
-configuration, which names the base bench and reads the base cases, fails
-at point 5 of its own case against the rounded terms, as it does for
-``eco1``.
+build/signoff/eco2-function``, 59 s of bench). Its mutant and coverage
+checks did not run (``build/signoff/eco2-function`` and
+``build/signoff/eco2-coverage``): with no mutant on, the white-box bench
+``rsmp_gating_tb`` of the sign-off configuration, which names the base bench
+and reads the base cases, fails at point 5 of its own case against the
+rounded terms, as it does for ``eco1``.
