@@ -62,6 +62,9 @@
   "bench": {
     "top": "rsmp_tb",
     "files": [
+      "tb/rsmp_tb_pkg.sv",
+      "tb/rsmp_tb_clock.sv",
+      "tb/rsmp_tb_driver.sv",
       "tb/rsmp_tb.sv"
     ],
     "inc": [],

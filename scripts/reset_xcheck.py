@@ -9,7 +9,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = ROOT / "tb" / "rsmp_reset_tb.sv"
+BENCH = [ROOT / "tb" / name for name in ("rsmp_tb_pkg.sv", "rsmp_tb_clock.sv", "rsmp_tb_driver.sv", "rsmp_reset_tb.sv")]
 BENCH_TOP = "rsmp_reset_tb"
 SRAMS = {"sky130_sram_2kbyte_1rw1r_32x512_8": 9, "sky130_sram_1kbyte_1rw1r_32x256_8": 8}
 SKIP_DEFINE = "SKIP_RESET_OUT_FIFO"
@@ -99,7 +99,7 @@ def prepare(work, rtl_list, cells, case, defines):
     (work / "defines.v").write_text(text)
     (work / "macros.v").write_text("\n".join(sram_model(name, bits) for name, bits in SRAMS.items()))
     shutil.copy(case, work / "stimulus.hex")
-    files = [work / "defines.v", *[Path(path).resolve() for path in cells], work / "macros.v", *rtl_files(rtl_list), BENCH]
+    files = [work / "defines.v", *[Path(path).resolve() for path in cells], work / "macros.v", *rtl_files(rtl_list), *BENCH]
     (work / "files.f").write_text("".join(f"{path}\n" for path in files))
     return work / "files.f"
 

@@ -1,68 +1,10 @@
 `timescale 1ns/1ps
 
-// PROBES
-// Each probe enrols under its own hierarchical name, so the bench finds the release flops and
-// clock gates without naming paths inside dut. A flattened netlist keeps only the gate cells.
-package rsmp_gating_probes;
-
-  localparam int SLOTS = 32;
-
-  int      count;
-  string   paths [SLOTS];
-  logic    level [SLOTS];
-  int      rises [SLOTS];
-  realtime rise_time [SLOTS];
-
-  function automatic int enrol(input string path, input logic value);
-    if (count >= SLOTS) return -1;
-    paths[count] = path;
-    level[count] = value;
-    rises[count] = 0;
-    rise_time[count] = 0;
-    count++;
-    return count - 1;
-  endfunction
-
-  function automatic void note(input int index, input logic value);
-    level[index] = value;
-    if (value === 1'b1) begin
-      rises[index]++;
-      rise_time[index] = $realtime;
-    end
-  endfunction
-
-endpackage
-
-module rsmp_gating_probe (
-  input logic watched
-);
-
-  int index = -1;
-
-  initial index = rsmp_gating_probes::enrol($sformatf("%m"), watched);
-
-  always @(watched) begin
-    if (index >= 0) rsmp_gating_probes::note(index, watched);
-  end
-
-endmodule
-
-bind sky130_fd_sc_hd__sdlclkp_1 rsmp_gating_probe u_gating_probe (.watched(GCLK));
-bind rsmp_clock_gate rsmp_gating_probe u_gating_probe (.watched(gated_clk));
-bind rsmp_reset_leaf rsmp_gating_probe u_gating_probe (.watched(reset_out_n));
-
 module rsmp_gating_tb;
 
-  // SETTINGS
-  localparam int LANES = 4;
-  localparam int STIM_DEPTH = 32768;
-  localparam int POINT_DEPTH = 65536;
-  localparam int WRITE_DEPTH = 64;
+  import rsmp_tb_pkg::*;
 
-  localparam real ADC_PERIOD = 12.5;
-  localparam real CFG_PERIOD = 40.0;
-  localparam real RESET_LENGTH = 320.0;
-  localparam real DRIVE_DELAY = 2.0;
+  // SETTINGS
   localparam real WATCHDOG_NS = 4.0e5;
   localparam real EDGE_CLEARANCE = 1.0;     // ns from the ADC edges of a timed stream to any clk edge
 
@@ -77,8 +19,6 @@ module rsmp_gating_tb;
   localparam int TAIL_WAIT = 60;            // clk cycles after a break before the tails are judged
   localparam int SETTLE_CYCLES = 1100;      // clk cycles after a break by which an old stream has finished
   localparam int HOLD_OFF_EDGES = 1026;     // ADC edges after a break before the next sample may be written
-  localparam int HANDSHAKE_LIMIT = 64;      // cfg_clk cycles
-  localparam int PREROLL_CYCLES = 26;       // adc_clk cycles
   localparam int STALL_EVERY = 200;         // out_ready is low for STALL_LENGTH of every STALL_EVERY clk cycles
   localparam int STALL_LENGTH = 24;
   localparam int REPLAY_POINTS = 100;       // points out before the reset in traffic
@@ -100,69 +40,13 @@ module rsmp_gating_tb;
                                  "u_top_reset", "g_lane[0].u_reset_leaf", "g_lane[1].u_reset_leaf",
                                  "g_lane[2].u_reset_leaf", "g_lane[3].u_reset_leaf"};
 
-  // PORTS
-  logic                  clk;
-  logic                  rst_n;
-  logic                  adc_clk;
-  logic                  adc_rst_n;
-  logic                  adc_aux_valid;
-  logic [11:0]           adc_aux_data;
-  logic [LANES-1:0]      adc_meas_valid;
-  logic [12*LANES-1:0]   adc_meas_data;
-  logic                  out_valid;
-  logic [16*LANES-1:0]   out_data;
-  logic                  out_ready;
-  logic                  cfg_clk;
-  logic                  cfg_rst_n;
-  logic                  cfg_req;
-  logic                  cfg_write;
-  logic [7:0]            cfg_addr;
-  logic [31:0]           cfg_wdata;
-  logic                  cfg_ack;
-  logic [31:0]           cfg_rdata;
-  logic                  scan_mode;
-  logic                  scan_en;
-  logic [15:0]           scan_in;
-  logic [15:0]           scan_out;
+  // DESIGN AND ITS INPUTS
+  rsmp_tb_driver driver ();
 
-  rsmp dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .adc_clk        (adc_clk),
-    .adc_rst_n      (adc_rst_n),
-    .adc_aux_valid  (adc_aux_valid),
-    .adc_aux_data   (adc_aux_data),
-    .adc_meas_valid (adc_meas_valid),
-    .adc_meas_data  (adc_meas_data),
-    .out_valid      (out_valid),
-    .out_data       (out_data),
-    .out_ready      (out_ready),
-    .cfg_clk        (cfg_clk),
-    .cfg_rst_n      (cfg_rst_n),
-    .cfg_req        (cfg_req),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack),
-    .cfg_rdata      (cfg_rdata),
-    .scan_mode      (scan_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
-
-  // CASE DATA
-  logic [75:0] stim [0:STIM_DEPTH];
-  logic [63:0] expected [0:POINT_DEPTH];
-  logic [39:0] writes [0:WRITE_DEPTH];
-
-  int stim_count;
-  int point_count;
-  int write_count;
+  // CASE STATE
   int first_line;
 
   // RUN STATE
-  real clk_period;
   string phase;
   int cycle;
   realtime clk_edge_time;
@@ -205,10 +89,7 @@ module rsmp_gating_tb;
 
   // REPORTING
   function automatic void fail(input string message);
-    $display("%0.3f ns: ERROR %s: %s", $realtime, phase, message);
-    $display("BENCH FAIL");
-    $error("%s", message);
-    $finish;
+    rsmp_tb_pkg::fail($sformatf("%s: %s", phase, message));
   endfunction
 
   initial begin
@@ -216,43 +97,7 @@ module rsmp_gating_tb;
     fail($sformatf("watchdog: still running after %0.0f ns", WATCHDOG_NS));
   end
 
-  // CLOCKS
-  // Fixed phases, 0.812 ns apart, so that no clk edge ever meets an adc_clk edge in the same picosecond.
-  initial begin
-    clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 9.62;
-    #(8.013);
-    forever begin
-      clk = 1'b1;
-      #(clk_period / 2.0);
-      clk = 1'b0;
-      #(clk_period / 2.0);
-    end
-  end
-
-  initial begin
-    adc_clk = 1'b0;
-    #(8.825);
-    forever begin
-      adc_clk = 1'b1;
-      #(ADC_PERIOD / 2.0);
-      adc_clk = 1'b0;
-      #(ADC_PERIOD / 2.0);
-    end
-  end
-
-  initial begin
-    cfg_clk = 1'b0;
-    #(17.3);
-    forever begin
-      cfg_clk = 1'b1;
-      #(CFG_PERIOD / 2.0);
-      cfg_clk = 1'b0;
-      #(CFG_PERIOD / 2.0);
-    end
-  end
-
-  always @(posedge clk) begin
+  always @(posedge driver.clk) begin
     cycle++;
     clk_edge_time = $realtime;
   end
@@ -261,7 +106,7 @@ module rsmp_gating_tb;
   function automatic real clk_phase(input realtime at);
     real offset;
     offset = at - clk_edge_time;
-    while (offset >= clk_period) offset -= clk_period;
+    while (offset >= driver.clk_period) offset -= driver.clk_period;
     return offset;
   endfunction
 
@@ -269,13 +114,13 @@ module rsmp_gating_tb;
   function automatic real clk_clearance(input realtime at);
     real offset;
     offset = clk_phase(at);
-    return (offset < clk_period - offset) ? offset : clk_period - offset;
+    return (offset < driver.clk_period - offset) ? offset : driver.clk_period - offset;
   endfunction
 
   // PROBE ROLES
   function automatic string instance_of(input int slot);
     string path;
-    path = rsmp_gating_probes::paths[slot];
+    path = rsmp_gating_pkg::paths[slot];
     path = path.substr(0, path.len() - 16);
     return path;
   endfunction
@@ -313,7 +158,7 @@ module rsmp_gating_tb;
     foreach (gate_slot[index]) gate_slot[index] = -1;
     foreach (leaf_slot[index]) leaf_slot[index] = -1;
 
-    for (int slot = 0; slot < rsmp_gating_probes::count; slot++) begin
+    for (int slot = 0; slot < rsmp_gating_pkg::count; slot++) begin
       path = instance_of(slot);
       is_cell = ends_with(path, ".u_cell");
       if (is_cell) path = path.substr(0, path.len() - 8);
@@ -359,41 +204,41 @@ module rsmp_gating_tb;
   function automatic void expect_leaves(input logic value, input string when);
     if (!leaves_seen) return;
     foreach (leaf_slot[leaf])
-      if (rsmp_gating_probes::level[leaf_slot[leaf]] !== value)
-        fail($sformatf("%s: %s is %b, expected %b", when, leaf_paths[leaf], rsmp_gating_probes::level[leaf_slot[leaf]], value));
+      if (rsmp_gating_pkg::level[leaf_slot[leaf]] !== value)
+        fail($sformatf("%s: %s is %b, expected %b", when, leaf_paths[leaf], rsmp_gating_pkg::level[leaf_slot[leaf]], value));
   endfunction
 
   function automatic void expect_rise_at(input realtime at, input string when);
     realtime risen;
     if (!leaves_seen) return;
     foreach (leaf_slot[leaf]) begin
-      risen = rsmp_gating_probes::rise_time[leaf_slot[leaf]];
+      risen = rsmp_gating_pkg::rise_time[leaf_slot[leaf]];
       if (risen != at)
         fail($sformatf("%s: %s rose at %0.3f ns, expected %0.3f ns", when, leaf_paths[leaf], risen, at));
     end
   endfunction
 
-  always @(negedge rst_n) begin
+  always @(negedge driver.rst_n) begin
     #(0.1);
     expect_leaves(1'b0, "asynchronous assertion of rst_n");
   end
 
   // Every release flop must rise at the third clk edge after rst_n, or with the pin in scan mode.
-  always @(posedge rst_n) begin
+  always @(posedge driver.rst_n) begin
     realtime risen;
     risen = $realtime;
-    if (scan_mode === 1'b1) begin
+    if (driver.scan_mode === 1'b1) begin
       #(0.1);
       expect_leaves(1'b1, "rst_n rising in scan mode");
       expect_rise_at(risen, "rst_n rising in scan mode");
     end else begin
       if (clk_clearance(risen) < 0.5) fail("rst_n rose within 0.5 ns of a clk edge");
       for (int edge_count = 1; edge_count < RESET_EDGES; edge_count++) begin
-        @(posedge clk);
+        @(posedge driver.clk);
         #(0.1);
         expect_leaves(1'b0, $sformatf("%0d clk edges after rst_n rose", edge_count));
       end
-      @(posedge clk);
+      @(posedge driver.clk);
       #(0.1);
       expect_leaves(1'b1, $sformatf("%0d clk edges after rst_n rose", RESET_EDGES));
       expect_rise_at(clk_edge_time, "release");
@@ -413,11 +258,11 @@ module rsmp_gating_tb;
     end
   endtask
 
-  always @(negedge clk) begin
+  always @(negedge driver.clk) begin
     int count;
-    if (rsmp_gating_probes::count > 0 && gate_slot[0] >= 0) begin
+    if (rsmp_gating_pkg::count > 0 && gate_slot[0] >= 0) begin
       foreach (gate_slot[gate]) begin
-        count = rsmp_gating_probes::rises[gate_slot[gate]];
+        count = rsmp_gating_pkg::rises[gate_slot[gate]];
         passed_before[gate] = passed[gate];
         passed[gate] = (count != seen[gate]);
         seen[gate] = count;
@@ -445,13 +290,13 @@ module rsmp_gating_tb;
       if (queue_armed) begin
         if (valid_before && !passed[GATE_QUEUE])
           fail($sformatf("the output queue clock missed clk edge %0d with a point in the queue", cycle));
-        if (out_valid === 1'b1 && !valid_before && !(passed[GATE_QUEUE] && passed_before[GATE_QUEUE]))
+        if (driver.out_valid === 1'b1 && !valid_before && !(passed[GATE_QUEUE] && passed_before[GATE_QUEUE]))
           fail($sformatf("the output queue clock missed an edge of the read that filled the queue at clk edge %0d", cycle));
-        if (passed_before[GATE_QUEUE] && !valid_earlier && !valid_before && out_valid !== 1'b1)
+        if (passed_before[GATE_QUEUE] && !valid_earlier && !valid_before && driver.out_valid !== 1'b1)
           fail($sformatf("the output queue clock passed clk edge %0d with the queue empty and no read in flight", cycle - 1));
       end
       valid_earlier = valid_before;
-      valid_before = (out_valid === 1'b1);
+      valid_before = (driver.out_valid === 1'b1);
     end
   end
 
@@ -470,35 +315,27 @@ module rsmp_gating_tb;
   endtask
 
   // OUTPUT STREAM
-  always @(posedge clk) begin
-    if (rst_n === 1'b1 && out_valid === 1'b1 && out_ready === 1'b1 && compare_on) begin
-      if (received >= compare_limit) fail($sformatf("point %0d (%016h) where none is expected", received, out_data));
-      if (out_data !== expected[received + 1])
-        fail($sformatf("mismatch at point %0d, expected %016h, got %016h", received, expected[received + 1], out_data));
+  always @(posedge driver.clk) begin
+    if (driver.rst_n === 1'b1 && driver.out_valid === 1'b1 && driver.out_ready === 1'b1 && compare_on) begin
+      if (received >= compare_limit) fail($sformatf("point %0d (%016h) where none is expected", received, driver.out_data));
+      if (driver.out_data !== driver.expected[received + 1])
+        fail($sformatf("mismatch at point %0d, expected %016h, got %016h", received, driver.expected[received + 1], driver.out_data));
       received++;
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge driver.clk) begin
     #(1.0);
-    out_ready = !(stalls_on && (cycle % STALL_EVERY) < STALL_LENGTH);
+    driver.out_ready = !(stalls_on && (cycle % STALL_EVERY) < STALL_LENGTH);
   end
-
-  // ADC LANES
-  task automatic drive_idle();
-    adc_aux_valid = 1'b0;
-    adc_meas_valid = '0;
-    adc_aux_data = '0;
-    adc_meas_data = '0;
-  endtask
 
   // Called at each adc_clk edge with the values that the edge samples. The stream's first sample word and
   // its break word are written at these edges, and take the same path through the crossing.
   task automatic note_adc_edge();
     bit all_high;
     bit all_low;
-    all_high = adc_aux_valid === 1'b1 && (&adc_meas_valid) === 1'b1 && adc_rst_n === 1'b1;
-    all_low = adc_aux_valid === 1'b0 && adc_meas_valid === '0;
+    all_high = driver.adc_aux_valid === 1'b1 && (&driver.adc_meas_valid) === 1'b1 && driver.adc_rst_n === 1'b1;
+    all_low = driver.adc_aux_valid === 1'b0 && driver.adc_meas_valid === '0;
     if (tracking && !streaming && all_high) begin
       streaming = 1'b1;
       idle = 1'b0;
@@ -513,36 +350,19 @@ module rsmp_gating_tb;
   endtask
 
   task automatic play(input int first, input int last);
-    logic [75:0] word;
-    bit flagged_before;
-    flagged_before = (adc_rst_n === 1'b0);
+    driver.begin_play();
     for (stim_line = first; stim_line <= last && stim_line <= stop_line; stim_line++) begin
-      @(posedge adc_clk);
+      @(posedge driver.adc_clk);
       note_adc_edge();
       #(DRIVE_DELAY);
-      word = stim[stim_line];
-      adc_aux_valid = word[64];
-      adc_meas_valid = word[68 +: LANES];
-      adc_aux_data = word[59:48];
-      adc_meas_data = word[47:0];
-      if (flagged_before && !word[72]) begin
-        #(5.0 - DRIVE_DELAY);
-        adc_rst_n = 1'b1;
-      end else if (!flagged_before && word[72]) begin
-        #(10.0 - DRIVE_DELAY);
-        adc_rst_n = 1'b0;
-      end
-      flagged_before = word[72];
+      driver.play_word(driver.stim[stim_line]);
     end
-    @(posedge adc_clk);
+    @(posedge driver.adc_clk);
     note_adc_edge();
     #(DRIVE_DELAY);
-    drive_idle();
-    if (flagged_before) begin
-      #(5.0 - DRIVE_DELAY);
-      adc_rst_n = 1'b1;
-    end
+    driver.end_play();
   endtask
+
 
   // A process of its own plays the stimulus while the test goes on. A fork did the same, but Verilator's
   // build with split C++ functions, which the mutant check uses, then failed to compile.
@@ -560,47 +380,13 @@ module rsmp_gating_tb;
     playing = 1'b1;
   endtask
 
-  // REGISTER PORT
-  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
-    int cycles;
-    @(posedge cfg_clk);
-    #(DRIVE_DELAY);
-    cfg_write = 1'b1;
-    cfg_addr = address;
-    cfg_wdata = data;
-    cfg_req = 1'b1;
-    cycles = 0;
-    do begin
-      @(posedge cfg_clk);
-      if (++cycles > HANDSHAKE_LIMIT) fail($sformatf("no cfg_ack for the write of 0x%02h", address));
-    end while (cfg_ack !== 1'b1);
-    #(DRIVE_DELAY);
-    cfg_req = 1'b0;
-    do begin
-      @(posedge cfg_clk);
-      if (++cycles > 2 * HANDSHAKE_LIMIT) fail($sformatf("cfg_ack stayed high after the write of 0x%02h", address));
-    end while (cfg_ack !== 1'b0);
-  endtask
-
   // CASE
   task automatic load_case(input string name);
-    string path;
-    path = {"tests/cases/", name};
-    stim[0] = '0;
-    expected[0] = '0;
-    writes[0] = '0;
-    $readmemh({path, ".stim"}, stim);
-    $readmemh({path, ".exp"}, expected);
-    $readmemh({path, ".cfg"}, writes);
-    stim_count = int'(stim[0]);
-    point_count = int'(expected[0]);
-    write_count = int'(writes[0]);
-    if (stim_count < 1 || stim_count > STIM_DEPTH) fail($sformatf("case %s: %0d stimulus cycles", name, stim_count));
-    if (point_count < 1 || point_count > POINT_DEPTH) fail($sformatf("case %s: %0d expected points", name, point_count));
-    if (write_count < 0 || write_count > WRITE_DEPTH) fail($sformatf("case %s: %0d register writes", name, write_count));
+    driver.load_case(name);
+    if (driver.point_count < 1) fail($sformatf("case %s has no point", name));
     first_line = 0;
-    for (int line = stim_count; line >= 1; line--)
-      if (stim[line][64] && (&stim[line][68 +: LANES]) && !stim[line][72]) first_line = line;
+    for (int line = driver.stim_count; line >= 1; line--)
+      if (driver.is_sample(driver.stim[line])) first_line = line;
     if (first_line == 0) fail($sformatf("case %s has no sample", name));
   endtask
 
@@ -613,27 +399,27 @@ module rsmp_gating_tb;
     tracking = 1'b1;
     stalls_on = 1'b1;
     received = 0;
-    compare_limit = point_count;
+    compare_limit = driver.point_count;
 
-    repeat (PREROLL_CYCLES) @(posedge adc_clk);
-    @(posedge clk);
+    repeat (PREROLL_CYCLES) @(posedge driver.adc_clk);
+    @(posedge driver.clk);
     #(3.3);
-    cfg_rst_n = 1'b1;
-    rst_n = 1'b1;
-    repeat (RESET_EDGES) @(posedge clk);
+    driver.cfg_rst_n = 1'b1;
+    driver.rst_n = 1'b1;
+    repeat (RESET_EDGES) @(posedge driver.clk);
     start_idle(1);
     queue_armed = 1'b1;
 
-    start_play(1, stim_count);
-    for (int index = 1; index <= write_count; index++) write_register(writes[index][39:32], writes[index][31:0]);
+    start_play(1, driver.stim_count);
+    for (int index = 1; index <= driver.write_count; index++) driver.write_register(driver.writes[index][39:32], driver.writes[index][31:0]);
     if (streaming) fail("the stream started before the register writes were done");
     wait (streaming);
     wait (!streaming);
-    repeat (TAIL_WAIT) @(posedge clk);
+    repeat (TAIL_WAIT) @(posedge driver.clk);
     if (runs[GATE_TRACKER] != 1)
       fail($sformatf("the tracker clock gave %0d runs for one stream, expected one", runs[GATE_TRACKER]));
-    while (cycle < break_cycle + SETTLE_CYCLES) @(posedge clk);
-    if (received != point_count) fail($sformatf("%0d points out by the idle check, expected %0d", received, point_count));
+    while (cycle < break_cycle + SETTLE_CYCLES) @(posedge driver.clk);
+    if (received != driver.point_count) fail($sformatf("%0d points out by the idle check, expected %0d", received, driver.point_count));
     start_idle(1);
     wait (!playing);
     stalls_on = 1'b0;
@@ -644,7 +430,7 @@ module rsmp_gating_tb;
   task automatic wait_clear_edges(input int edges);
     bit clear;
     forever begin
-      @(posedge adc_clk);
+      @(posedge driver.adc_clk);
       clear = 1'b1;
       for (int index = 1; index <= edges; index++)
         if (clk_clearance($realtime + index * ADC_PERIOD) < EDGE_CLEARANCE) clear = 1'b0;
@@ -654,22 +440,22 @@ module rsmp_gating_tb;
 
   // Plays the case's first samples as a stream of its own, starting at an adc_clk edge clear of clk.
   task automatic play_stream(input int samples);
-    if (first_line + samples > stim_count) fail($sformatf("the case is too short for a stream of %0d samples", samples));
+    if (first_line + samples > driver.stim_count) fail($sformatf("the case is too short for a stream of %0d samples", samples));
     tracking = 1'b1;
 
     // play applies its first line after the next edge, so the samples start two edges on
     wait_clear_edges(4);
     clear_runs();
     play(first_line, first_line + samples - 1);
-    @(posedge adc_clk);
+    @(posedge driver.adc_clk);
     note_adc_edge();
     if (streaming) fail("the stream did not end");
   endtask
 
   task automatic settle();
-    while (cycle < break_cycle + SETTLE_CYCLES) @(posedge clk);
+    while (cycle < break_cycle + SETTLE_CYCLES) @(posedge driver.clk);
     start_idle(1);
-    repeat (HOLD_OFF_EDGES) @(posedge adc_clk);
+    repeat (HOLD_OFF_EDGES) @(posedge driver.adc_clk);
   endtask
 
   // The crossing adds a latency of its own to every word, which no check may assume. A stream
@@ -683,7 +469,7 @@ module rsmp_gating_tb;
     int span;
     phase = "periodic stream";
     adc_ps = longint'($floor(ADC_PERIOD * 1000.0 + 0.5));
-    clk_ps = longint'($floor(clk_period * 1000.0 + 0.5));
+    clk_ps = longint'($floor(driver.clk_period * 1000.0 + 0.5));
     samples = 0;
     for (int count = 1; count <= PERIODIC_LIMIT && samples == 0; count++)
       if ((count * adc_ps) % clk_ps == 0) samples = count;
@@ -695,7 +481,7 @@ module rsmp_gating_tb;
     play_stream(samples);
     if (break_cycle - start_cycle != span)
       fail($sformatf("the periodic stream took %0d clk edges, expected %0d", break_cycle - start_cycle, span));
-    repeat (TAIL_WAIT) @(posedge clk);
+    repeat (TAIL_WAIT) @(posedge driver.clk);
     expect_run(GATE_TRACKER, span + TRACKER_HOLD, start_cycle + 1, start_cycle + ARRIVAL_LIMIT);
     $display("%0.3f ns: %s: %0d samples, %0d clk edges, tracker clock %0d edges", $realtime, phase, samples, span,
              run_edges[GATE_TRACKER]);
@@ -710,7 +496,7 @@ module rsmp_gating_tb;
     phase = "unlocked stream";
     compare_limit = 0;
     play_stream(UNLOCKED_SAMPLES);
-    repeat (UNLOCKED_WAIT) @(posedge clk);
+    repeat (UNLOCKED_WAIT) @(posedge driver.clk);
     expect_run(GATE_TRACKER, run_edges[GATE_TRACKER], start_cycle + 1, start_cycle + ARRIVAL_LIMIT);
     expect_run(GATE_SELECT, run_edges[GATE_TRACKER], first_edge[GATE_TRACKER], first_edge[GATE_TRACKER]);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -736,26 +522,26 @@ module rsmp_gating_tb;
     tracking = 1'b1;
 
     forever begin
-      @(posedge adc_clk);
-      ahead = clk_period - clk_phase($realtime + ADC_PERIOD);
+      @(posedge driver.adc_clk);
+      ahead = driver.clk_period - clk_phase($realtime + ADC_PERIOD);
       if (ahead >= nearest && ahead <= farthest) break;
     end
     #(DRIVE_DELAY);
-    adc_aux_valid = 1'b1;
-    adc_meas_valid = '1;
-    adc_aux_data = 12'($urandom);
-    adc_meas_data = 48'({$urandom, $urandom});
+    driver.adc_aux_valid = 1'b1;
+    driver.adc_meas_valid = '1;
+    driver.adc_aux_data = 12'($urandom);
+    driver.adc_meas_data = 48'({$urandom, $urandom});
     clear_runs();
 
-    @(posedge adc_clk);
+    @(posedge driver.adc_clk);
     note_adc_edge();
     #(DRIVE_DELAY);
-    drive_idle();
-    @(posedge adc_clk);
+    driver.drive_idle();
+    @(posedge driver.adc_clk);
     note_adc_edge();
     if (streaming) fail("the stream did not end");
 
-    repeat (TAIL_WAIT) @(posedge clk);
+    repeat (TAIL_WAIT) @(posedge driver.clk);
     tracker_edges = run_edges[GATE_TRACKER];
     if (tracker_edges < 1 + TRACKER_HOLD || tracker_edges > 2 + TRACKER_HOLD)
       fail($sformatf("the tracker clock gave %0d edges for a stream of one adc_clk cycle", tracker_edges));
@@ -772,7 +558,7 @@ module rsmp_gating_tb;
              run_edges[GATE_SELECT], run_edges[GATE_LANE]);
 
     start_idle(0);
-    repeat (HOLD_OFF_EDGES) @(posedge adc_clk);
+    repeat (HOLD_OFF_EDGES) @(posedge driver.adc_clk);
   endtask
 
   // The case's stream again, with a core reset once points flow. The ADC side is cleared too and starts its
@@ -781,28 +567,28 @@ module rsmp_gating_tb;
     phase = "reset in traffic";
     tracking = 1'b1;
     received = 0;
-    compare_limit = point_count;
-    stop_line = stim_count;
-    start_play(first_line, stim_count);
+    compare_limit = driver.point_count;
+    stop_line = driver.stim_count;
+    start_play(first_line, driver.stim_count);
     wait (received >= REPLAY_POINTS || !playing);
     if (received < REPLAY_POINTS) fail($sformatf("only %0d points from the replayed stream", received));
-    @(posedge clk);
+    @(posedge driver.clk);
     #(3.3);
     tracking = 1'b0;
     queue_armed = 1'b0;
     window_high = cycle;
     stop_line = stim_line + AFTER_RESET_CYCLES;
-    rst_n = 1'b0;
+    driver.rst_n = 1'b0;
     #(RESET_LENGTH);
-    rst_n = 1'b1;
-    repeat (RESET_EDGES) @(posedge clk);
+    driver.rst_n = 1'b1;
+    repeat (RESET_EDGES) @(posedge driver.clk);
     compare_limit = received;
     start_idle(1);
-    repeat (4) @(posedge clk);
+    repeat (4) @(posedge driver.clk);
     queue_armed = 1'b1;
     wait (!playing);
     streaming = 1'b0;
-    repeat (200) @(posedge clk);
+    repeat (200) @(posedge driver.clk);
     $display("%0.3f ns: %s: reset after %0d points, idle since", $realtime, phase, REPLAY_POINTS);
   endtask
 
@@ -811,47 +597,39 @@ module rsmp_gating_tb;
     phase = "scan";
     queue_armed = 1'b0;
     idle = 1'b0;
-    @(posedge clk);
+    @(posedge driver.clk);
     #(1.0);
-    scan_en = 1'b1;
-    @(posedge clk);
+    driver.scan_en = 1'b1;
+    @(posedge driver.clk);
     window_low = cycle + 1;
     window_high = cycle + SHIFT_CYCLES;
     clear_runs();
-    repeat (SHIFT_CYCLES) @(posedge clk);
+    repeat (SHIFT_CYCLES) @(posedge driver.clk);
     #(1.0);
-    scan_en = 1'b0;
-    #(clk_period);
+    driver.scan_en = 1'b0;
+    #(driver.clk_period);
     if (runs[GATE_QUEUE] != 1 || run_edges[GATE_QUEUE] < SHIFT_CYCLES)
       fail($sformatf("the output queue clock gave %0d edges in %0d shift cycles", run_edges[GATE_QUEUE], SHIFT_CYCLES));
     start_idle(1);
-    repeat (32) @(posedge clk);
+    repeat (32) @(posedge driver.clk);
     idle = 1'b0;
 
-    scan_mode = 1'b1;
+    driver.scan_mode = 1'b1;
     #(3.3);
-    rst_n = 1'b0;
+    driver.rst_n = 1'b0;
     #(RESET_LENGTH);
-    rst_n = 1'b1;
-    repeat (8) @(posedge clk);
-    scan_mode = 1'b0;
+    driver.rst_n = 1'b1;
+    repeat (8) @(posedge driver.clk);
+    driver.scan_mode = 1'b0;
     $display("%0.3f ns: %s: gates open in shift, release flops bypassed in scan mode", $realtime, phase);
   endtask
 
   // MAIN
   initial begin
-    rst_n = 1'b0;
-    adc_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    out_ready = 1'b1;
-    cfg_req = 1'b0;
-    cfg_write = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    drive_idle();
+    // Fixed phases, 0.812 ns apart, so that no clk edge ever meets an adc_clk edge in the same picosecond.
+    driver.start_clocks(8.013, 8.825, 17.3);
+    driver.set_resets(1'b0);
+    driver.drive_quiet();
     cycle = 0;
     clk_edge_time = 0;
     phase = "power-up";
@@ -880,7 +658,7 @@ module rsmp_gating_tb;
 
     #(1.0);
     find_probes();
-    foreach (gate_slot[gate]) seen[gate] = rsmp_gating_probes::rises[gate_slot[gate]];
+    foreach (gate_slot[gate]) seen[gate] = rsmp_gating_pkg::rises[gate_slot[gate]];
     load_case("gains");
 
     run_case_stream();

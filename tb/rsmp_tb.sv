@@ -2,21 +2,12 @@
 
 module rsmp_tb;
 
-  // SETTINGS
-  localparam int LANES = 4;
-  localparam int STIM_DEPTH = 32768;
-  localparam int POINT_DEPTH = 65536;
-  localparam int WRITE_DEPTH = 64;
-  localparam int WINDOW = 1024;
+  import rsmp_tb_pkg::*;
 
-  localparam real ADC_PERIOD = 12.5;
-  localparam real CFG_PERIOD = 40.0;
-  localparam real RESET_LENGTH = 320.0;
-  localparam real DRIVE_DELAY = 2.0;
+  // SETTINGS
+  localparam int WINDOW = 1024;
   localparam real WATCHDOG_NS = 4.0e6;
 
-  localparam int HANDSHAKE_LIMIT = 64;      // cfg_clk cycles
-  localparam int PREROLL_CYCLES = 26;       // adc_clk cycles, at least the minimum reset
   localparam int QUIET_CYCLES = 1500;       // clk cycles without out_valid that end a case
   localparam int DRAIN_LIMIT = 60000;       // clk cycles after the stimulus
   localparam int AFTER_RESET_CYCLES = 300;  // adc_clk cycles still offered after a reset in traffic
@@ -27,103 +18,23 @@ module rsmp_tb;
   localparam int STALL_SHORT = 240;
   localparam int STALL_LONG = 270;
 
-  // REGISTER MAP
-  localparam logic [7:0] ADDR_ID = 8'h00;
-  localparam logic [7:0] ADDR_STATUS = 8'h01;
-  localparam logic [7:0] ADDR_GRID_STEP = 8'h02;
-  localparam logic [7:0] ADDR_LOOP_GAIN = 8'h03;
-  localparam logic [7:0] ADDR_OVERRUN_COUNT = 8'h04;
-  localparam logic [7:0] ADDR_POINT_COUNT = 8'h05;
-  localparam logic [7:0] ADDR_SPARE = 8'h06;
-
-  localparam logic [31:0] ID_VALUE = 32'h52534D50;
-  localparam logic [31:0] GRID_STEP_RESET = 32'h00002000;
-  localparam logic [31:0] LOOP_GAIN_RESET = 32'h000C0703;
-  localparam logic [31:0] LOOP_GAIN_FIELDS = 32'h001F1F1F;
-  localparam logic [31:0] STATUS_FIELDS = 32'h00000307;
-
-  localparam logic [31:0] LANE_SKEW = 32'h001;
-  localparam logic [31:0] STREAM_BREAK = 32'h002;
-  localparam logic [31:0] OVERRUN = 32'h004;
-  localparam logic [31:0] LOCKED = 32'h100;
-  localparam logic [31:0] STREAM_ACTIVE = 32'h200;
-
   typedef enum int {CHECK_NONE, CHECK_EXACT, CHECK_ORDERED, CHECK_PREFIX} check_t;
   typedef enum int {READY_HIGH, READY_STALL, READY_RANDOM} ready_t;
   typedef enum int {OVERRUN_NEVER, OVERRUN_ALWAYS, OVERRUN_MAYBE} overrun_t;
   typedef enum int {DISRUPT_NONE, DISRUPT_CORE, DISRUPT_ADC, DISRUPT_CFG, DISRUPT_ALL, DISRUPT_FROZEN} disrupt_t;
 
-  // PORTS
-  logic                  clk;
-  logic                  rst_n;
-  logic                  adc_clk;
-  logic                  adc_rst_n;
-  logic                  adc_aux_valid;
-  logic [11:0]           adc_aux_data;
-  logic [LANES-1:0]      adc_meas_valid;
-  logic [12*LANES-1:0]   adc_meas_data;
-  logic                  out_valid;
-  logic [16*LANES-1:0]   out_data;
-  logic                  out_ready;
-  logic                  cfg_clk;
-  logic                  cfg_rst_n;
-  logic                  cfg_req;
-  logic                  cfg_write;
-  logic [7:0]            cfg_addr;
-  logic [31:0]           cfg_wdata;
-  logic                  cfg_ack;
-  logic [31:0]           cfg_rdata;
-  logic                  scan_mode;
-  logic                  scan_en;
-  logic [15:0]           scan_in;
-  logic [15:0]           scan_out;
+  // DESIGN AND ITS INPUTS
+  rsmp_tb_driver driver ();
 
-  rsmp dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .adc_clk        (adc_clk),
-    .adc_rst_n      (adc_rst_n),
-    .adc_aux_valid  (adc_aux_valid),
-    .adc_aux_data   (adc_aux_data),
-    .adc_meas_valid (adc_meas_valid),
-    .adc_meas_data  (adc_meas_data),
-    .out_valid      (out_valid),
-    .out_data       (out_data),
-    .out_ready      (out_ready),
-    .cfg_clk        (cfg_clk),
-    .cfg_rst_n      (cfg_rst_n),
-    .cfg_req        (cfg_req),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack),
-    .cfg_rdata      (cfg_rdata),
-    .scan_mode      (scan_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
-
-  // CASE DATA
-  logic [75:0] stim [0:STIM_DEPTH];
-  logic [63:0] expected [0:POINT_DEPTH];
-  logic [39:0] writes [0:WRITE_DEPTH];
-  logic [31:0] status_words [0:2];
-
-  string case_name;
-  int stim_count;
-  int point_count;
-  int write_count;
+  // CASE STATE
   logic [31:0] case_grid_step;
   logic [31:0] count_base;
 
   // RUN STATE
   string test;
   int seed;
-  real clk_period;
   realtime clk_edge_time;
   realtime cfg_edge_time;
-  bit clk_stopped;
   bit core_armed;
   bit cfg_armed;
 
@@ -158,9 +69,6 @@ module rsmp_tb;
   int window_sum;
   int window_best;
 
-  realtime ack_time;
-  int ack_cycles;
-  realtime reset_time;
   logic ack_before;
   bit reset_in_cycle;
   bit reset_before;
@@ -171,12 +79,6 @@ module rsmp_tb;
   int core_reset_edges;
 
   // REPORTING
-  function automatic void fail(input string message);
-    $display("%0.3f ns: ERROR %s", $realtime, message);
-    $display("BENCH FAIL");
-    $finish;
-  endfunction
-
   initial begin
     #(WATCHDOG_NS);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test, WATCHDOG_NS));
@@ -188,51 +90,18 @@ module rsmp_tb;
   endfunction
 
   // A real falling edge on every reset at the start, so that a random start state is cleared at once.
+  // Nothing else drives the resets before 0.2 ns, because from a random start a reset already low
+  // would give no edge. The simulator clears an asynchronous reset only on its edge or at a clock edge,
+  // and a release flop that starts low gives its unit no edge, so the gates are held open for the first
+  // clk edges of the reset.
   initial begin
-    rst_n = 1'b1;
-    adc_rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
+    driver.set_resets(1'b1);
     #0.2;
-    rst_n = 1'b0;
-    adc_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-  end
-
-  // CLOCKS
-  initial begin
-    clk = 1'b0;
-    clk_stopped = 1'b0;
-    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 9.62;
-    if (!$value$plusargs("seed=%d", seed)) seed = 0;
-    #(1.0 + phase_of(1, clk_period));
-    forever begin
-      clk = !clk_stopped;
-      #(clk_period / 2.0);
-      clk = 1'b0;
-      #(clk_period / 2.0);
-    end
-  end
-
-  initial begin
-    adc_clk = 1'b0;
-    #(3.1 + phase_of(2, ADC_PERIOD));
-    forever begin
-      adc_clk = 1'b1;
-      #(ADC_PERIOD / 2.0);
-      adc_clk = 1'b0;
-      #(ADC_PERIOD / 2.0);
-    end
-  end
-
-  initial begin
-    cfg_clk = 1'b0;
-    #(7.3 + phase_of(3, CFG_PERIOD));
-    forever begin
-      cfg_clk = 1'b1;
-      #(CFG_PERIOD / 2.0);
-      cfg_clk = 1'b0;
-      #(CFG_PERIOD / 2.0);
-    end
+    driver.set_resets(1'b0);
+    driver.scan_en = 1'b1;
+    repeat (4) @(posedge driver.clk);
+    #(DRIVE_DELAY);
+    driver.scan_en = 1'b0;
   end
 
   // OUTPUT STREAM
@@ -240,31 +109,31 @@ module rsmp_tb;
     int index;
     case (check_mode)
       CHECK_NONE: begin
-        fail($sformatf("case %s: point %016h given where none is expected", case_name, data));
+        fail($sformatf("case %s: point %016h given where none is expected", driver.case_name, data));
       end
       CHECK_EXACT: begin
-        if (cursor >= point_count)
-          fail($sformatf("case %s: point %0d is beyond the %0d expected, got %016h", case_name, cursor, point_count, data));
-        if (data !== expected[cursor + 1])
-          fail($sformatf("case %s: mismatch at point %0d, expected %016h, got %016h", case_name, cursor,
-                         expected[cursor + 1], data));
+        if (cursor >= driver.point_count)
+          fail($sformatf("case %s: point %0d is beyond the %0d expected, got %016h", driver.case_name, cursor, driver.point_count, data));
+        if (data !== driver.expected[cursor + 1])
+          fail($sformatf("case %s: mismatch at point %0d, expected %016h, got %016h", driver.case_name, cursor,
+                         driver.expected[cursor + 1], data));
         cursor++;
       end
       CHECK_ORDERED: begin
         index = cursor;
-        while (index < point_count && expected[index + 1] !== data) index++;
-        if (index >= point_count)
-          fail($sformatf("case %s: point %0d (%016h) is not in the expected sequence after point %0d", case_name,
+        while (index < driver.point_count && driver.expected[index + 1] !== data) index++;
+        if (index >= driver.point_count)
+          fail($sformatf("case %s: point %0d (%016h) is not in the expected sequence after point %0d", driver.case_name,
                          received, data, cursor));
         cursor = index + 1;
       end
       CHECK_PREFIX: begin
         if (!diverged) begin
-          if (cursor < point_count && data === expected[cursor + 1]) begin
+          if (cursor < driver.point_count && data === driver.expected[cursor + 1]) begin
             cursor++;
           end else if ($realtime < strict_until) begin
-            fail($sformatf("case %s: mismatch at point %0d before the reset, expected %016h, got %016h", case_name,
-                           cursor, expected[cursor + 1], data));
+            fail($sformatf("case %s: mismatch at point %0d before the reset, expected %016h, got %016h", driver.case_name,
+                           cursor, driver.expected[cursor + 1], data));
           end else begin
             diverged = 1'b1;
           end
@@ -275,25 +144,25 @@ module rsmp_tb;
     received++;
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge driver.clk) begin
     bit transfer;
     clk_edge_time = $realtime;
     transfer = 1'b0;
 
-    if (rst_n === 1'b0) core_reset_edges++;
+    if (driver.rst_n === 1'b0) core_reset_edges++;
     else core_reset_edges = 0;
 
-    if (core_armed && rst_n === 1'b1) begin
-      if ($isunknown(out_valid)) fail("out_valid is unknown");
-      if (out_valid === 1'b1 && $isunknown(out_data)) fail("out_data is unknown while out_valid is high");
+    if (core_armed && driver.rst_n === 1'b1) begin
+      if ($isunknown(driver.out_valid)) fail("out_valid is unknown");
+      if (driver.out_valid === 1'b1 && $isunknown(driver.out_data)) fail("out_data is unknown while out_valid is high");
     end
-    if (core_reset_edges > 2 && out_valid !== 1'b0) fail("out_valid is not low while rst_n is low");
+    if (core_reset_edges > 2 && driver.out_valid !== 1'b0) fail("out_valid is not low while rst_n is low");
 
-    if (rst_n === 1'b1 && out_valid === 1'b1 && out_ready === 1'b1) begin
-      take_point(out_data);
+    if (driver.rst_n === 1'b1 && driver.out_valid === 1'b1 && driver.out_ready === 1'b1) begin
+      take_point(driver.out_data);
       transfer = 1'b1;
     end
-    quiet = (out_valid === 1'b1) ? 0 : quiet + 1;
+    quiet = (driver.out_valid === 1'b1) ? 0 : quiet + 1;
 
     if (window_on) begin
       window_sum += int'(transfer) - int'(window_history[window_index]);
@@ -303,68 +172,68 @@ module rsmp_tb;
     end
   end
 
-  always @(out_valid or out_data) begin
-    if (core_armed && rst_n === 1'b1 && $realtime != clk_edge_time)
+  always @(driver.out_valid or driver.out_data) begin
+    if (core_armed && driver.rst_n === 1'b1 && $realtime != clk_edge_time)
       fail($sformatf("out_valid or out_data changed %0.3f ns after a clk edge", $realtime - clk_edge_time));
   end
 
-  stable_while_stalled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      (out_valid && !out_ready) |=> (out_valid && $stable(out_data)))
+  stable_while_stalled: assert property (@(posedge driver.clk) disable iff (driver.rst_n !== 1'b1)
+      (driver.out_valid && !driver.out_ready) |=> (driver.out_valid && $stable(driver.out_data)))
     else fail("out_valid or out_data did not hold while out_ready was low");
 
   // out_ready changes a little after each clk edge, so any path from it to out_valid shows above.
-  always @(posedge clk) begin
+  always @(posedge driver.clk) begin
     #(1.0);
     case (ready_mode)
       READY_STALL: begin
         if (stall_left > 0) begin
           stall_left--;
-          out_ready = 1'b0;
+          driver.out_ready = 1'b0;
         end else if (!stall_taken && received >= stall_at) begin
           stall_taken = 1'b1;
           stall_left = stall_length - 1;
-          out_ready = 1'b0;
+          driver.out_ready = 1'b0;
         end else begin
-          out_ready = 1'b1;
+          driver.out_ready = 1'b1;
         end
       end
       READY_RANDOM: begin
         if (burst_left == 0) begin
-          out_ready = !out_ready;
-          burst_left = out_ready ? 1 + $urandom_range(59) : 1 + $urandom_range(23);
+          driver.out_ready = !driver.out_ready;
+          burst_left = driver.out_ready ? 1 + $urandom_range(59) : 1 + $urandom_range(23);
         end
         burst_left--;
       end
-      default: out_ready = 1'b1;
+      default: driver.out_ready = 1'b1;
     endcase
   end
 
   // REGISTER PORT CHECKS
-  always @(negedge rst_n or negedge cfg_rst_n) reset_in_cycle = 1'b1;
-  always @(negedge rst_n) core_fell_in_cycle = 1'b1;
+  always @(negedge driver.rst_n or negedge driver.cfg_rst_n) reset_in_cycle = 1'b1;
+  always @(negedge driver.rst_n) core_fell_in_cycle = 1'b1;
 
   // The value seen at an edge was set at the edge before, so a rise is judged against the reset window before that.
-  always @(posedge cfg_clk) begin
+  always @(posedge driver.cfg_clk) begin
     bit reset_now;
     bit ack_barred;
     cfg_edge_time = $realtime;
-    reset_now = reset_in_cycle || rst_n !== 1'b1 || cfg_rst_n !== 1'b1;
+    reset_now = reset_in_cycle || driver.rst_n !== 1'b1 || driver.cfg_rst_n !== 1'b1;
     // The request side learns of a core reset at its next edge, so an access finished before the
     // reset may still be acknowledged at the first edge after rst_n falls.
-    ack_barred = cfg_rst_n !== 1'b1 || (reset_in_cycle && !core_fell_in_cycle) || (rst_n !== 1'b1 && !core_fell_in_cycle);
+    ack_barred = driver.cfg_rst_n !== 1'b1 || (reset_in_cycle && !core_fell_in_cycle) || (driver.rst_n !== 1'b1 && !core_fell_in_cycle);
     if (cfg_armed) begin
-      if ($isunknown(cfg_ack)) fail("cfg_ack is unknown");
-      if (cfg_ack === 1'b1 && ack_before === 1'b0) begin
+      if ($isunknown(driver.cfg_ack)) fail("cfg_ack is unknown");
+      if (driver.cfg_ack === 1'b1 && ack_before === 1'b0) begin
         if (ack_barred_before)
-          fail($sformatf("cfg_ack rose at the cfg_clk edge %0.3f ns after a reset was asserted", $realtime - CFG_PERIOD - reset_time));
+          fail($sformatf("cfg_ack rose at the cfg_clk edge %0.3f ns after a reset was asserted", $realtime - CFG_PERIOD - driver.reset_time));
         if (req_before !== 1'b1) fail("cfg_ack rose without cfg_req");
       end
-      if (cfg_ack === 1'b0 && ack_before === 1'b1 && req_before === 1'b1 && !reset_now && reset_recent == 0)
+      if (driver.cfg_ack === 1'b0 && ack_before === 1'b1 && req_before === 1'b1 && !reset_now && reset_recent == 0)
         fail("cfg_ack fell while cfg_req was still high");
-      if (cfg_ack !== 1'b1 && cfg_rdata !== 32'h0) fail($sformatf("cfg_rdata is %08h while cfg_ack is low", cfg_rdata));
+      if (driver.cfg_ack !== 1'b1 && driver.cfg_rdata !== 32'h0) fail($sformatf("cfg_rdata is %08h while cfg_ack is low", driver.cfg_rdata));
     end
-    ack_before = cfg_ack;
-    req_before = cfg_req;
+    ack_before = driver.cfg_ack;
+    req_before = driver.cfg_req;
     reset_before = reset_now;
     ack_barred_before = ack_barred;
     reset_in_cycle = 1'b0;
@@ -373,203 +242,83 @@ module rsmp_tb;
     else if (reset_recent > 0) reset_recent--;
   end
 
-  always @(cfg_ack or cfg_rdata) begin
-    if (cfg_armed && cfg_rst_n === 1'b1 && $realtime != cfg_edge_time)
+  always @(driver.cfg_ack or driver.cfg_rdata) begin
+    if (cfg_armed && driver.cfg_rst_n === 1'b1 && $realtime != cfg_edge_time)
       fail($sformatf("cfg_ack or cfg_rdata changed %0.3f ns after a cfg_clk edge", $realtime - cfg_edge_time));
   end
 
   initial begin
-    wait (rst_n === 1'b0);
-    wait (rst_n === 1'b1);
-    repeat (3) @(posedge clk);
+    wait (driver.rst_n === 1'b0);
+    wait (driver.rst_n === 1'b1);
+    repeat (3) @(posedge driver.clk);
     core_armed = 1'b1;
   end
 
   initial begin
-    wait (cfg_rst_n === 1'b0);
-    wait (cfg_rst_n === 1'b1);
-    repeat (3) @(posedge cfg_clk);
-    ack_before = cfg_ack;
+    wait (driver.cfg_rst_n === 1'b0);
+    wait (driver.cfg_rst_n === 1'b1);
+    repeat (3) @(posedge driver.cfg_clk);
+    ack_before = driver.cfg_ack;
     cfg_armed = 1'b1;
   end
 
-  // REGISTER ACCESS
-  // The request is raised at once, so the caller places it in the cfg_clk cycle it wants. A hold keeps
-  // cfg_req high for that many cfg_clk cycles after cfg_ack, which the handshake allows.
-  task automatic access_now(input logic write, input logic [7:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, input int hold = 0);
-    int cycles;
-    cfg_write = write;
-    cfg_addr = address;
-    cfg_wdata = write ? data : 32'h0;
-    cfg_req = 1'b1;
-    cycles = 0;
-    do begin
-      @(posedge cfg_clk);
-      cycles++;
-      if (cycles > HANDSHAKE_LIMIT) fail($sformatf("no cfg_ack for the access to 0x%02h", address));
-    end while (cfg_ack !== 1'b1);
-    read_data = cfg_rdata;
-    ack_time = $realtime;
-    ack_cycles = cycles;
-    if (!write && $isunknown(read_data)) fail($sformatf("read of 0x%02h returned %08h", address, read_data));
-    repeat (hold) begin
-      @(posedge cfg_clk);
-      if (cfg_ack !== 1'b1) fail($sformatf("cfg_ack fell while cfg_req was held for the access to 0x%02h", address));
-    end
-    #(DRIVE_DELAY);
-    cfg_req = 1'b0;
-    cycles = 0;
-    do begin
-      @(posedge cfg_clk);
-      cycles++;
-      if (cycles > HANDSHAKE_LIMIT) fail($sformatf("cfg_ack stayed high after the access to 0x%02h", address));
-    end while (cfg_ack !== 1'b0);
-  endtask
 
-  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    @(posedge cfg_clk);
-    #(DRIVE_DELAY);
-    access_now(1'b1, address, data, unused);
-  endtask
-
-  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
-    @(posedge cfg_clk);
-    #(DRIVE_DELAY);
-    access_now(1'b0, address, 32'h0, data);
-    if (address == ADDR_STATUS && (data & ~STATUS_FIELDS) != 0)
-      fail($sformatf("STATUS reads %08h, with reserved bits set", data));
-  endtask
-
-  task automatic expect_register(input logic [7:0] address, input logic [31:0] value, input string what);
-    logic [31:0] data;
-    read_register(address, data);
-    if (data !== value) fail($sformatf("%s: register 0x%02h reads %08h, expected %08h", what, address, data, value));
-  endtask
-
-  // RESETS
-  task automatic pulse_resets(input bit core, input bit adc, input bit configuration);
-    reset_time = $realtime;
-    if (core) rst_n = 1'b0;
-    if (adc) adc_rst_n = 1'b0;
-    if (configuration) cfg_rst_n = 1'b0;
-    #(RESET_LENGTH);
-    if (core) rst_n = 1'b1;
-    if (adc) adc_rst_n = 1'b1;
-    if (configuration) cfg_rst_n = 1'b1;
-  endtask
-
-  // ADC LANES
-  task automatic drive_idle();
-    adc_aux_valid = 1'b0;
-    adc_meas_valid = '0;
-    adc_aux_data = '0;
-    adc_meas_data = '0;
-  endtask
-
-  task automatic drive_adc(input int cycles, input logic [LANES:0] valids);
-    repeat (cycles) begin
-      @(posedge adc_clk);
-      #(DRIVE_DELAY);
-      adc_aux_valid = valids[0];
-      adc_meas_valid = valids[LANES:1];
-      adc_aux_data = 12'($urandom);
-      adc_meas_data = 48'({$urandom, $urandom});
-    end
-  endtask
-
-  // A flagged cycle has adc_rst_n low at its edge: it falls 10 ns after the edge before the first flagged
-  // cycle and rises 5 ns after the last flagged edge, so a run of 26 flagged cycles is exactly 320 ns.
-  task automatic play_stim();
-    logic [75:0] word;
-    bit flagged_before;
-    flagged_before = (adc_rst_n === 1'b0);
-    for (stim_line = 1; stim_line <= stim_count; stim_line++) begin
-      @(posedge adc_clk);
-      if (offer_pending) begin
-        last_offer_edge = $realtime;
-        offer_pending = 1'b0;
-      end
-      #(DRIVE_DELAY);
-      if (stim_line > stop_line) begin
-        drive_idle();
-        break;
-      end
-      word = stim[stim_line];
-      adc_aux_valid = word[64];
-      adc_meas_valid = word[68 +: LANES];
-      adc_aux_data = word[59:48];
-      adc_meas_data = word[47:0];
-      if (word[64] && (&word[68 +: LANES]) && !word[72]) begin
-        if (!configured) fail($sformatf("case %s: the register writes were not done before the first sample", case_name));
-        if (offered == 0) first_offer_edge = $realtime - DRIVE_DELAY;
-        offered++;
-        offer_pending = 1'b1;
-      end
-      if (flagged_before && !word[72]) begin
-        #(5.0 - DRIVE_DELAY);
-        adc_rst_n = 1'b1;
-      end else if (!flagged_before && word[72]) begin
-        #(10.0 - DRIVE_DELAY);
-        adc_rst_n = 1'b0;
-      end
-      flagged_before = word[72];
-    end
-    @(posedge adc_clk);
+  // An offered sample counts as taken at the next edge, so the offer time spans whole ADC periods.
+  task automatic next_adc_edge();
+    @(posedge driver.adc_clk);
     if (offer_pending) begin
       last_offer_edge = $realtime;
       offer_pending = 1'b0;
     end
     #(DRIVE_DELAY);
-    drive_idle();
-    if (flagged_before) begin
-      #(5.0 - DRIVE_DELAY);
-      adc_rst_n = 1'b1;
+  endtask
+
+  task automatic play_stim();
+    logic [75:0] word;
+    driver.begin_play();
+    for (stim_line = 1; stim_line <= driver.stim_count; stim_line++) begin
+      next_adc_edge();
+      if (stim_line > stop_line) begin
+        driver.drive_idle();
+        break;
+      end
+      word = driver.stim[stim_line];
+      if (driver.is_sample(word)) begin
+        if (!configured) fail($sformatf("case %s: the register writes were not done before the first sample", driver.case_name));
+        if (offered == 0) first_offer_edge = $realtime - DRIVE_DELAY;
+        offered++;
+        offer_pending = 1'b1;
+      end
+      driver.play_word(word);
     end
+    next_adc_edge();
+    driver.end_play();
   endtask
 
   // CASES
   task automatic load_case(input string name);
-    string path;
-    path = {"tests/cases/", name};
-    case_name = name;
-    stim[0] = '0;
-    expected[0] = '0;
-    writes[0] = '0;
-    $readmemh({path, ".stim"}, stim);
-    $readmemh({path, ".exp"}, expected);
-    $readmemh({path, ".cfg"}, writes);
-    $readmemh({path, ".sts"}, status_words);
-    stim_count = int'(stim[0]);
-    point_count = int'(expected[0]);
-    write_count = int'(writes[0]);
-    if (stim_count < 1 || stim_count > STIM_DEPTH) fail($sformatf("case %s: %0d stimulus cycles", name, stim_count));
-    if (point_count < 0 || point_count > POINT_DEPTH) fail($sformatf("case %s: %0d expected points", name, point_count));
-    if (write_count < 0 || write_count > WRITE_DEPTH) fail($sformatf("case %s: %0d register writes", name, write_count));
-    if (status_words[2] !== 32'(point_count))
-      fail($sformatf("case %s: the expected POINT_COUNT %08h disagrees with %0d points", name, status_words[2], point_count));
+    driver.load_case(name);
     case_grid_step = GRID_STEP_RESET;
-    for (int index = 1; index <= write_count; index++)
-      if (writes[index][39:32] == ADDR_GRID_STEP) case_grid_step = writes[index][31:0];
+    for (int index = 1; index <= driver.write_count; index++)
+      if (driver.writes[index][39:32] == ADDR_GRID_STEP) case_grid_step = driver.writes[index][31:0];
   endtask
 
   task automatic configure(input bit power_up);
     if (power_up) begin
-      expect_register(ADDR_STATUS, 32'h0, "STATUS after power-up");
-      expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT after power-up");
+      driver.expect_register(ADDR_STATUS, 32'h0, "STATUS after power-up");
+      driver.expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT after power-up");
       count_base = 32'h0;
     end else begin
-      write_register(ADDR_GRID_STEP, GRID_STEP_RESET);
-      write_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET);
-      write_register(ADDR_STATUS, 32'hFFFFFFFF);
-      write_register(ADDR_OVERRUN_COUNT, 32'h0);
-      expect_register(ADDR_STATUS, 32'h0, "STATUS cleared before the case");
-      expect_register(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT cleared before the case");
-      read_register(ADDR_POINT_COUNT, count_base);
+      driver.write_register(ADDR_GRID_STEP, GRID_STEP_RESET);
+      driver.write_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET);
+      driver.write_register(ADDR_STATUS, 32'hFFFFFFFF);
+      driver.write_register(ADDR_OVERRUN_COUNT, 32'h0);
+      driver.expect_register(ADDR_STATUS, 32'h0, "STATUS cleared before the case");
+      driver.expect_register(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT cleared before the case");
+      driver.read_register(ADDR_POINT_COUNT, count_base);
     end
-    for (int index = 1; index <= write_count; index++)
-      write_register(writes[index][39:32], writes[index][31:0]);
+    for (int index = 1; index <= driver.write_count; index++)
+      driver.write_register(driver.writes[index][39:32], driver.writes[index][31:0]);
     configured = 1'b1;
   endtask
 
@@ -588,59 +337,59 @@ module rsmp_tb;
     configuration = (disrupt_kind == DISRUPT_CFG || disrupt_kind == DISRUPT_ALL);
     address = (disrupt_kind == DISRUPT_CFG) ? ADDR_GRID_STEP : ADDR_STATUS;
 
-    wait (received >= disrupt_at || stim_line > stim_count);
+    wait (received >= disrupt_at || stim_line > driver.stim_count);
     if (received < disrupt_at)
-      fail($sformatf("case %s: %0d points by the end of the stimulus, the reset in traffic waits for %0d", case_name,
+      fail($sformatf("case %s: %0d points by the end of the stimulus, the reset in traffic waits for %0d", driver.case_name,
                      received, disrupt_at));
     #(0.7 + phase_of(4, CFG_PERIOD));
     fork
       begin
         if (disrupt_kind == DISRUPT_FROZEN) begin
-          @(negedge clk);
-          clk_stopped = 1'b1;
+          @(negedge driver.clk);
+          driver.clk_stopped = 1'b1;
         end
         if (core) check_mode = CHECK_NONE;
         if (adc) strict_until = $realtime;
         if (core || adc) stop_line = stim_line + 26 + AFTER_RESET_CYCLES;
         if (disrupt_kind == DISRUPT_FROZEN) begin
           #(DRIVE_DELAY);
-          if (out_valid !== 1'b1) fail("out_valid is low just before the frozen reset, so the reset shows nothing");
-          reset_time = $realtime;
-          rst_n = 1'b0;
+          if (driver.out_valid !== 1'b1) fail("out_valid is low just before the frozen reset, so the reset shows nothing");
+          driver.reset_time = $realtime;
+          driver.rst_n = 1'b0;
           #(DRIVE_DELAY);
-          if (out_valid !== 1'b0) fail("out_valid did not fall at once when rst_n fell in scan mode");
+          if (driver.out_valid !== 1'b0) fail("out_valid did not fall at once when rst_n fell in scan mode");
           #(RESET_LENGTH - DRIVE_DELAY);
-          rst_n = 1'b1;
+          driver.rst_n = 1'b1;
           #(DRIVE_DELAY);
-          clk_stopped = 1'b0;
+          driver.clk_stopped = 1'b0;
         end else begin
-          pulse_resets(core, adc, configuration);
+          driver.pulse_resets(core, adc, configuration);
         end
         released = $realtime;
       end
       begin
         #(RESET_LENGTH - CFG_PERIOD);
-        @(posedge cfg_clk);
+        @(posedge driver.cfg_clk);
         #(DRIVE_DELAY);
-        access_now(1'b0, address, 32'h0, data);
+        driver.access_now(1'b0, address, 32'h0, data);
       end
     join
-    $display("%0.3f ns: case %s: reset in traffic after %0d points", $realtime, case_name, received);
+    $display("%0.3f ns: case %s: reset in traffic after %0d points", $realtime, driver.case_name, received);
 
-    if ((core || configuration) && ack_time <= released) fail("a register access was acknowledged before the reset ended");
+    if ((core || configuration) && driver.ack_time <= released) fail("a register access was acknowledged before the reset ended");
     if (core && data !== 32'h0) fail($sformatf("STATUS reads %08h just after a core reset", data));
     if (disrupt_kind == DISRUPT_CFG && data !== case_grid_step)
       fail($sformatf("GRID_STEP reads %08h after a configuration reset, expected %08h", data, case_grid_step));
     if (core) begin
       count_base = 32'h0;
-      expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT after a core reset");
-      expect_register(ADDR_GRID_STEP, GRID_STEP_RESET, "GRID_STEP after a core reset");
+      driver.expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT after a core reset");
+      driver.expect_register(ADDR_GRID_STEP, GRID_STEP_RESET, "GRID_STEP after a core reset");
     end
 
     // samples offered during and after the reset must not start a stream
     if (core || adc) begin
-      wait (stim_line > stop_line || stim_line > stim_count);
-      read_register(ADDR_STATUS, data);
+      wait (stim_line > stop_line || stim_line > driver.stim_count);
+      driver.read_register(ADDR_STATUS, data);
       if (data !== (adc && !core ? STREAM_BREAK : 32'h0))
         fail($sformatf("STATUS reads %08h after samples were offered during a reset and its hold-off", data));
     end
@@ -650,13 +399,13 @@ module rsmp_tb;
     int waited;
     waited = 0;
     quiet = 0;
-    while (quiet < QUIET_CYCLES || (check_mode == CHECK_EXACT && received < point_count && quiet < 4 * QUIET_CYCLES)) begin
-      @(posedge clk);
+    while (quiet < QUIET_CYCLES || (check_mode == CHECK_EXACT && received < driver.point_count && quiet < 4 * QUIET_CYCLES)) begin
+      @(posedge driver.clk);
       waited++;
-      if (waited > DRAIN_LIMIT) fail($sformatf("case %s: output still busy %0d cycles after the stimulus", case_name, waited));
+      if (waited > DRAIN_LIMIT) fail($sformatf("case %s: output still busy %0d cycles after the stimulus", driver.case_name, waited));
     end
-    if (check_mode == CHECK_EXACT && received != point_count)
-      fail($sformatf("case %s: %0d points given, %0d expected", case_name, received, point_count));
+    if (check_mode == CHECK_EXACT && received != driver.point_count)
+      fail($sformatf("case %s: %0d points given, %0d expected", driver.case_name, received, driver.point_count));
   endtask
 
   task automatic run_case(input string name, input bit power_up, input check_t mode, input overrun_t overrun_rule);
@@ -674,24 +423,24 @@ module rsmp_tb;
     configured = 1'b0;
     offered = 0;
     offer_pending = 1'b0;
-    stop_line = stim_count;
+    stop_line = driver.stim_count;
     stim_line = 0;
     stall_taken = 1'b0;
     stall_left = 0;
 
     // power-up: adc_rst_n low ahead of the case's own flagged cycles, rst_n and cfg_rst_n for the same time
-    @(posedge adc_clk);
+    @(posedge driver.adc_clk);
     #(DRIVE_DELAY);
-    drive_idle();
-    adc_rst_n = 1'b0;
+    driver.drive_idle();
+    driver.adc_rst_n = 1'b0;
     if (power_up) begin
-      rst_n = 1'b0;
-      cfg_rst_n = 1'b0;
+      driver.rst_n = 1'b0;
+      driver.cfg_rst_n = 1'b0;
     end
-    repeat (PREROLL_CYCLES) @(posedge adc_clk);
+    repeat (PREROLL_CYCLES) @(posedge driver.adc_clk);
     #(DRIVE_DELAY);
-    rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
+    driver.rst_n = 1'b1;
+    driver.cfg_rst_n = 1'b1;
 
     fork
       play_stim();
@@ -700,12 +449,12 @@ module rsmp_tb;
     join
     drain();
 
-    read_register(ADDR_STATUS, status);
-    read_register(ADDR_OVERRUN_COUNT, overruns);
-    read_register(ADDR_POINT_COUNT, points);
+    driver.read_register(ADDR_STATUS, status);
+    driver.read_register(ADDR_OVERRUN_COUNT, overruns);
+    driver.read_register(ADDR_POINT_COUNT, points);
     delta = points - count_base;
     $display("%0.3f ns: case %s: %0d of %0d points, STATUS %08h, OVERRUN_COUNT %0d, POINT_COUNT %0d", $realtime, name,
-             received, point_count, status, overruns, delta);
+             received, driver.point_count, status, overruns, delta);
     if (mode == CHECK_PREFIX) $display("%0.3f ns: case %s: %0d points matched before the first difference", $realtime, name, cursor);
 
     if (disrupt_kind == DISRUPT_CORE || disrupt_kind == DISRUPT_ALL || disrupt_kind == DISRUPT_FROZEN) begin
@@ -715,16 +464,16 @@ module rsmp_tb;
       if (status !== STREAM_BREAK) fail($sformatf("case %s: STATUS %08h after an ADC reset, expected %08h", name, status, STREAM_BREAK));
       if (overruns !== 32'h0) fail($sformatf("case %s: OVERRUN_COUNT %0d with out_ready high", name, overruns));
       if (delta !== 32'(received)) fail($sformatf("case %s: POINT_COUNT %0d, %0d points given", name, delta, received));
-    end else if (overrun_rule == OVERRUN_NEVER || (overrun_rule == OVERRUN_MAYBE && received == point_count)) begin
-      if (received != point_count) fail($sformatf("case %s: %0d points given, %0d expected", name, received, point_count));
-      if (status !== status_words[0]) fail($sformatf("case %s: STATUS %08h, expected %08h", name, status, status_words[0]));
-      if (overruns !== status_words[1])
-        fail($sformatf("case %s: OVERRUN_COUNT %0d, expected %0d", name, overruns, status_words[1]));
-      if (delta !== status_words[2]) fail($sformatf("case %s: POINT_COUNT %0d, expected %0d", name, delta, status_words[2]));
+    end else if (overrun_rule == OVERRUN_NEVER || (overrun_rule == OVERRUN_MAYBE && received == driver.point_count)) begin
+      if (received != driver.point_count) fail($sformatf("case %s: %0d points given, %0d expected", name, received, driver.point_count));
+      if (status !== driver.status_words[0]) fail($sformatf("case %s: STATUS %08h, expected %08h", name, status, driver.status_words[0]));
+      if (overruns !== driver.status_words[1])
+        fail($sformatf("case %s: OVERRUN_COUNT %0d, expected %0d", name, overruns, driver.status_words[1]));
+      if (delta !== driver.status_words[2]) fail($sformatf("case %s: POINT_COUNT %0d, expected %0d", name, delta, driver.status_words[2]));
     end else begin
-      if (received >= point_count) fail($sformatf("case %s: no point was lost to the stall", name));
-      if (status !== (status_words[0] | OVERRUN))
-        fail($sformatf("case %s: STATUS %08h, expected %08h", name, status, status_words[0] | OVERRUN));
+      if (received >= driver.point_count) fail($sformatf("case %s: no point was lost to the stall", name));
+      if (status !== (driver.status_words[0] | OVERRUN))
+        fail($sformatf("case %s: STATUS %08h, expected %08h", name, status, driver.status_words[0] | OVERRUN));
       if (overruns == 32'h0) fail($sformatf("case %s: points were lost but OVERRUN_COUNT is 0", name));
       if (delta !== 32'(received)) fail($sformatf("case %s: POINT_COUNT %0d, %0d points given", name, delta, received));
     end
@@ -737,9 +486,19 @@ module rsmp_tb;
     real taken;
     seconds = (last_offer_edge - first_offer_edge) * 1.0e-9;
     taken = real'(offered);
-    if (received != point_count) taken = taken * real'(received) / real'(point_count);
+    if (received != driver.point_count) taken = taken * real'(received) / real'(driver.point_count);
     $display("FIGURE lane_msps %0.3f", taken / seconds / 1.0e6);
     $display("FIGURE points_per_cycle %0.4f", real'(window_best) / real'(WINDOW));
+  endtask
+
+  task automatic expect_reset_values(input string when);
+    driver.expect_register(ADDR_ID, ID_VALUE, {"ID ", when});
+    driver.expect_register(ADDR_STATUS, 32'h0, {"STATUS ", when});
+    driver.expect_register(ADDR_GRID_STEP, GRID_STEP_RESET, {"GRID_STEP ", when});
+    driver.expect_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET, {"LOOP_GAIN ", when});
+    driver.expect_register(ADDR_OVERRUN_COUNT, 32'h0, {"OVERRUN_COUNT ", when});
+    driver.expect_register(ADDR_POINT_COUNT, 32'h0, {"POINT_COUNT ", when});
+    driver.expect_register(ADDR_SPARE, 32'h0, {"SPARE ", when});
   endtask
 
   task automatic test_registers();
@@ -750,122 +509,115 @@ module rsmp_tb;
     patterns = '{32'hFFFFFFFF, 32'hA5A5A5A5, 32'h5A5A5A5A, 32'h00000000};
     unmapped = '{8'h07, 8'h08, 8'h0F, 8'h10, 8'h40, 8'h41, 8'h42, 8'h80, 8'h86, 8'hFF};
     check_mode = CHECK_NONE;
-    case_name = "registers";
+    driver.case_name = "registers";
 
     #(RESET_LENGTH + 5.3);
-    cfg_rst_n = 1'b1;
-    rst_n = 1'b1;
+    driver.cfg_rst_n = 1'b1;
+    driver.rst_n = 1'b1;
     #(13.9);
-    adc_rst_n = 1'b1;
+    driver.adc_rst_n = 1'b1;
 
     // register checks run during the hold-off after the ADC reset, in which nothing may be flagged
     fork
       begin
-        // reset values
-        expect_register(ADDR_ID, ID_VALUE, "ID");
-        expect_register(ADDR_STATUS, 32'h0, "STATUS reset value");
-        expect_register(ADDR_GRID_STEP, GRID_STEP_RESET, "GRID_STEP reset value");
-        expect_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET, "LOOP_GAIN reset value");
-        expect_register(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT reset value");
-        expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT reset value");
-        expect_register(ADDR_SPARE, 32'h0, "SPARE reset value");
-        foreach (unmapped[index]) expect_register(unmapped[index], 32'h0, "unmapped address");
+        expect_reset_values("after power-up");
+        foreach (unmapped[index]) driver.expect_register(unmapped[index], 32'h0, "unmapped address");
 
         // read-write registers
         foreach (patterns[index]) begin
-          write_register(ADDR_GRID_STEP, patterns[index]);
-          write_register(ADDR_LOOP_GAIN, ~patterns[index]);
-          write_register(ADDR_SPARE, patterns[index] ^ 32'h0F0F0F0F);
-          expect_register(ADDR_GRID_STEP, patterns[index], "GRID_STEP read back");
-          expect_register(ADDR_LOOP_GAIN, ~patterns[index] & LOOP_GAIN_FIELDS, "LOOP_GAIN read back");
-          expect_register(ADDR_SPARE, patterns[index] ^ 32'h0F0F0F0F, "SPARE read back");
+          driver.write_register(ADDR_GRID_STEP, patterns[index]);
+          driver.write_register(ADDR_LOOP_GAIN, ~patterns[index]);
+          driver.write_register(ADDR_SPARE, patterns[index] ^ 32'h0F0F0F0F);
+          driver.expect_register(ADDR_GRID_STEP, patterns[index], "GRID_STEP read back");
+          driver.expect_register(ADDR_LOOP_GAIN, ~patterns[index] & LOOP_GAIN_FIELDS, "LOOP_GAIN read back");
+          driver.expect_register(ADDR_SPARE, patterns[index] ^ 32'h0F0F0F0F, "SPARE read back");
         end
 
         // read-only registers and unmapped writes
-        write_register(ADDR_GRID_STEP, 32'h0);
-        write_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET);
-        write_register(ADDR_SPARE, 32'h13579BDF);
-        write_register(ADDR_ID, 32'h0);
-        write_register(ADDR_POINT_COUNT, 32'hFFFFFFFF);
-        write_register(ADDR_STATUS, 32'h0);
-        foreach (unmapped[index]) write_register(unmapped[index], 32'hFFFFFFFF);
-        expect_register(ADDR_ID, ID_VALUE, "ID after writes");
-        expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT after a write");
-        expect_register(ADDR_STATUS, 32'h0, "STATUS after a write of 0");
-        expect_register(ADDR_GRID_STEP, 32'h0, "GRID_STEP after unmapped writes");
-        expect_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET, "LOOP_GAIN after unmapped writes");
-        expect_register(ADDR_SPARE, 32'h13579BDF, "SPARE after unmapped writes");
-        foreach (unmapped[index]) expect_register(unmapped[index], 32'h0, "unmapped address after a write");
+        driver.write_register(ADDR_GRID_STEP, 32'h0);
+        driver.write_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET);
+        driver.write_register(ADDR_SPARE, 32'h13579BDF);
+        driver.write_register(ADDR_ID, 32'h0);
+        driver.write_register(ADDR_POINT_COUNT, 32'hFFFFFFFF);
+        driver.write_register(ADDR_STATUS, 32'h0);
+        foreach (unmapped[index]) driver.write_register(unmapped[index], 32'hFFFFFFFF);
+        driver.expect_register(ADDR_ID, ID_VALUE, "ID after writes");
+        driver.expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT after a write");
+        driver.expect_register(ADDR_STATUS, 32'h0, "STATUS after a write of 0");
+        driver.expect_register(ADDR_GRID_STEP, 32'h0, "GRID_STEP after unmapped writes");
+        driver.expect_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET, "LOOP_GAIN after unmapped writes");
+        driver.expect_register(ADDR_SPARE, 32'h13579BDF, "SPARE after unmapped writes");
+        foreach (unmapped[index]) driver.expect_register(unmapped[index], 32'h0, "unmapped address after a write");
       end
       begin
-        drive_adc(40, 5'b00000);
-        drive_adc(100, 5'b11111);
-        drive_adc(1, 5'b10101);
-        drive_adc(HOLD_OFF_WAIT - 141, 5'b00000);
+        driver.drive_adc(40, 5'b00000);
+        driver.drive_adc(100, 5'b11111);
+        driver.drive_adc(1, 5'b10101);
+        driver.drive_adc(HOLD_OFF_WAIT - 141, 5'b00000);
       end
     join
-    expect_register(ADDR_STATUS, 32'h0, "STATUS after samples in the hold-off");
+    driver.expect_register(ADDR_STATUS, 32'h0, "STATUS after samples in the hold-off");
 
     // a stream ended by unequal valids
     fork
-      drive_adc(400, 5'b11111);
+      driver.drive_adc(400, 5'b11111);
       begin
-        drive_adc(200, 5'b00000);
-        read_register(ADDR_STATUS, data);
+        driver.drive_adc(200, 5'b00000);
+        driver.read_register(ADDR_STATUS, data);
         if ((data & STREAM_ACTIVE) == 0) fail($sformatf("STATUS %08h during a stream lacks STREAM_ACTIVE", data));
-        write_register(ADDR_STATUS, LOCKED | STREAM_ACTIVE);
-        read_register(ADDR_STATUS, data);
+        driver.write_register(ADDR_STATUS, LOCKED | STREAM_ACTIVE);
+        driver.read_register(ADDR_STATUS, data);
         if ((data & STREAM_ACTIVE) == 0) fail($sformatf("STATUS %08h: a write cleared STREAM_ACTIVE", data));
       end
     join
-    drive_adc(1, 5'b01111);
-    drive_adc(1, 5'b00000);
-    drive_adc(20, 5'b00000);
-    expect_register(ADDR_STATUS, LANE_SKEW | STREAM_BREAK, "STATUS after unequal valids");
-    write_register(ADDR_STATUS, LANE_SKEW);
-    expect_register(ADDR_STATUS, STREAM_BREAK, "STATUS after clearing LANE_SKEW");
-    write_register(ADDR_STATUS, STREAM_BREAK | OVERRUN | 32'h8);
-    expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing STREAM_BREAK");
-    drive_adc(HOLD_OFF_WAIT, 5'b00000);
+    driver.drive_adc(1, 5'b01111);
+    driver.drive_adc(1, 5'b00000);
+    driver.drive_adc(20, 5'b00000);
+    driver.expect_register(ADDR_STATUS, LANE_SKEW | STREAM_BREAK, "STATUS after unequal valids");
+    driver.write_register(ADDR_STATUS, LANE_SKEW);
+    driver.expect_register(ADDR_STATUS, STREAM_BREAK, "STATUS after clearing LANE_SKEW");
+    driver.write_register(ADDR_STATUS, STREAM_BREAK | OVERRUN | 32'h8);
+    driver.expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing STREAM_BREAK");
+    driver.drive_adc(HOLD_OFF_WAIT, 5'b00000);
 
     // a stream ended by valids low
-    drive_adc(300, 5'b11111);
-    drive_adc(20, 5'b00000);
-    expect_register(ADDR_STATUS, STREAM_BREAK, "STATUS after a stream end");
-    write_register(ADDR_STATUS, 32'hFFFFFFFF);
-    expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing every bit");
-    drive_adc(HOLD_OFF_WAIT, 5'b00000);
+    driver.drive_adc(300, 5'b11111);
+    driver.drive_adc(20, 5'b00000);
+    driver.expect_register(ADDR_STATUS, STREAM_BREAK, "STATUS after a stream end");
+    driver.write_register(ADDR_STATUS, 32'hFFFFFFFF);
+    driver.expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing every bit");
+    driver.drive_adc(HOLD_OFF_WAIT, 5'b00000);
 
     // a stream that ends while the request of a clearing write is still held
     fork
       begin
-        drive_adc(300, 5'b11111);
-        drive_adc(20, 5'b00000);
+        driver.drive_adc(300, 5'b11111);
+        driver.drive_adc(20, 5'b00000);
       end
       begin
-        repeat (100) @(posedge adc_clk);
-        @(posedge cfg_clk);
+        repeat (100) @(posedge driver.adc_clk);
+        @(posedge driver.cfg_clk);
         #(DRIVE_DELAY);
-        access_now(1'b1, ADDR_STATUS, 32'hFFFFFFFF, data, 100);
+        driver.access_now(1'b1, ADDR_STATUS, 32'hFFFFFFFF, data, 100);
       end
     join
-    expect_register(ADDR_STATUS, STREAM_BREAK, "STATUS after a stream end during a held clearing write");
-    write_register(ADDR_STATUS, 32'hFFFFFFFF);
-    expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing every bit");
-    drive_adc(HOLD_OFF_WAIT, 5'b00000);
+    driver.expect_register(ADDR_STATUS, STREAM_BREAK, "STATUS after a stream end during a held clearing write");
+    driver.write_register(ADDR_STATUS, 32'hFFFFFFFF);
+    driver.expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing every bit");
+    driver.drive_adc(HOLD_OFF_WAIT, 5'b00000);
 
     // unequal valids with no stream running
-    drive_adc(1, 5'b11110);
-    drive_adc(20, 5'b00000);
-    read_register(ADDR_STATUS, data);
+    driver.drive_adc(1, 5'b11110);
+    driver.drive_adc(20, 5'b00000);
+    driver.read_register(ADDR_STATUS, data);
     if ((data & (LANE_SKEW | OVERRUN | LOCKED | STREAM_ACTIVE)) !== LANE_SKEW)
       fail($sformatf("STATUS %08h after unequal valids outside a stream", data));
-    write_register(ADDR_STATUS, 32'hFFFFFFFF);
-    expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing every bit");
+    driver.write_register(ADDR_STATUS, 32'hFFFFFFFF);
+    driver.expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing every bit");
 
-    write_register(ADDR_OVERRUN_COUNT, 32'h1);
-    expect_register(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after a write");
-    expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT with GRID_STEP 0");
+    driver.write_register(ADDR_OVERRUN_COUNT, 32'h1);
+    driver.expect_register(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after a write");
+    driver.expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT with GRID_STEP 0");
   endtask
 
   // One reset, asserted offset cfg_clk cycles after the request, while a write of SPARE or a read of
@@ -879,29 +631,29 @@ module rsmp_tb;
 
     core = (kind != 1);
     marker = {8'hC3, 8'(kind), 8'(write), 8'(offset + 100)};
-    if (write) write_register(ADDR_SPARE, ~marker);
-    else write_register(ADDR_GRID_STEP, marker);
+    if (write) driver.write_register(ADDR_SPARE, ~marker);
+    else driver.write_register(ADDR_GRID_STEP, marker);
 
-    @(posedge cfg_clk);
+    @(posedge driver.cfg_clk);
     fork
       begin
         #(10.0 * CFG_PERIOD + real'(offset) * CFG_PERIOD + 6.0 + real'(((offset + 20) * 7 + kind * 11 + seed) % 29));
-        pulse_resets(core, kind == 2, kind != 0);
+        driver.pulse_resets(core, kind == 2, kind != 0);
         released = $realtime;
       end
       begin
         #(10.0 * CFG_PERIOD + DRIVE_DELAY);
-        access_now(write, write ? ADDR_SPARE : ADDR_GRID_STEP, marker, data);
-        acknowledged = ack_time;
+        driver.access_now(write, write ? ADDR_SPARE : ADDR_GRID_STEP, marker, data);
+        acknowledged = driver.ack_time;
       end
     join
-    repeat (4) @(posedge cfg_clk);
+    repeat (4) @(posedge driver.cfg_clk);
 
     if (!write) begin
       if (data !== ((core && acknowledged > released) ? GRID_STEP_RESET : marker))
         fail($sformatf("reset kind %0d at cycle %0d of a read: GRID_STEP reads %08h", kind, offset, data));
     end else begin
-      expect_register(ADDR_SPARE, (core && acknowledged < released) ? 32'h0 : marker,
+      driver.expect_register(ADDR_SPARE, (core && acknowledged < released) ? 32'h0 : marker,
                       $sformatf("reset kind %0d at cycle %0d of a write", kind, offset));
     end
   endtask
@@ -911,30 +663,30 @@ module rsmp_tb;
     realtime core_release;
 
     check_mode = CHECK_NONE;
-    case_name = "resets";
+    driver.case_name = "resets";
 
     // power-up: cfg side first, and a request raised in its first cycle waits for the core
     fork
       begin
         #(RESET_LENGTH + phase_of(5, CFG_PERIOD));
-        cfg_rst_n = 1'b1;
+        driver.cfg_rst_n = 1'b1;
       end
       begin
         #(RESET_LENGTH + 17.1);
-        adc_rst_n = 1'b1;
+        driver.adc_rst_n = 1'b1;
       end
       begin
         #(2.0 * RESET_LENGTH + phase_of(6, CFG_PERIOD));
-        rst_n = 1'b1;
+        driver.rst_n = 1'b1;
         core_release = $realtime;
       end
       begin
-        wait (cfg_rst_n === 1'b1);
-        @(posedge cfg_clk);
+        wait (driver.cfg_rst_n === 1'b1);
+        @(posedge driver.cfg_clk);
         #(DRIVE_DELAY);
-        access_now(1'b0, ADDR_ID, 32'h0, data);
+        driver.access_now(1'b0, ADDR_ID, 32'h0, data);
         if (data !== ID_VALUE) fail($sformatf("ID reads %08h after power-up", data));
-        if (ack_time <= core_release) fail("a request was acknowledged while the core was in reset");
+        if (driver.ack_time <= core_release) fail("a request was acknowledged while the core was in reset");
       end
     join
 
@@ -970,26 +722,26 @@ module rsmp_tb;
   task automatic probe_hold_off(input bit core);
     string what;
     what = core ? "rst_n" : "adc_rst_n";
-    write_register(ADDR_STATUS, 32'hFFFFFFFF);
-    expect_register(ADDR_STATUS, 32'h0, "STATUS before the hold-off probe");
+    driver.write_register(ADDR_STATUS, 32'hFFFFFFFF);
+    driver.expect_register(ADDR_STATUS, 32'h0, "STATUS before the hold-off probe");
 
-    @(posedge adc_clk);
+    @(posedge driver.adc_clk);
     #(5.0);
-    reset_time = $realtime;
-    if (core) rst_n = 1'b0;
-    else adc_rst_n = 1'b0;
-    repeat (26) @(posedge adc_clk);
+    driver.reset_time = $realtime;
+    if (core) driver.rst_n = 1'b0;
+    else driver.adc_rst_n = 1'b0;
+    repeat (26) @(posedge driver.adc_clk);
     #(5.0);
-    rst_n = 1'b1;
-    adc_rst_n = 1'b1;
+    driver.rst_n = 1'b1;
+    driver.adc_rst_n = 1'b1;
 
-    drive_adc(1023, 5'b00000);
-    drive_adc(1, 5'b00110);
-    drive_adc(1, 5'b11111);
-    drive_adc(20, 5'b00000);
-    expect_register(ADDR_STATUS, STREAM_BREAK,
+    driver.drive_adc(1023, 5'b00000);
+    driver.drive_adc(1, 5'b00110);
+    driver.drive_adc(1, 5'b11111);
+    driver.drive_adc(20, 5'b00000);
+    driver.expect_register(ADDR_STATUS, STREAM_BREAK,
                     $sformatf("STATUS after a skew and a sample at the end of the hold-off after %s", what));
-    drive_adc(HOLD_OFF_WAIT, 5'b00000);
+    driver.drive_adc(HOLD_OFF_WAIT, 5'b00000);
   endtask
 
   task automatic test_scan_capture();
@@ -997,53 +749,47 @@ module rsmp_tb;
     int slowest;
 
     // values that the reset must clear
-    write_register(ADDR_GRID_STEP, 32'h00003A00);
-    write_register(ADDR_LOOP_GAIN, 32'h00050402);
-    write_register(ADDR_SPARE, 32'h2468ACE1);
-    read_register(ADDR_POINT_COUNT, data);
+    driver.write_register(ADDR_GRID_STEP, 32'h00003A00);
+    driver.write_register(ADDR_LOOP_GAIN, 32'h00050402);
+    driver.write_register(ADDR_SPARE, 32'h2468ACE1);
+    driver.read_register(ADDR_POINT_COUNT, data);
     if (data == 32'h0) fail("POINT_COUNT is 0 before the scan-mode reset, so the reset shows nothing");
 
     // every reset with clk stopped, and scan_mode raised while they are low
-    @(negedge clk);
-    clk_stopped = 1'b1;
+    @(negedge driver.clk);
+    driver.clk_stopped = 1'b1;
     fork
-      pulse_resets(1'b1, 1'b1, 1'b1);
+      driver.pulse_resets(1'b1, 1'b1, 1'b1);
       begin
         #(RESET_LENGTH / 2.0);
-        scan_mode = 1'b1;
-        scan_en = 1'b0;
+        driver.scan_mode = 1'b1;
+        driver.scan_en = 1'b0;
       end
     join
     #(DRIVE_DELAY);
-    clk_stopped = 1'b0;
-    expect_register(ADDR_ID, ID_VALUE, "ID in scan mode");
-    expect_register(ADDR_STATUS, 32'h0, "STATUS after a reset with clk stopped");
-    expect_register(ADDR_GRID_STEP, GRID_STEP_RESET, "GRID_STEP after a reset with clk stopped");
-    expect_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET, "LOOP_GAIN after a reset with clk stopped");
-    expect_register(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after a reset with clk stopped");
-    expect_register(ADDR_POINT_COUNT, 32'h0, "POINT_COUNT after a reset with clk stopped");
-    expect_register(ADDR_SPARE, 32'h0, "SPARE after a reset with clk stopped");
+    driver.clk_stopped = 1'b0;
+    expect_reset_values("after a reset with clk stopped, in scan mode");
 
     // a request held across a configuration reset is as fast as any other
     slowest = 0;
     repeat (8) begin
-      read_register(ADDR_ID, data);
-      if (ack_cycles > slowest) slowest = ack_cycles;
+      driver.read_register(ADDR_ID, data);
+      if (driver.ack_cycles > slowest) slowest = driver.ack_cycles;
     end
-    @(posedge cfg_clk);
+    @(posedge driver.cfg_clk);
     #(5.0);
     fork
-      pulse_resets(1'b0, 1'b0, 1'b1);
+      driver.pulse_resets(1'b0, 1'b0, 1'b1);
       begin
-        repeat (8) @(posedge cfg_clk);
+        repeat (8) @(posedge driver.cfg_clk);
         #(DRIVE_DELAY);
-        access_now(1'b0, ADDR_SPARE, 32'h0, data);
+        driver.access_now(1'b0, ADDR_SPARE, 32'h0, data);
       end
     join
     if (data !== 32'h0) fail($sformatf("SPARE reads %08h across a configuration reset", data));
-    if (ack_cycles > slowest)
+    if (driver.ack_cycles > slowest)
       fail($sformatf("the access held across the configuration reset took %0d cfg_clk cycles, others at most %0d",
-                     ack_cycles, slowest));
+                     driver.ack_cycles, slowest));
 
     // end of the hold-off after each reset of the write side
     probe_hold_off(1'b1);
@@ -1069,11 +815,11 @@ module rsmp_tb;
     if (!$value$plusargs("stall=%d", stall_length)) stall_length = long_stall ? STALL_LONG : STALL_SHORT;
     if (long_stall) begin
       run_case("workload", 1'b1, CHECK_ORDERED, OVERRUN_ALWAYS);
-      read_register(ADDR_STATUS, data);
-      write_register(ADDR_STATUS, OVERRUN);
-      expect_register(ADDR_STATUS, data & ~OVERRUN, "STATUS after clearing OVERRUN");
-      write_register(ADDR_OVERRUN_COUNT, 32'hFFFFFFFF);
-      expect_register(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after a write");
+      driver.read_register(ADDR_STATUS, data);
+      driver.write_register(ADDR_STATUS, OVERRUN);
+      driver.expect_register(ADDR_STATUS, data & ~OVERRUN, "STATUS after clearing OVERRUN");
+      driver.write_register(ADDR_OVERRUN_COUNT, 32'hFFFFFFFF);
+      driver.expect_register(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after a write");
     end else begin
       run_case("workload", 1'b1, CHECK_EXACT, OVERRUN_NEVER);
     end
@@ -1082,18 +828,9 @@ module rsmp_tb;
 
   // MAIN
   initial begin
-    rst_n = 1'b0;
-    adc_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    out_ready = 1'b1;
-    cfg_req = 1'b0;
-    cfg_write = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    drive_idle();
+    if (!$value$plusargs("seed=%d", seed)) seed = 0;
+    driver.start_clocks(1.0 + phase_of(1, core_period()), 3.1 + phase_of(2, ADC_PERIOD), 7.3 + phase_of(3, CFG_PERIOD));
+    driver.drive_quiet();
     core_armed = 1'b0;
     cfg_armed = 1'b0;
     check_mode = CHECK_NONE;
@@ -1117,7 +854,7 @@ module rsmp_tb;
     reset_recent = 4;
     core_reset_edges = 0;
     clk_edge_time = 0;
-    reset_time = 0;
+    driver.reset_time = 0;
     cfg_edge_time = 0;
     stim_line = 0;
     stop_line = 0;
