@@ -18,6 +18,11 @@ module rsmp_tb;
   localparam int STALL_SHORT = 240;
   localparam int STALL_LONG = 270;
 
+  // A stall across a stream end holds the selector in the block before last while the last normal
+  // pass ends, so that the last pass must wait for it to leave that block's half.
+  localparam int END_STALL_LEAD = 230;      // adc_clk cycles from the stall to the last sample
+  localparam int END_STALL_LENGTH = 560;    // clk cycles
+
   typedef enum int {CHECK_NONE, CHECK_EXACT, CHECK_ORDERED, CHECK_PREFIX} check_t;
   typedef enum int {READY_HIGH, READY_STALL, READY_RANDOM} ready_t;
   typedef enum int {OVERRUN_NEVER, OVERRUN_ALWAYS, OVERRUN_MAYBE} overrun_t;
@@ -47,6 +52,8 @@ module rsmp_tb;
 
   ready_t ready_mode;
   int stall_at;
+  int stall_line;                           // stall at this stimulus line instead, where not 0
+  int stall_lead;
   int stall_length;
   int stall_left;
   bit stall_taken;
@@ -189,7 +196,7 @@ module rsmp_tb;
         if (stall_left > 0) begin
           stall_left--;
           driver.out_ready = 1'b0;
-        end else if (!stall_taken && received >= stall_at) begin
+        end else if (!stall_taken && (stall_line > 0 ? stim_line >= stall_line : received >= stall_at)) begin
           stall_taken = 1'b1;
           stall_left = stall_length - 1;
           driver.out_ready = 1'b0;
@@ -427,6 +434,10 @@ module rsmp_tb;
     stim_line = 0;
     stall_taken = 1'b0;
     stall_left = 0;
+    stall_line = 0;
+    if (stall_lead > 0)
+      for (int line = 1; line <= driver.stim_count; line++)
+        if (driver.is_sample(driver.stim[line])) stall_line = line - stall_lead;
 
     // power-up: adc_rst_n low ahead of the case's own flagged cycles, rst_n and cfg_rst_n for the same time
     @(posedge driver.adc_clk);
@@ -824,6 +835,16 @@ module rsmp_tb;
       run_case("workload", 1'b1, CHECK_EXACT, OVERRUN_NEVER);
     end
     $display("%0.3f ns: stall of %0d cycles after %0d points", $realtime, stall_length, stall_at);
+
+    // a stream that ends during a stall, with nothing lost
+    if (!long_stall) begin
+      stall_lead = END_STALL_LEAD;
+      stall_length = END_STALL_LENGTH;
+      run_case("gains", 1'b0, CHECK_EXACT, OVERRUN_NEVER);
+      stall_lead = 0;
+      $display("%0.3f ns: stall of %0d cycles from %0d adc_clk cycles before the last sample", $realtime, stall_length,
+               END_STALL_LEAD);
+    end
   endtask
 
   // MAIN
@@ -839,6 +860,8 @@ module rsmp_tb;
     ready_mode = READY_HIGH;
     stall_taken = 1'b0;
     stall_left = 0;
+    stall_lead = 0;
+    stall_line = 0;
     burst_left = 0;
     disrupt_kind = DISRUPT_NONE;
     window_on = 1'b0;
