@@ -1,0 +1,213 @@
+Wimereux-RSMP testbench
+=======================
+
+The testbench ``rsmp_tb`` drives ``rsmp`` through its ports alone and checks
+what the ports show against the reference model's cases and against the
+rules of *Wimereux-RSMP interface*. It is self-checking: a run ends with
+``BENCH PASS``, or with ``BENCH FAIL`` after the first error. Sign-off builds
+it in Verilator and runs it on the RTL and on both netlists.
+
+Structure
+---------
+
+Every bench of the design shares one package and one driver, so the port
+list, the clocks, the register handshake, the stimulus player and the case
+reader exist once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/rsmp_tb_pkg.sv``
+     - sizes, clock periods, the minimum reset, the stimulus word layout,
+       the register map, and the ``fail`` report
+   * - ``tb/rsmp_tb_clock.sv``
+     - one clock generator, started with its period and first edge
+   * - ``tb/rsmp_tb_driver.sv``
+     - the port signals, the design as ``dut``, the three clocks, the
+       resets, the ADC lanes and stimulus player, register access and the
+       case files
+   * - ``tb/rsmp_tb.sv``
+     - the main bench and its twelve runs
+   * - ``tb/rsmp_gating_tb.sv``, ``tb/rsmp_gating_pkg.sv``,
+       ``tb/rsmp_gating_probe.sv``
+     - the white-box bench of the release flops and clock gates, with the
+       probes that it binds to them
+   * - ``tb/rsmp_reset_tb.sv``
+     - the bench of the four-state reset check
+   * - ``tb/scan/rsmp_scan_tb.sv``
+     - the bench of the scan shift check, on the routed netlist
+
+The driver plays a case's stimulus one word per ``adc_clk`` cycle, 2 ns after
+the edge that opens the cycle. A word flagged as ADC reset has
+``adc_rst_n`` low at its edge. The reset falls 10 ns after the edge before
+the first flagged word and rises 5 ns after the last flagged edge, so 26
+flagged words make the minimum reset of 320 ns.
+
+A run starts from whatever state the simulator gives (one run asks for a
+random one). Every reset gets a real falling edge at 0.2 ns. The simulator
+clears an asynchronous reset only at its edge or at a clock edge, and a
+release flop that starts low gives its unit no edge, so the clock gates are
+held open (``scan_en`` high) for the first four ``clk`` edges of that reset.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``
+     - ``workload`` in full, and the figures ``lane_msps`` and
+       ``points_per_cycle``
+   * - ``+test=breaks``
+     - ``breaks``: the four stream ends
+   * - ``+test=short``
+     - streams of 1 to 700 samples
+   * - ``+test=wrap``
+     - backward tags, the tag wrap and non-increasing intervals
+   * - ``+test=gains``
+     - ``LOOP_GAIN`` and ``GRID_STEP`` written before the stream
+   * - ``+test=saturate``
+     - the largest outputs and full-scale steps
+   * - ``+test=stall_short``
+     - ``workload`` with a stall of 240 cycles after 1,500 points, then
+       ``gains`` with a stall of 560 cycles from 230 ``adc_clk`` cycles
+       before its last sample; nothing may be lost in either
+   * - ``+test=stall_long``
+     - ``workload`` with a stall of 270 cycles: lost blocks, the points as
+       an ordered subsequence, ``OVERRUN`` and ``OVERRUN_COUNT``
+   * - ``+test=backpressure``
+     - ``breaks`` and ``workload`` with ``out_ready`` in random bursts
+   * - ``+test=registers``
+     - reset values, read and write patterns, read-only and unmapped
+       addresses, the sticky bits and their clearing, the hold-off
+   * - ``+test=resets``
+     - the power-up order, each reset in every ``cfg_clk`` cycle of a
+       register transfer, resets in traffic, and resets with ``clk``
+       stopped in scan mode
+   * - ``+test=resets +seed=7``, random start
+     - the same from a random start state, at other clock phases
+
+In every run the bench checks that ``out_valid`` and ``out_data`` change
+only at ``clk`` edges and hold while ``out_ready`` is low, that
+``out_valid`` is low in reset, that ``cfg_ack`` and ``cfg_rdata`` keep the
+handshake, and that every point matches the model's case exactly (as an
+ordered subsequence where a stall loses blocks, and up to the reset where a
+reset in traffic cuts a stream short). After each case ``STATUS``,
+``OVERRUN_COUNT`` and ``POINT_COUNT`` must hold the model's values.
+
+The stall across a stream end holds the selector in the block before last
+while the last normal pass ends. The last pass must then wait until the
+selector leaves that block's half.
+
+Mutation check
+--------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic.
+At a release only the main bench counts. We measured with sign-off's
+``design``, ``bench`` and ``mutants`` checks, whose note gives the count of
+the main bench alone. The release option itself refuses a partial run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - All, main bench
+     - All, with the white-box bench
+     - Control, main bench
+     - Control, with the white-box bench
+   * - ``2007679`` (before)
+     - 25 of 30
+     - 28 of 30
+     - 16 of 20
+     - 16 of 20
+   * - ``4a5155a`` (after)
+     - 25 of 30
+     - 28 of 30
+     - 17 of 20
+     - 17 of 20
+
+The bars are 26 of 30 and 14 of 20. The stall across a stream end catches
+control mutant 91, which stops the selector from counting its own walk as a
+use of a knot-buffer half. Eight mutants survive the main bench. None of
+them changes what the ports show, and the main bench may not look inside
+the design, which sign-off's bench rules forbid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the ports do not show it
+   * - 4
+     - the tracker's gate enable loses bit 2 of its hold count
+     - The gate drops one edge four cycles after a stream end. The tracker
+       wrote its last tag one edge after its last sample, and every
+       register but ``tag_valid`` and ``residual_valid`` loads only with a
+       sample.
+   * - 26
+     - the selector's hold count does not count down
+     - The selector's clock runs on after the first stream. The extra edges
+       load the values that the registers hold, or data that no valid
+       signal takes.
+   * - 27
+     - ``pass_busy`` inverted in the lanes' activity
+     - The lanes' clocks run whenever no pass is busy. During a pass the
+       solve reads and the hold keep them running as before.
+   * - 14
+     - the tracker's release flop bypassed
+     - The tracker leaves reset one cycle before the other units. In that
+       cycle its gate enable still comes from registers in reset, so it gets
+       no edge; with ``scan_en`` high it gets one and loads its reset
+       values.
+   * - 23
+     - bit 5 of the selector's slot block stuck at 1
+     - It changes only the read-port test of blocks 0 to 31 and the key
+       that counts one overrun per block. The read-port test cannot fire
+       (below).
+   * - 92
+     - ``pair_forward_valid`` without reset
+     - It is on the free clock and loads 0 at the first ``clk`` edge of a
+       reset. Only a reset with ``clk`` stopped leaves it high, and then the
+       lane gate blocks the first edge; with ``scan_en`` high the forward
+       solver takes one stray sample, which the next stream's first two
+       samples clear, and its solve-buffer write is overwritten before any
+       pass reads it.
+   * - 95
+     - ``final_done`` also set while the last pass runs
+     - Every use of it in the selector also waits for ``blocks_done`` to
+       pass the last block, which happens when the last pass is written.
+   * - 97
+     - lane 0's ``after_first`` stuck at 0
+     - z(0) is no longer 0. The error decays as g^n and is below one stored
+       LSB after about a dozen samples, and a stream gives points only from
+       its lock sample (84 at the earliest), whose knots depend on z from
+       there on.
+
+Clock gate enables (4, 26, 27) are points that sign-off's prover compares,
+so it cannot replace these mutants as equivalent. The white-box bench
+catches them by counting each gate's edges. Sign-off simulates the mutants
+flattened, without the release flops' wrapper, so the white-box bench does
+not see mutant 14 either.
+
+Read-port guard
+~~~~~~~~~~~~~~~
+
+The read-port test drops a point or knot read whose block's half pass k+2
+has begun to write. For a normal pass k+2 that starts in cycle s, the
+selector sees the started half in cycle s+2 and abandons block k there, so
+the last slot of block k enters the slot register in cycle s+2 at the
+latest. The fraction divider and the weights take 21 cycles, so the slot
+meets the test in cycle s+23. The pass reads offsets 255 to 225 before its
+first kept step, so the half is marked as written from cycle s+33 on, 10
+cycles later. The last pass starts only when ``half_busy`` is low for its
+half, and ``half_busy`` counts every slot of that half until it has passed
+the test. The test therefore cannot fire, and mutant 23 stays a survivor.
+
+We checked this with a probe bound to the selector in a scratch build of the
+RTL, over all twelve runs. The test never fired. The least margin from a
+block's last slot at the test to its half being marked was 10 cycles for a
+normal pass (``stall_long``, ``backpressure``) and 4 cycles for a last pass.
