@@ -123,9 +123,11 @@ First review
    * - R13
      - The cell-count ceiling of 176,000 is twice the planned 88,000.
      - none
-     - Not changed. The ceiling guards against gross error, and the planned
-       size stays 88,000, with ``LANES`` set from the first synthesis.
-     - First synthesis count
+     - The ceiling guards against gross error, at twice the size. The planned
+       88,000 was an estimate and is corrected: synthesis at ``LANES`` = 4
+       gives about 44,800 cells, so the ceiling is locked at 90,000, twice
+       that count. The design is neither padded nor cut to the estimate.
+     - Synthesis count, 44,806 for the frozen RTL (run r29)
 
 Second set of cases
 -------------------
@@ -185,3 +187,33 @@ Second set of cases
        frequency from eight differences) before it closes. No point is
        emitted before lock, and ``STATUS.LOCKED`` shows it.
      - Model pull-in study at 5 to 30 MHz; every bench case that streams
+   * - S5
+     - An ADC reset comes with the FIFO empty, just after a stream has ended.
+       A write pointer cleared asynchronously by that reset differs from the
+       read pointer, so the core reads stale words as new samples before the
+       far-side clear reaches the read side, and a stream of old samples
+       overwrites the buffers that the ended stream still reads.
+     - serious
+     - An ADC reset clears only the write side's state and starts a
+       hold-off. The FIFO's pointers and contents are cleared by the core
+       reset alone, so every word written before the reset still reaches the
+       core, followed by the reset's own break word.
+     - Bench case ``adc_reset`` in the ``breaks`` run: eight streams, each
+       ended by valids low and followed by an ADC reset that falls 2 to
+       47.5 ns later, so that the resets land in every core cycle of the
+       break word's pointer transfer (the run checks that resets fall 1, 2,
+       3 and 4 clk edges after a stream end). Every point is compared with
+       the model, and ``STATUS`` must show ``STREAM_BREAK`` alone
+   * - S6
+     - A 20 MHz full-scale tone sampled off its peaks overshoots between two
+       equal full-scale codes to about 2,815 codes, beyond the 12-bit range,
+       and an output held to the ADC's range clips it.
+     - serious
+     - The output is Q14.2, saturated to 16 bits, so it spans four times the
+       ADC's range and the overshoot (11,259 in Q14.2) is kept exactly. The
+       largest output that 12-bit samples can reach is 12,688, so the
+       saturation is never reached.
+     - Bench case ``saturate``: its second stream is the tone on every lane.
+       The case generator checks that the model's points peak at the
+       overshoot and that none is clipped, and the bench compares every
+       point

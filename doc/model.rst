@@ -114,8 +114,10 @@ from word 1 on.
    * - ``NAME.stim``
      - yes
      - one ADC cycle, 76 bits: ``adc_meas_data`` in 47:0, ``adc_aux_data``
-       in 59:48, ``adc_aux_valid`` in 64, ``adc_meas_valid`` in 71:68, and
-       in 72 a 1 where ``adc_rst_n`` is low at that cycle's edge
+       in 59:48, ``adc_aux_valid`` in 64, ``adc_meas_valid`` in 71:68,
+       in 72 a 1 where ``adc_rst_n`` is low at that cycle's edge, and in 73
+       a 1 on the first cycle of a reset whose fall comes 2 ns after the
+       edge before it instead of 10 ns
    * - ``NAME.cfg``
      - yes
      - one register write, address in 39:32 and data in 31:0, made before
@@ -187,17 +189,26 @@ Cases
        after lock (interval 143), non-increasing intervals after lock (529
        to 536), and a noise burst
    * - ``saturate``
-     - 3,672
-     - 1,400
-     - 1,373
+     - 5,304
+     - 1,400, 600
+     - 1,373, 538
      - the largest outputs that 12-bit samples can reach (-12,688 to
-       12,684) and full-scale steps
+       12,684) and full-scale steps, then a full-scale tone at 20 MHz on
+       every lane, whose overshoot reaches 11,259 (2,814.75 codes)
    * - ``gains``
      - 3,772
      - 1,500
      - 1,308
      - ``LOOP_GAIN`` = 0x000D0803 (KP 3, KF 8, KC 13) and ``GRID_STEP`` =
        0x1A00, written before streaming
+
+   * - ``adc_reset``
+     - 11,724
+     - eight of 250
+     - 160 each
+     - an ADC reset after each stream end, falling 2 to 47.5 ns after the
+       edge with valids low, in steps of 8 ns or less, while the break word
+       is written and its pointer crosses to the core
 
 Every case ends with ``STATUS`` = 0x002 (``STREAM_BREAK``), except
 ``breaks`` with 0x003, and ``OVERRUN_COUNT`` = 0.
@@ -229,6 +240,16 @@ codes. ``saturate`` reaches it on lanes 0 and 1 with full-scale codes that
 alternate except for one repeat every eight samples, matching the signs of
 the cardinal spline at t = 1/2. Lane 2 has full-scale steps every 37
 samples and lane 3 every 3 samples.
+
+The second stream of ``saturate`` is the common case of an output above the
+ADC's range. A full-scale tone at a quarter of the sample rate (20 MHz),
+sampled 45 degrees off its peaks, gives pairs of equal full-scale codes. With
+M' = -A/2 at both knots the spline between them peaks at A (1 + 3tu/2), which
+is 1.375 A = 2,814.75 codes at t = 1/2, or 11,259 in Q14.2. The lanes carry the
+tone one sample apart. The generator checks that the stream's points peak
+within 0.5% of that value away from the stream's end, where the natural end
+condition lets the last intervals swing to 11,336, and that no output of the
+case reaches the Q14.2 limits.
 
 Tracker latency
 ---------------

@@ -21,7 +21,7 @@ reader exist once.
      - Contents
    * - ``tb/rsmp_tb_pkg.sv``
      - sizes, clock periods, the minimum reset, the stimulus word layout,
-       the register map, and the ``fail`` report
+       the register map, and the ``fail`` and ``pass`` reports
    * - ``tb/rsmp_tb_clock.sv``
      - one clock generator, started with its period and first edge
    * - ``tb/rsmp_tb_driver.sv``
@@ -42,8 +42,9 @@ reader exist once.
 The driver plays a case's stimulus one word per ``adc_clk`` cycle, 2 ns after
 the edge that opens the cycle. A word flagged as ADC reset has
 ``adc_rst_n`` low at its edge. The reset falls 10 ns after the edge before
-the first flagged word and rises 5 ns after the last flagged edge, so 26
-flagged words make the minimum reset of 320 ns.
+the first flagged word (2 ns where that word is marked early) and rises 5 ns
+after the last flagged edge, so 26 flagged words make the minimum reset of
+320 ns.
 
 A run starts from whatever state the simulator gives (one run asks for a
 random one). Every reset gets a real falling edge at 0.2 ns. The simulator
@@ -63,7 +64,9 @@ Runs
      - ``workload`` in full, and the figures ``lane_msps`` and
        ``points_per_cycle``
    * - ``+test=breaks``
-     - ``breaks``: the four stream ends
+     - ``breaks`` (the four stream ends), then ``adc_reset``: an ADC reset
+       after each of eight stream ends, placed in every core cycle of the
+       break word's pointer transfer
    * - ``+test=short``
      - streams of 1 to 700 samples
    * - ``+test=wrap``
@@ -71,7 +74,8 @@ Runs
    * - ``+test=gains``
      - ``LOOP_GAIN`` and ``GRID_STEP`` written before the stream
    * - ``+test=saturate``
-     - the largest outputs and full-scale steps
+     - the largest outputs, full-scale steps and the overshoot of a 20 MHz
+       full-scale tone
    * - ``+test=stall_short``
      - ``workload`` with a stall of 240 cycles after 1,500 points, then
        ``gains`` with a stall of 560 cycles from 230 ``adc_clk`` cycles
@@ -101,7 +105,10 @@ reset in traffic cuts a stream short). After each case ``STATUS``,
 
 The stall across a stream end holds the selector in the block before last
 while the last normal pass ends. The last pass must then wait until the
-selector leaves that block's half.
+selector leaves that block's half. The ADC resets of ``adc_reset`` fall 2
+to 47.5 ns after the edge with valids low, never more than 8 ns apart, and
+the run checks that resets fall 1, 2, 3 and 4 ``clk`` edges after a stream
+end.
 
 Mutation check
 --------------

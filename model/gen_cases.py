@@ -24,8 +24,9 @@ class Stimulus:
         self.lanes = lanes
         self.cycles = []
 
-    def reset(self, count):
+    def reset(self, count, early=False):
         self.cycles.extend(model.reset_cycle(self.lanes) for _ in range(count))
+        self.cycles[-count].early = early
 
     def idle(self, count):
         self.cycles.extend(model.idle_cycle(self.lanes) for _ in range(count))
@@ -126,6 +127,31 @@ def breaks_case():
     return stimulus, []
 
 
+# ADC RESET AFTER A STREAM END
+
+# Each stream ends with valids low at edge b and is followed, gap edges later, by an ADC reset. The fall
+# comes 2 or 10 ns after the edge before the first flagged cycle, so the falls lie 2 to 47.5 ns after b,
+# less than one core cycle apart, across the break word's write (12.5 ns after b) and its pointer's
+# way through the synchronizer to the core's read. No stream is running then, so no word may follow.
+ADC_RESET_STREAM = 250
+ADC_RESET_CYCLES = 26
+ADC_RESET_FALLS = ((1, True), (1, False), (2, True), (2, False), (3, True), (3, False), (4, True), (4, False))
+
+
+def adc_reset_case():
+    generator = signals.make_generator(707)
+    stimulus = Stimulus()
+    stimulus.power_on()
+    for gap, early in ADC_RESET_FALLS:
+        aux = fringe_signal(ADC_RESET_STREAM, generator, 0.121)
+        stimulus.samples(aux, lane_signals(ADC_RESET_STREAM, generator))
+        stimulus.idle(gap)
+        stimulus.reset(ADC_RESET_CYCLES, early)
+        stimulus.idle(SETTLE_IDLE)
+    stimulus.idle(TAIL_IDLE - SETTLE_IDLE)
+    return stimulus, []
+
+
 # SHORT
 
 SHORT_LENGTHS = (1, 2, 60, 300, 479, 480, 700)
@@ -197,6 +223,15 @@ def step_pattern(count, hold):
     return [signals.FULL_SCALE_HIGH if (n // hold) % 2 else signals.FULL_SCALE_LOW for n in range(count)]
 
 
+# A full-scale tone at a quarter of the sample rate, sampled 45 degrees off its peaks, gives pairs of
+# equal full-scale codes. The spline overshoots between the two codes of a pair by 3/8, to 2,815 codes.
+TONE_OVERSHOOT = 1.375
+
+
+def tone_pattern(count, shift):
+    return [signals.FULL_SCALE_HIGH if ((n + shift) // 2) % 2 == 0 else signals.FULL_SCALE_LOW for n in range(count)]
+
+
 def saturate_case():
     generator = signals.make_generator(505)
     count = 1400
@@ -210,6 +245,11 @@ def saturate_case():
     stimulus = Stimulus()
     stimulus.power_on()
     stimulus.samples(aux, lanes)
+    stimulus.idle(GAP_IDLE)
+
+    tone_count = 600
+    aux = fringe_signal(tone_count, generator, 0.1305)
+    stimulus.samples(aux, [tone_pattern(tone_count, shift) for shift in range(model.LANES)])
     stimulus.idle(TAIL_IDLE)
     return stimulus, []
 
@@ -239,6 +279,7 @@ CASES = {
     "wrap": wrap_case,
     "saturate": saturate_case,
     "gains": gains_case,
+    "adc_reset": adc_reset_case,
 }
 
 
@@ -263,6 +304,19 @@ def check_case(name, result):
 
     if name == "breaks" and len(streams) != 5:
         raise AssertionError(f"breaks: {len(streams)} streams")
+    if name == "adc_reset":
+        if len(streams) != len(ADC_RESET_FALLS) or any(len(stream.aux) != ADC_RESET_STREAM for stream in streams):
+            raise AssertionError(f"adc_reset: stream lengths {[len(stream.aux) for stream in streams]}")
+    if name == "saturate":
+        # The natural end condition lets the last intervals of the tone overshoot a little further.
+        tone = streams[1]
+        inner = [abs(value) for point in tone.points if point["index"] < len(tone.aux) - 8 for value in point["values"]]
+        peak = 4 * signals.FULL_SCALE_HIGH * TONE_OVERSHOOT
+        if not inner or not 0.995 * peak <= max(inner) <= peak + 8:
+            raise AssertionError(f"saturate: the tone stream peaks at {max(inner, default=0)}, expected about {peak:.0f}")
+        every = [value for stream in streams for point in stream.points for value in point["values"]]
+        if max(every) >= 32767 or min(every) <= -32768:
+            raise AssertionError("saturate: an output is clipped at the Q14.2 limit")
     if name == "short":
         lengths = tuple(len(stream.aux) for stream in streams)
         if lengths != SHORT_LENGTHS:
@@ -338,9 +392,10 @@ def describe(name, stimulus, cfg_writes, result):
     for address, data in cfg_writes:
         print(f"  write 0x{address:02x} = 0x{data:08x}")
 
-    every_value = [value for stream in result.streams for point in stream.points for value in point["values"]]
-    if every_value:
-        print(f"  output range: {min(every_value)} to {max(every_value)}")
+    for number, stream in enumerate(result.streams):
+        values = [value for point in stream.points for value in point["values"]]
+        if values:
+            print(f"  output range of stream {number}: {min(values)} to {max(values)}")
     if name == "workload":
         stream = result.streams[0]
         counts = block_rates(stream)

@@ -396,11 +396,16 @@ STIM_AUX_DATA = 48
 STIM_AUX_VALID = 64
 STIM_MEAS_VALID = 68
 STIM_RESET = 72
+STIM_RESET_EARLY = 73
 STIM_DIGITS = 19
 
 class AdcCycle:
-    def __init__(self, reset=False, aux_valid=False, meas_valid=0, aux=0, meas=None):
+    """One ADC cycle of a case. early moves the fall of adc_rst_n before the first flagged cycle from
+    10 ns to 2 ns after the edge before it, which changes no sampled value."""
+
+    def __init__(self, reset=False, aux_valid=False, meas_valid=0, aux=0, meas=None, early=False):
         self.reset = bool(reset)
+        self.early = bool(early)
         self.aux_valid = bool(aux_valid)
         self.meas_valid = meas_valid
         self.aux = aux
@@ -414,6 +419,7 @@ class AdcCycle:
         word |= int(self.aux_valid) << STIM_AUX_VALID
         word |= (self.meas_valid & ((1 << len(self.meas)) - 1)) << STIM_MEAS_VALID
         word |= int(self.reset) << STIM_RESET
+        word |= int(self.reset and self.early) << STIM_RESET_EARLY
         return word
 
     @classmethod
@@ -423,7 +429,8 @@ class AdcCycle:
         aux_valid = (word >> STIM_AUX_VALID) & 1
         meas_valid = (word >> STIM_MEAS_VALID) & ((1 << lanes) - 1)
         reset = (word >> STIM_RESET) & 1
-        return cls(reset, aux_valid, meas_valid, aux, meas)
+        early = (word >> STIM_RESET_EARLY) & 1
+        return cls(reset, aux_valid, meas_valid, aux, meas, early)
 
 
 def idle_cycle(lanes=LANES):

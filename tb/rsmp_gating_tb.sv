@@ -669,8 +669,7 @@ module rsmp_gating_tb;
     reset_in_traffic();
     scan_checks();
 
-    $display("BENCH PASS");
-    $finish;
+    pass();
   end
 
 endmodule

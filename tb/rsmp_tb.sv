@@ -85,6 +85,11 @@ module rsmp_tb;
   int reset_recent;
   int core_reset_edges;
 
+  int clk_count;
+  int break_count;                          // clk_count at the adc_clk edge that ended a stream, or -1
+  bit valids_before;
+  int reset_offsets [$];
+
   // REPORTING
   initial begin
     #(WATCHDOG_NS);
@@ -154,6 +159,7 @@ module rsmp_tb;
   always @(posedge driver.clk) begin
     bit transfer;
     clk_edge_time = $realtime;
+    clk_count++;
     transfer = 1'b0;
 
     if (driver.rst_n === 1'b0) core_reset_edges++;
@@ -187,6 +193,23 @@ module rsmp_tb;
   stable_while_stalled: assert property (@(posedge driver.clk) disable iff (driver.rst_n !== 1'b1)
       (driver.out_valid && !driver.out_ready) |=> (driver.out_valid && $stable(driver.out_data)))
     else fail("out_valid or out_data did not hold while out_ready was low");
+
+  // ADC RESETS AFTER A STREAM END
+  // For every ADC reset of a case that follows a stream end, the clk edges from the adc_clk edge that
+  // ended the stream to the fall of adc_rst_n.
+  always @(posedge driver.adc_clk) begin
+    bit high;
+    high = driver.adc_aux_valid === 1'b1 && (&driver.adc_meas_valid) === 1'b1;
+    if (driver.adc_rst_n === 1'b1 && valids_before && driver.adc_aux_valid === 1'b0 && driver.adc_meas_valid === '0)
+      break_count = clk_count;
+    if (high) break_count = -1;
+    valids_before = high && driver.adc_rst_n === 1'b1;
+  end
+
+  always @(negedge driver.adc_rst_n) begin
+    if (break_count >= 0 && stim_line > 0) reset_offsets.push_back(clk_count - break_count);
+    break_count = -1;
+  end
 
   // out_ready changes a little after each clk edge, so any path from it to out_valid shows above.
   always @(posedge driver.clk) begin
@@ -432,6 +455,7 @@ module rsmp_tb;
     offer_pending = 1'b0;
     stop_line = driver.stim_count;
     stim_line = 0;
+    break_count = -1;
     stall_taken = 1'b0;
     stall_left = 0;
     stall_line = 0;
@@ -819,6 +843,24 @@ module rsmp_tb;
     run_case("gains", 1'b0, CHECK_EXACT, OVERRUN_NEVER);
   endtask
 
+  // Each stream of the case ends with valids low, and an ADC reset follows while the break word is
+  // written and its pointer crosses to the core, so the FIFO is empty or about to be. The reset must add
+  // no word: every point matches and STATUS shows the one break of each stream.
+  task automatic test_adc_reset();
+    string offsets;
+    bit found;
+    reset_offsets.delete();
+    run_case("adc_reset", 1'b0, CHECK_EXACT, OVERRUN_NEVER);
+    offsets = "";
+    foreach (reset_offsets[index]) offsets = {offsets, $sformatf(" %0d", reset_offsets[index])};
+    $display("%0.3f ns: case adc_reset: resets at%s clk edges after the stream end", $realtime, offsets);
+    for (int edges = 1; edges <= 4; edges++) begin
+      found = 1'b0;
+      foreach (reset_offsets[index]) found |= reset_offsets[index] == edges;
+      if (!found) fail($sformatf("case adc_reset: no ADC reset %0d clk edges after a stream end", edges));
+    end
+  endtask
+
   task automatic test_stall(input bit long_stall);
     logic [31:0] data;
     ready_mode = READY_STALL;
@@ -876,6 +918,9 @@ module rsmp_tb;
     req_before = 1'b0;
     reset_recent = 4;
     core_reset_edges = 0;
+    clk_count = 0;
+    break_count = -1;
+    valids_before = 1'b0;
     clk_edge_time = 0;
     driver.reset_time = 0;
     cfg_edge_time = 0;
@@ -893,7 +938,11 @@ module rsmp_tb;
         run_case("workload", 1'b1, CHECK_EXACT, OVERRUN_NEVER);
         report_figures();
       end
-      "breaks", "short", "wrap", "gains", "saturate": begin
+      "breaks": begin
+        run_case(test, 1'b1, CHECK_EXACT, OVERRUN_NEVER);
+        test_adc_reset();
+      end
+      "short", "wrap", "gains", "saturate": begin
         run_case(test, 1'b1, CHECK_EXACT, OVERRUN_NEVER);
       end
       "stall_short": test_stall(1'b0);
@@ -908,8 +957,7 @@ module rsmp_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
 
-    $display("BENCH PASS");
-    $finish;
+    pass();
   end
 
 endmodule

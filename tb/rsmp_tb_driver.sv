@@ -99,8 +99,8 @@ module rsmp_tb_driver;
   endtask
 
   // A flagged cycle has adc_rst_n low at its edge: it falls 10 ns after the edge before the first flagged
-  // cycle and rises 5 ns after the last flagged edge, so a run of 26 flagged cycles is exactly 320 ns.
-  // A word is played DRIVE_DELAY after the edge that opens its cycle.
+  // cycle (2 ns where that cycle is marked early) and rises 5 ns after the last flagged edge, so a run of
+  // 26 flagged cycles is exactly 320 ns. A word is played DRIVE_DELAY after the edge that opens its cycle.
   bit reset_flagged = 1'b0;
 
   task automatic begin_play();
@@ -116,7 +116,7 @@ module rsmp_tb_driver;
       #(5.0 - DRIVE_DELAY);
       adc_rst_n = 1'b1;
     end else if (!reset_flagged && word[STIM_RESET]) begin
-      #(10.0 - DRIVE_DELAY);
+      #(word[STIM_RESET_EARLY] ? 0.0 : 10.0 - DRIVE_DELAY);
       adc_rst_n = 1'b0;
     end
     reset_flagged = word[STIM_RESET];

@@ -22,6 +22,7 @@ package rsmp_tb_pkg;
   localparam int STIM_AUX_VALID = 64;
   localparam int STIM_MEAS_VALID = 68;
   localparam int STIM_RESET = 72;
+  localparam int STIM_RESET_EARLY = 73;
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -45,9 +46,19 @@ package rsmp_tb_pkg;
   localparam logic [31:0] STREAM_ACTIVE = 32'h200;
 
   // REPORTING
+  // The simulator ends the run only at the end of the time step, so the process that failed may still
+  // reach the end of its test, which then must not claim a pass.
+  bit failed = 1'b0;
+
   function automatic void fail(input string message);
     $display("%0.3f ns: ERROR %s", $realtime, message);
-    $display("BENCH FAIL");
+    if (!failed) $display("BENCH FAIL");
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void pass();
+    if (!failed) $display("BENCH PASS");
     $finish;
   endfunction
 
