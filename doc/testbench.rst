@@ -101,7 +101,8 @@ only at ``clk`` edges and hold while ``out_ready`` is low, that
 handshake, and that every point matches the model's case exactly (as an
 ordered subsequence where a stall loses blocks, and up to the reset where a
 reset in traffic cuts a stream short). After each case ``STATUS``,
-``OVERRUN_COUNT`` and ``POINT_COUNT`` must hold the model's values.
+``OVERRUN_COUNT`` and ``POINT_COUNT`` must hold the model's values, or after
+a stall that loses blocks or a reset the values that these imply.
 
 The stall across a stream end holds the selector in the block before last
 while the last normal pass ends. The last pass must then wait until the
@@ -132,6 +133,11 @@ the main bench alone. The release option itself refuses a partial run.
      - 16 of 20
      - 16 of 20
    * - ``4a5155a`` (after)
+     - 25 of 30
+     - 28 of 30
+     - 17 of 20
+     - 17 of 20
+   * - ``eb163f3`` (with the review's tests)
      - 25 of 30
      - 28 of 30
      - 17 of 20

@@ -70,6 +70,11 @@ the release itself was not run::
 
 The run times depend on the load of the machine, which others shared.
 
+The same checks with ``lock`` and ``coverage`` on commit ``eb163f3``, which
+adds the cases of review items S5 and S6, gave the same counts (28 and 17, and
+25 and 17 by the main bench alone), 27.1 s for the runs of the bench and
+98.8% of lines and 98.6% of branches by the main bench alone.
+
 Open
 ----
 

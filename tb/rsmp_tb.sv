@@ -928,7 +928,6 @@ module rsmp_tb;
     stop_line = 0;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 0;
     void'($urandom(seed));
     $display("test %s, seed %0d", test, seed);
 
