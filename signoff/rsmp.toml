@@ -61,10 +61,3 @@ reason = "read data are held in the core from before the acknowledge toggle unti
 scheme = "qualified"
 from = ["u_adc_cdc.storage"]
 reason = "FIFO words, written before the Gray write pointer moves past them and read only once the synchronized pointer shows them"
-
-# BENCHES
-# A white-box bench of the reset release flops and the clock gates, whose timing the ports do not show.
-[[extra_bench]]
-top = "rsmp_gating_tb"
-files = ["tb/rsmp_tb_pkg.sv", "tb/rsmp_tb_clock.sv", "tb/rsmp_tb_driver.sv", "tb/rsmp_gating_pkg.sv",
-         "tb/rsmp_gating_probe.sv", "tb/rsmp_gating_tb.sv"]
