@@ -1,10 +1,17 @@
 Wimereux-RSMP integration notes
 ===============================
 
-These notes are for the chip team that places ``rsmp``. They cover the
-outline, pins, power grid, clocks and the hand-off views. The figures come
-from run r29 (see ``runs/``), the first layout of the frozen RTL. The block is
-not signed off yet, and the README lists what is open.
+``rsmp`` is one flat sky130hd block with eleven SRAM macros. It comes in
+three revisions: ``base``, ``eco1`` (the stored back-substitution term
+rounded half to even) and ``eco2`` (``eco1`` with mode-hop blanking). The
+ECO revisions are scripts on the routed layout of the revision before them,
+and keep its outline, pins, grid and clock tree, so the chip places all three
+in the same way. These notes are for the chip team that places the block.
+
+Each figure names the run that made it. The base layout is run r40; its
+views were built by ``make views`` on r40. The last whole sign-off run is
+r29, an earlier layout of the same RTL and outline. The ECO layouts are still
+being built, and what has not been measured for them is said in each section.
 
 Outline
 -------
@@ -23,27 +30,63 @@ Outline
        the core edge
 
 The outline is derived in *Wimereux-RSMP specification*, section
-"Floorplan", and is frozen with the RTL.
+"Floorplan", and is frozen with the RTL for every revision.
 
 Pins
 ----
 
-Pins on the west and east edges are on met3, those on the north and south
-edges on met2, all at the die edge and buses in bit order.
+Every signal pin sits at the die edge, buses in bit order. Pins on the west
+and east edges are met3 shapes of 0.8 x 0.3 um at a pitch of 5.44 um. Pins on
+the north and south edges are met2 shapes of 0.14 x 0.49 um at a pitch of
+5.52 um (``clk`` and ``rst_n`` at 11.04 um). The positions below are those of
+r40's DEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Ports
      - Pins
+     - Span (um)
+     - Centre
    * - west
      - ``adc_clk``, ``adc_rst_n``, ``adc_aux_*``, ``adc_meas_*``
+     - 67
+     - y 1193.06 to 1552.10
+     - 50% of the height
    * - east
-     - ``out_valid``, ``out_data``, ``out_ready``
+     - ``out_ready``, ``out_valid``, ``out_data``
+     - 66
+     - y 1195.78 to 1549.38
+     - 50% of the height
    * - north
-     - ``cfg_*``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-   * - south, centre
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - x 460.23 to 642.39
+     - 25% of the width
+   * - north
+     - ``cfg_*``
+     - 77
+     - x 1413.35 to 1832.87
+     - 73.6% of the width
+   * - south
      - ``clk``, ``rst_n``
+     - 2
+     - x 1097.33 to 1108.37
+     - 50% of the width
+
+The configuration port sits above the east gap, which its wires climb to the
+register file in the east column (*Wimereux-RSMP specification*, section
+"Floorplan"). It moved there from 45% of the width in r38, so a chip
+floorplan made from r29's views must move its configuration wires too.
+
+The flow's GDS carries the signal pins on the pin datatype alone, and on r40
+no pin shape was wholly covered by drawn metal. The GDS of the hand-off views
+therefore draws every met2 and met3 pin shape on its metal as well, so that a
+wire of the chip that ends on the pin joins the block's metal. The script
+checks that this adds no width or spacing error around the pins (none on r40),
+and it was seen to fail on a copy with one pin drawn at half the least
+spacing from its neighbour.
 
 Power
 -----
@@ -52,60 +95,291 @@ Signals use met1 to met4 only. The block's grid is:
 
 - met1 rails on every row (0.48 um);
 - met4 vertical straps, 1.6 um wide, pitch 27.14 um, offset 13.57 um;
-- met5 horizontal straps, 1.6 um wide, pitch 27.2 um, offset 11.8 um, in VSS
-  and VDD pairs 1.8 um apart, running from the west to the east die edge.
+- met5 horizontal straps, 1.6 um wide, pitch 27.2 um, running from the west
+  to the east die edge: 99 VDD straps from y = 33.44 um to 2700.64 um, and
+  100 VSS straps from y = 30.04 um to 2724.44 um, each VSS strap 3.4 um below
+  its VDD strap.
 
-The met5 straps are the chip's straps across the block and are its power
-pins (VDD and VSS). The chip must feed each of them at both ends. The SRAM
-rings (``vccd1``, ``vssd1``) join the met5 straps through vias on their met4
-sides. The phase buffer (R90) and the output FIFOs (R270) are turned, and the
-strap pairs are spaced so that one pair lands on each one's lower ring.
+The met5 straps are the chip's own straps across the block and are its power
+pins (``VDD`` and ``VSS`` in the LEF). The chip must join every strap at both
+ends, at the west and the east die edge, for example by running its met5
+straps on the same pitch and offset up to the block. The SRAM rings
+(``vccd1``, ``vssd1``) join the straps through vias on their met4 sides.
 
-The static drop limit is 3% per rail with 6 mW per SRAM. Part of the chip's
-budget must be left for the drop in the chip's own straps, since the two add.
-The sign-off run feeds every met5 strap at both die edges
-(``signoff/rsmp.sources.toml``, written by ``scripts/power_sources.py``); its
-figures are in the README.
+The limit is a static drop of 3% per rail, for the block and the chip's grid
+together, since the two drops add. The block's share comes from sign-off's
+``ir`` check of r29, which fed every strap at both ends (198 VDD and 200 VSS
+points, ideal there) with 6 mW in each SRAM:
 
-Clocks and timing
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block (r29)
+     - Left to the chip's grid
+   * - VDD
+     - 0.65% (11.7 mV) at 220 mW
+     - 2.35%
+   * - VSS
+     - 0.69% (12.5 mV) at 220 mW
+     - 2.31%
+
+In r29 the worst drop lay at the phase buffer. The chip's drop is counted at the
+strap ends, where its grid hands over. The SRAM power is an estimate (their
+views are typical only). r40 and the ECO revisions have not been through the
+``ir`` check, and a newer whole run will replace these figures.
+
+Clocks and port timing
+----------------------
 
 ``clk`` (9.62 ns), ``adc_clk`` (12.5 ns) and ``cfg_clk`` (40 ns) are
-asynchronous to each other. Port budgets count from the mean clock arrival,
-except the ADC inputs, which count from ``adc_clk`` at the pin. Insertion
-delay on the routed layout of r29 (extracted, without derates):
+asynchronous to each other. Insertion delay from the clock pin to the
+register clock pins on r40, from the timing sessions of ``make views``
+(extracted with the kit's rules for each corner, no input slew, without
+derates):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - ss, 1.60 V, 100 C
+     - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk``
-     - 3.33 to 3.62 ns
-     - 1.34 to 1.44 ns
+     - 3.675 to 4.029 ns
+     - 2.003 to 2.217 ns
+     - 1.334 to 1.492 ns
    * - ``adc_clk``
-     - 0.86 to 0.88 ns
-     - 0.35 to 0.37 ns
+     - 0.769 to 0.783 ns
+     - 0.443 to 0.452 ns
+     - 0.309 to 0.320 ns
    * - ``cfg_clk``
-     - 0.59 to 0.60 ns
-     - 0.25 ns
+     - 0.547 to 0.556 ns
+     - 0.315 to 0.321 ns
+     - 0.223 to 0.228 ns
 
-The constraints are
-``constraints/rsmp_func.sdc`` and ``constraints/rsmp_shift.sdc``.
+The Liberty views hold the same figures as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of each clock pin. They are larger than r29's
+figures in the earlier notes (3.33 to 3.62 ns for ``clk`` at ss), which came
+from r29's layout and the flow's own extraction.
+
+The port budgets are in ``constraints/rsmp_func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Counted from
+   * - ``adc_*`` data and valids
+     - 5.6 ns in (min 0)
+     - ``adc_clk`` at the pin
+   * - ``out_ready``
+     - 4.8 ns in (min 0)
+     - mean ``clk`` arrival at the block's registers
+   * - ``out_valid``, ``out_data``
+     - 4.3 ns out (min 0)
+     - mean ``clk`` arrival
+   * - ``cfg_*``
+     - 16 ns each way (min 0)
+     - mean ``cfg_clk`` arrival
+
+The ADC clock travels with its data, so the chip must bring ``adc_clk`` and
+the ADC lanes to the west edge together. For ``clk`` and ``cfg_clk`` the chip
+balances its tree against the block's: the registers of the chip that talk to
+``out_*`` and ``cfg_*`` must be clocked about as late as the block's own
+registers, within the insertion range above. The Liberty views state the
+result at the block's pins, with the tree inside. From the r40 views, setup
+and hold at no input slew and clock to output at 10 fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - ss
+     - tt
+     - ff
+   * - ``clk`` to ``out_valid``, ``out_data``
+     - 5.01 to 5.87 ns
+     - 2.71 to 3.14 ns
+     - 1.81 to 2.07 ns
+   * - ``out_ready`` setup, hold to ``clk``
+     - -0.39, 2.90 ns
+     - -0.34, 1.62 ns
+     - -0.33, 1.11 ns
+   * - ``cfg_clk`` to ``cfg_ack``, ``cfg_rdata``
+     - 2.07 to 3.10 ns
+     - 1.10 to 1.62 ns
+     - 0.73 to 1.04 ns
+   * - ``cfg_*`` inputs, worst setup, hold
+     - 2.98, -0.24 ns
+     - 1.52, -0.07 ns
+     - 0.93, -0.01 ns
+   * - ``adc_*`` inputs, worst setup, hold
+     - 2.92, -0.72 ns
+     - 1.46, -0.31 ns
+     - 0.84, -0.19 ns
+
+The hold time of ``out_ready`` is the block's tree less its input path: a
+chip register that drives ``out_ready`` from an early clock misses it.
+
+Notes on the timing views:
+
+- They model the ``func`` mode only, from the final SDC of the layout without
+  its driving cells.
+- The setup and hold tables carry the block's derates (5%, 10% on the SRAMs).
+  The clock-to-output arcs and the tree paths do not: a session without
+  derates gave the same tables for those. A chip that derates the block's
+  instance counts the derates of the inputs twice.
+- The model leaves out exceptions with ``-to``, so the scan outputs' bound of
+  one core period and the missing hold check on them appear as plain paths,
+  tighter than the SDC.
+- Every figure through an SRAM rests on its typical-only view.
 
 Scan
 ----
 
 Sixteen chains: chain 0 on ``cfg_clk`` (82 flops), chain 1 on ``adc_clk``
-(584), chains 2 to 15 on ``clk`` with 594 or 595 flops each. ``scan_in[k]`` and ``scan_out[k]``
-are the ends of chain k. Shift runs every clock at 40 ns with ``scan_mode``
-and ``scan_en`` at 1.
+(584), chains 2 to 15 on ``clk`` with 594 or 595 flops each. ``scan_in[k]``
+and ``scan_out[k]`` are the ends of chain k. Shift runs every clock at 40 ns
+with ``scan_mode`` and ``scan_en`` at 1 (``constraints/rsmp_shift.sdc``).
+Each ECO's new flops join the nearest chain, so the chain lengths of the ECO
+revisions can differ by a few flops.
+
+Antennas
+--------
+
+The LEF gives every input pin its gate area and partial metal areas, and
+every output its diffusion area, so the chip's router and antenna check see
+the block's side of each net across the edge.
+
+Inside the block, every net into an SRAM input is judged by OpenROAD's
+antenna check after detailed routing, with a gate area of 0.06 um2 on each
+SRAM input pin. A pin that fails gets a buffer beside it, and the changed
+nets are routed again (*r30 to r41: the first channel's crossing and the SRAM
+input antennas*, section "SRAM input antennas"). On r40 no pin failed, and
+sign-off's ``antenna`` check found no failing net. The ECO revisions have not
+been through sign-off's antenna check.
+
+Metal density and fill
+----------------------
+
+The block has no metal fill. Its only fill is the fill and decap cells in the
+rows, which add li1 and met1. The LEF closes every layer from the wells to
+met5 over the whole die, so a fill step that works from the abstract leaves
+the block empty, and fill over the block must be added in the merged GDS.
+
+Sign-off's DRC did not check density. The kit's KLayout density deck
+(``met_min_ca_density.lydrc``) was run on r40's hand-off GDS. It checks only
+that at least 40% of each layer's area is clear (24% on met5) over the whole
+die, and it gave no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - li1
+     - met1
+     - met2
+     - met3
+     - met4
+     - met5
+   * - Metal over the die (r40)
+     - 16.2%
+     - 21.7%
+     - 13.5%
+     - 6.1%
+     - 8.8%
+     - 11.6%
+
+Density in windows, and any lower bound that the chip's fill must reach, was
+not checked. The ECO revisions add at most 150 cells and were not measured.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty at ss and ff (one corner a run,
-from the final SDC without its driving cells), netlist, SPEF and both SDC
-files into ``build/rsmp/views``; it ran on r29. The Liberty views rest on the
-SRAMs' typical-only models, so every figure through a macro is an estimate.
+``make views`` builds the views of the base layout into ``build/rsmp/views``,
+and ``make eco-views ECO=eco1`` (or ``eco2``) those of an ECO layout into
+``build/eco1/views``. Each Liberty view comes from a session of its own, on
+parasitics extracted with the kit's rules for that corner, and the SPEF of
+that extraction is handed over with it. The run record *r40: hand-off views
+at three corners* has the commands, the checks and a comparison with views
+on the flow's single SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Made by
+   * - ``rsmp.gds``
+     -
+     - the flow's GDS, with the pins drawn (``scripts/draw_pins.py``)
+   * - ``rsmp.lef``
+     -
+     - ``write_abstract_lef`` (``scripts/abstract_view.tcl``)
+   * - ``rsmp.v``
+     -
+     - ``write_verilog``, without taps, fill and decaps, with the antenna
+       diodes (``scripts/abstract_view.tcl``)
+   * - ``rsmp_ss_100C_1v60.lib``, ``.spef``
+     - ss, max RC
+     - ``write_timing_model``, ``extract_parasitics`` (``scripts/timing_view.tcl``)
+   * - ``rsmp_tt_025C_1v80.lib``, ``.spef``
+     - tt, nominal RC
+     - as above
+   * - ``rsmp_ff_n40C_1v95.lib``, ``.spef``
+     - ff, min RC
+     - as above
+   * - ``rsmp_func.sdc``, ``rsmp_shift.sdc``
+     - every corner
+     - copies of ``constraints/``
+
+The SDC files source sign-off's helper (``/opt/signoff/sdc.tcl``) for the
+mean clock arrival, and name the block's own registers, so they serve the chip
+as the budgets behind the views rather than as constraints to read at the top.
+
+r40's GDS has not been through sign-off's ``drc`` and ``lvs`` checks. The last
+run of both is r29's whole run, where both passed.
+
+The LEF and the three Liberty files of each revision are committed under
+``views/``, each with a first line naming the command that made it, and
+sign-off's ``rebuilt`` check holds them to the ones just built. The base views
+are those of r40. The ECO views are not committed yet: ``make eco-views`` ran
+on copies of trial ECO layouts that started from r29's base, and those
+layouts are not the revisions' own.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Ports
+     - Registers
+     - Function
+   * - ``base``
+     - as in *Wimereux-RSMP interface*, section "Ports"
+     - ``SPARE`` stored only; ``STATUS`` bit 3 reads 0
+     -
+   * - ``eco1``
+     - same
+     - same
+     - the stored back-substitution term is rounded half to even, so points
+       differ from the base in their lowest bits
+   * - ``eco2``
+     - same
+     - ``SPARE[7:0]`` is the mode-hop threshold (0, the reset value, turns it
+       off); ``STATUS`` bit 3 is the sticky ``MODE_HOP`` bit, cleared by
+       writing 1
+     - as ``eco1``, and every point of a block in which a locked residual
+       exceeded the threshold is dropped
+
+The rules are in *Wimereux-RSMP specification*, sections "ECO 1 revision"
+and "ECO 2 revision", and in *Wimereux-RSMP interface*, section "Mode-hop
+blanking". The ports are the same by name, direction and place in every
+revision, and sign-off's ``frozen`` check holds each ECO layout to the pins,
+pin order, outline and clock tree of its start. For ``eco1`` and ``eco2`` the
+insertion delay, port timing, drop, antennas and density above have not been
+measured on their own layouts yet.
