@@ -335,9 +335,10 @@ on the flow's single SPEF.
      - every corner
      - copies of ``constraints/``
 
-The SDC files source sign-off's helper (``/opt/signoff/sdc.tcl``) for the
-mean clock arrival, and name the block's own registers, so they serve the chip
-as the budgets behind the views rather than as constraints to read at the top.
+The SDC files source sign-off's procedures (``/opt/signoff/sdc.tcl``), which
+count each port budget from the mean clock arrival at the block's own
+registers. They serve the chip as the budgets behind the views rather than as
+constraints to read at the top.
 
 r40's GDS has not been through sign-off's ``drc`` and ``lvs`` checks. The last
 run of both is r29's whole run, where both passed.

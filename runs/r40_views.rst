@@ -8,12 +8,9 @@ its own extraction by the kit's rules (max at ss, nominal at tt, min at ff),
 its own cell library and the SRAMs' typical view, from the final SDC without
 its driving cells. A further session of ``scripts/abstract_view.tcl`` writes
 the LEF and the netlist. ``make views LAYOUT_THREADS=4`` on r40's routed
-layout took 51 s, of which each corner took about 11 s:
-
-::
-
-    [INFO RCX-0045] Extract 57401 nets, 1289981 pieces of metal, 806939 ccs
-    [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
+layout took 51 s, of which each corner took about 11 s with 57,401 nets
+extracted. The router warns at every corner that the model leaves out the
+exceptions with ``-through`` or ``-to``.
 
 The ss session was run twice, and its Liberty, SPEF and LEF came out equal
 byte for byte.
