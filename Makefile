@@ -124,6 +124,9 @@ ECO_VIEW_ARGS = BUILD=build/$(ECO) RTL_LIST=build/$(ECO)/src/rtl/files.f REVISIO
 .PHONY: views views-copy eco-views eco-views-copy
 views: $(VIEW_FILES)
 
+# Sign-off holds the committed views to these, so a whole run builds them first.
+signoff: views
+
 # The LEF and the Liberty files are committed, and sign-off holds those copies to the rebuilt ones.
 views-copy: $(VIEWS)/rsmp.lef $(VIEW_LIBS)
 	mkdir -p $(COMMITTED_VIEWS)
