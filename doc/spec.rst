@@ -871,10 +871,10 @@ through alternating full-scale codes (the largest M', about 4,095), random
 full-scale codes, small codes and sparse single-step codes, so every lane
 stores exact halves of both parities and signs and terms just below zero,
 whose rounding carries through every bit. The bench compares its points with
-the model. A white-box bench, ``tb/rsmp_knot_tb.sv``, checks every knot
-buffer write of that case against the model, address and word, and counts
-each kind of term. It is not yet listed in the revision's sign-off
-configuration.
+the model. A white-box bench (``tb/rsmp_knot_tb.sv`` with its package and
+probe) checks every knot buffer write of that case against the model, address
+and word, and counts each kind of term. It is an extra bench of the eco1 and
+eco2 revisions in their sign-off files.
 
 Both checks were run on the revision's cases with the RTL below, each bench
 built by Verilator with the flags that sign-off uses, outside sign-off:
@@ -1082,11 +1082,11 @@ sign-off:
    * - ``hops`` with its ``SPARE`` write before the stream
      - ``hops`` fails at point 135 (block 1 dropped)
 
-The revision passes lock, design and bench (``signoff run signoff/rsmp.toml
--D variant=eco2 --only lock,design,bench,mutants --out
-build/signoff/eco2-function``, 59 s of bench). Its mutant and coverage
-checks did not run (``build/signoff/eco2-function`` and
-``build/signoff/eco2-coverage``): with no mutant on, the white-box bench
-``rsmp_gating_tb`` of the sign-off configuration, which names the base bench
-and reads the base cases, fails at point 5 of its own case against the
-rounded terms, as it does for ``eco1``.
+After the base testbench was refactored, both patches were rebuilt on it
+(``eco/rebuild_patches.py``). The white-box benches of each revision now read
+that revision's cases. ``signoff run signoff/rsmp.toml -D variant=ecoN --only
+lock,design,bench,mutants,coverage`` passes for eco1 and eco2, with 98.8% of
+lines and 98.6% of branches. The mutants check gives 28 of 30 and 18 of 20
+with the extra benches, and 25 of 30 and 17 of 20 by the main bench alone,
+in both revisions. The default draw puts no mutant into the ECO logic, so the
+fault tables above remain the evidence for it.
