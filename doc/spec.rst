@@ -693,17 +693,8 @@ on, so that the ECO netlists keep it.
   capture, the prefetch queue and the ``out_*`` port registers.
 - Each recursion (forward and backward) is fenced into a region 300 um wide,
   so that its one-cycle loop stays compact. Back-substitution is centred on
-  the middle gap and forward elimination is at the west end of its channel.
-  The evaluator sits under its knot buffer's read port and reaches west only
-  as far as its area needs at 60% after growth, because all its inputs and
-  outputs lie east of the middle gap.
-- The register file sits in the east column between the phase buffer and
-  the upper FIFO, beside the slab's north-east corner, and its port is on the
-  north edge above the east gap. The port's wires and the configuration
-  outputs then climb the east gap. Left free under a port above the middle
-  gap, the register file was pulled into the first lane channel, and its
-  wires overflowed the channel's crossing with the middle gap (runs r30 to
-  r41).
+  the middle gap, forward elimination is at the west end of its channel, and
+  the evaluator takes the rest of the channel.
 - The middle gap and the east gap are each about 130 um wide and carry the
   wires between the slab and the lanes. Soft blockages keep cells out of
   them beside the bands and out of the channel mouths.
@@ -716,8 +707,8 @@ columns, needs a core over 2.4 mm wide to route at this cell count, which a
 strips, and the turned FIFOs narrow the east column by 82 um.
 
 Pins: ``adc_*`` on the west edge beside the slab, ``out_*`` on the east edge
-beside the phase buffer, ``cfg_*`` (centred at 73.6% of the width, above
-the east gap) and ``scan_*`` on the north edge, ``clk`` and ``rst_n`` at the
+beside the phase buffer, ``cfg_*`` (centred at 45% of the width, above the
+middle gap) and ``scan_*`` on the north edge, ``clk`` and ``rst_n`` at the
 south centre, each bus in bit order.
 
 Power and layers

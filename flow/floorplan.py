@@ -44,7 +44,6 @@ FORWARD = re.compile(r"fwd|forward")
 WEST_STRIP = re.compile(r"adc_cdc|sched|tracker")
 WEST_UNITS = r"adc_cdc|tracker"
 EAST_UNITS = r"knot_select"
-REGISTER_UNITS = r"u_regs"
 OUTPUT_UNITS = r"out_fifo"
 SOLVE = re.compile(r"solve")
 KNOT = re.compile(r"knot")
@@ -113,8 +112,6 @@ def unit_areas(cells, sizes, lanes):
             key = ("west", None)
         elif re.search(OUTPUT_UNITS, name):
             key = ("output", None)
-        elif re.search(REGISTER_UNITS, name):
-            key = ("registers", None)
         else:
             key = ("east", None)
         area[key] += width * height
@@ -235,7 +232,7 @@ def plan(cells, sizes, lanes):
     lane_w = knot_x + solve_w - solve_x - 2 * MOUTH_UM
     middle_channel = lanes // 2
     slab_w = east_x
-    slab_area = (areas[("west", None)] + areas[("east", None)] + areas[("registers", None)]) * GROWTH / CHANNEL_DENSITY
+    slab_area = (areas[("west", None)] + areas[("east", None)]) * GROWTH / CHANNEL_DENSITY
     channel_area = []
     for index in range(lanes + 1):
         area = 0.0
@@ -272,7 +269,7 @@ def plan(cells, sizes, lanes):
     spare = (middle_y1 - middle_y0) - slab_depth - bwd_depth - upper_depth
     slab_y0 = snap_up(middle_y0 + bwd_depth + spare * bwd_depth / (bwd_depth + upper_depth), SITE_UM[1])
     slab_y1 = snap_down(slab_y0 + slab_depth, SITE_UM[1])
-    west_share = areas[("west", None)] / (areas[("west", None)] + areas[("east", None)] + areas[("registers", None)])
+    west_share = areas[("west", None)] / (areas[("west", None)] + areas[("east", None)])
     slab_split = snap(slab_w * west_share, SITE_UM[0])
 
     # East column: the phase buffer beside the slab with its top edge level with the slab's, so that the
@@ -286,7 +283,6 @@ def plan(cells, sizes, lanes):
     for pair in range(0, lanes, 2):
         pair_channels.append((bands[pair] + bands[min(pair + 1, lanes - 1)] + solve_h) / 2)
     fifo_x = snap(east_x + east_macro_w - fifo_turned_w, SITE_UM[0])
-    fifo_ys = []
     for order, channel_centre in enumerate(pair_channels):
         y = channel_centre
         if order == 0:
@@ -301,7 +297,6 @@ def plan(cells, sizes, lanes):
         if order > 0 and y + fifo_turned_h > phase_y - MACRO_SPACING_UM:
             y = round(y - MET5_PITCH_UM, 3)
         placements.append(("fifo", order, fifo_x, y, "R270"))
-        fifo_ys.append(y)
 
     verify(placements, macro_size, width, height)
     output_box = (east_x + east_macro_w, phase_y - 2 * MACRO_SPACING_UM, width, phase_y + phase_h + 2 * MACRO_SPACING_UM)
@@ -331,10 +326,8 @@ def plan(cells, sizes, lanes):
 
     # Within a channel the lane below keeps the lower part for back-substitution, between the solve
     # buffer's read port and the knot buffer's write port, and the lane above keeps the rest: forward
-    # elimination at the west end under the solve buffer, and the evaluator under the knot buffer's
-    # read port, since all its inputs and outputs lie east of the middle gap. It reaches west only as far
-    # as its area needs at the channel density. Spread over the whole channel, its own nets crossed the
-    # gap's mouth together with the back-substitution's.
+    # elimination at the west end under the solve buffer, the evaluator east of it up to the knot
+    # buffer's read port, each by its share of the area.
     for index, (x0, y0, x1, y1) in lane_boxes.items():
         upper_lane, lower_lane = index - 1, index
         split = y0
@@ -354,20 +347,9 @@ def plan(cells, sizes, lanes):
             forward_w = areas[("forward", upper_lane)] * GROWTH / CHANNEL_DENSITY / max(1.0, y1 - split)
             divide = snap(x0 + max(LOOP_CLUSTER_UM / 2, forward_w), SITE_UM[0])
             regions[f"lane_{upper_lane}_forward"] = [(x0, split, divide, y1)]
-            evaluator_area = areas[("south", upper_lane)] - areas[("forward", upper_lane)]
-            evaluator_w = evaluator_area * GROWTH / CHANNEL_DENSITY / max(1.0, y1 - split)
-            evaluator_x = max(divide, snap(x1 - evaluator_w, SITE_UM[0]))
-            regions[f"lane_{upper_lane}_evaluator"] = [(evaluator_x, split, x1, y1)]
+            regions[f"lane_{upper_lane}_evaluator"] = [(divide, split, x1, y1)]
 
-    # The register file takes the east column between the phase buffer and the upper FIFO, beside the
-    # slab's north-east corner, and the configuration pins sit above the east gap. Left free under
-    # pins above the middle gap, it was pulled down between them and the slab, and its wires crowded
-    # the crossing of the first lane channel with the middle gap.
-    regions["register_units"] = [(east_x + MOUTH_UM, phase_y + phase_h + MOUTH_UM,
-                                  east_x + east_macro_w - MOUTH_UM, fifo_ys[0] - MOUTH_UM)]
-
-    region_area = {"west_units": areas[("west", None)], "east_units": areas[("east", None)],
-                   "register_units": areas[("registers", None)], "output_units": areas[("output", None)]}
+    region_area = {"west_units": areas[("west", None)], "east_units": areas[("east", None)], "output_units": areas[("output", None)]}
     for lane in range(lanes):
         region_area[f"lane_{lane}_backward"] = areas[("north", lane)]
         region_area[f"lane_{lane}_forward"] = areas[("forward", lane)]
@@ -480,7 +462,7 @@ def write_tcl(path, result, roles, margin):
     lines += [
         "",
         "# Cells on an SRAM data or address pin stay free, so that they sit at the pin; the scheduler",
-        "# stays free too, because it talks to both strips.",
+        "# and the register file stay free too, because they talk to both strips.",
         "proc sram_neighbours {} {",
         "    set found {}",
         "    foreach inst [[ord::get_db_block] getInsts] {",
@@ -529,8 +511,7 @@ def write_tcl(path, result, roles, margin):
         "",
     ]
     lanes = len(result["channels"]) - 1
-    patterns = {"west_units": WEST_UNITS, "east_units": EAST_UNITS, "register_units": REGISTER_UNITS,
-                "output_units": OUTPUT_UNITS}
+    patterns = {"west_units": WEST_UNITS, "east_units": EAST_UNITS, "output_units": OUTPUT_UNITS}
     for pair in range(lanes // 2):
         patterns[f"pair_{pair}"] = rf"^pair_\w+\[{pair}\]"
     for lane in range(lanes):

@@ -52,6 +52,5 @@ set width [expr {$right - $left}]
 place_along {adc_clk adc_rst_n adc_aux_valid adc_aux_data adc_meas_valid adc_meas_data} west $middle 5.44
 place_along {out_ready out_valid out_data} east $middle 5.44
 place_along {scan_mode scan_en scan_in scan_out} north [expr {$left + 0.25 * $width}] 5.52
-# The configuration port sits above the east gap, which its wires climb to the register file.
-place_along {cfg_clk cfg_rst_n cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata} north [expr {$left + 0.736 * $width}] 5.52
+place_along {cfg_clk cfg_rst_n cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata} north [expr {$left + 0.45 * $width}] 5.52
 place_along {clk rst_n} south [expr {$left + 0.5 * $width}] 11.04
