@@ -17,10 +17,15 @@ SYNTHESIZE = $(SYNTH_ENV) gatesyn tools/synth.tcl
 ROUTER_EXE := $(shell command -v laypnr)
 # The router's own commands stand in hooks that flow/config.mk sources by these names.
 ROUTED_REPAIR_TCL = tools/hooks/routed_repair.tcl
+# The tree is balanced without looking at the data paths (-no_timing). Left to spend skew on timing, it
+# clocked whole lanes up to 2 ns after the free-running registers, and the repair after it closes setup
+# either way.
+ROUTER_CTS_ARGS = -no_timing
 ROUTER_HOOKS = $(ROUTED_REPAIR_TCL)
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
+	CTS_ARGS="$(ROUTER_CTS_ARGS)" \
 	WORK_HOME=$(ORFS_WORK) \
 	FLOW_BUILD=$(BUILD) \
 	ROUTER_EXE=$(ROUTER_EXE) \
