@@ -42,10 +42,7 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_reorder.tcl
 export PRE_DETAIL_PLACE_TCL = flow/tie_padding.tcl
 
 # CLOCK TREE
-# The tree is balanced without looking at the data paths. Left to spend skew on timing, it clocked
-# whole lanes up to 2 ns after the free-running registers, and the repair after it closes setup
-# either way.
-export CTS_ARGS = -no_timing
+# The tree builder's own options come from the make include (tools/README.rst).
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/tie_padding.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
