@@ -28,15 +28,20 @@ r26,2026-12-23,f70c770,GDS,,,,110,0,458100,r16_r29_tree_and_limits.rst
 r27,2026-12-23,f70c770,GDS,,,,185,0,458100,r16_r29_tree_and_limits.rst
 r28,2026-12-23,f70c770,GDS,,,,252,0,458100,r16_r29_tree_and_limits.rst
 r29,2026-12-23,f70c770,GDS and whole sign-off,-0.22,-0.78,0.05,221,0,458100,r16_r29_tree_and_limits.rst
-r30,2026-12-23,f70c770,global route,,,,199,,458100,r30_r41_crossing_and_antennas.rst
-r31,2026-12-23,f70c770,global route,,,,164,,458100,r30_r41_crossing_and_antennas.rst
-r32,2026-12-23,f70c770,global route (four threads),,,,444,,458100,r30_r41_crossing_and_antennas.rst
-r33,2026-12-23,f70c770,global route (four threads),,,,368,,458100,r30_r41_crossing_and_antennas.rst
-r34,2026-12-23,f70c770,global route,,,,370,,458100,r30_r41_crossing_and_antennas.rst
-r35,2026-12-23,f70c770,global route,,,,330,,458100,r30_r41_crossing_and_antennas.rst
-r36,2026-12-23,f70c770,global route,,,,564,,458100,r30_r41_crossing_and_antennas.rst
-r37,2026-12-23,f70c770,global route,,,,133,,458100,r30_r41_crossing_and_antennas.rst
-r38,2026-12-23,f70c770,global route,,,,80,,458100,r30_r41_crossing_and_antennas.rst
-r39,2026-12-23,f70c770,global route,,,,191,,458100,r30_r41_crossing_and_antennas.rst
-r40,2026-12-23,f70c770,GDS and sign-off slack electrical antenna routing placement,-0.10,-0.66,0.06,51,0,458100,r30_r41_crossing_and_antennas.rst
-r41,2026-12-23,f70c770,global route,,,,59,,458100,r30_r41_crossing_and_antennas.rst
+r30,2026-12-23,f70c770,global route,,,,199,,458100,r30_r46_crossing_and_antennas.rst
+r31,2026-12-23,f70c770,global route,,,,164,,458100,r30_r46_crossing_and_antennas.rst
+r32,2026-12-23,f70c770,global route (four threads),,,,444,,458100,r30_r46_crossing_and_antennas.rst
+r33,2026-12-23,f70c770,global route (four threads),,,,368,,458100,r30_r46_crossing_and_antennas.rst
+r34,2026-12-23,f70c770,global route,,,,370,,458100,r30_r46_crossing_and_antennas.rst
+r35,2026-12-23,f70c770,global route,,,,330,,458100,r30_r46_crossing_and_antennas.rst
+r36,2026-12-23,f70c770,global route,,,,564,,458100,r30_r46_crossing_and_antennas.rst
+r37,2026-12-23,f70c770,global route,,,,133,,458100,r30_r46_crossing_and_antennas.rst
+r38,2026-12-23,f70c770,global route,,,,80,,458100,r30_r46_crossing_and_antennas.rst
+r39,2026-12-23,f70c770,global route,,,,191,,458100,r30_r46_crossing_and_antennas.rst
+r40,2026-12-23,f70c770,GDS and sign-off slack electrical antenna routing placement,-0.10,-0.66,0.06,51,0,458100,r30_r46_crossing_and_antennas.rst
+r41,2026-12-23,f70c770,global route,,,,59,,458100,r30_r46_crossing_and_antennas.rst
+r42,2026-12-23,f70c770,GDS (clock tree trial on r40),,,,,,458100,r30_r46_crossing_and_antennas.rst
+r43,2026-12-23,f70c770,GDS (clock tree trial on r40),,,,,,458100,r30_r46_crossing_and_antennas.rst
+r44,2026-12-23,f70c770,GDS (clock tree trial on r40),,,,,,458100,r30_r46_crossing_and_antennas.rst
+r45,2026-12-23,f70c770,GDS (clock tree trial on r40),,,,45,,458100,r30_r46_crossing_and_antennas.rst
+r46,2026-12-23,f70c770,GDS and whole sign-off,-0.22,-0.78,0.05,218,,458100,r30_r46_crossing_and_antennas.rst

@@ -1,4 +1,4 @@
-r30 to r41: the first channel's crossing and the SRAM input antennas
+r30 to r46: the first channel's crossing and the SRAM input antennas
 =====================================================================
 
 These runs take the two layout misses that r29 left: 221 tracks of global
@@ -54,7 +54,7 @@ slab, into the first channel and onto the crossing.
 - r39: r38 with the evaluators spread over the whole channel again (191).
 - r40: r38 with each evaluator as wide as its area needs at the channel
   density after growth (60%), measured west from the knot buffer's east end
-  (51 tracks). This is the layout that is kept.
+  (51 tracks), the best of these runs.
 - r41: r40 with the middle channel's back-substitution as deep as in the
   other channels, which gives lane 1's evaluator 11 um more (59).
 
@@ -114,7 +114,8 @@ timing of r40 (``make timing``) is -0.10 ns worst and -0.66 ns total at ss,
 against -0.22 and -0.78 ns in r29, and 0.06 ns of hold.
 
 The overflow is not zero. r40 is the best of these runs, and the remaining
-tracks are spread over the SRAM pin edges rather than at one cause.
+tracks are spread over the SRAM pin edges rather than at one cause. r40 was
+not kept, for the clock spread below.
 
 SRAM input antennas
 -------------------
@@ -172,3 +173,42 @@ stage (``y_stage0`` to ``x_stage1``). At placement r40's worst paths are the
 selector's weights (``u_weights.t3``) and the register file's point count, at
 -0.10 ns, and repair after the tree closes them. The tracker's stage was not
 compared path by path with r29.
+
+The project's target check on r40 then failed on the clock tree::
+
+    FAIL clk skew 0.321 ns at slow, the spread of latency over its clock pins
+         (worst setup pair 1.493 ns, clock gate enables included); limit 0.30 ns
+
+r29 had 0.286 ns. The earliest pins of r40 sit near the ``clk`` pin at the
+south edge (lane 3's and lane 2's forward elimination), the latest in the
+compacted evaluators of lanes 0 and 1 (4.00 to 4.05 ns). The tree builder
+estimated its own spread at 105 ps. The placement estimate of the tree gave
+0.15 ns, and extraction moved the pins by 0 to -0.34 ns, most near the root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree settings, on r40's placement
+     - clk spread at ss (flops and SRAM pins)
+   * - r40
+     - as before
+     - 0.321 ns
+   * - r42
+     - ``-balance_levels``
+     - 0.321 ns (the tree builder reports that it changes nothing)
+   * - r43
+     - the router's skew limit of 0.25 ns
+     - 0.325 ns, the same tree
+   * - r44
+     - sink clusters of 24 within 60 um
+     - 0.49 ns
+   * - r45
+     - estimates from the kit's max extraction rules before the tree
+     - 0.314 ns (0.295 ns over the flops alone), insertion 0.7 ns shorter
+
+None met 0.30 ns with the SRAM clock pins, whose earliest two (lane 2) sit
+20 ps before the earliest flop in r45. r46 is r29's floorplan rebuilt with
+the antenna stage, which is the layout that is kept. The crossing's overflow
+stays open with r40's fix known, and the clock spread of that floorplan is
+the next thing to close.
