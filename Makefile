@@ -268,9 +268,14 @@ equivalence: $(BUILD)/synth/rsmp.v $(LAYOUT_NETLIST)
 
 # SIGN-OFF
 # Every result from the committed files to GDS, then the whole sign-off in both modes under the release
-# bars, recorded into runs/signoff.csv, and the project's own checks.
-SIGNOFF_FLAGS ?= --release --record
-.PHONY: signoff
+# bars, and the project's own checks. A release compares its figures with runs/signoff.csv, which a run
+# of its own writes (signoff-record) over the checks that give them.
+SIGNOFF_FLAGS ?= --release
+RECORDED_CHECKS = bench,size,placement,slack,power,routing,constrained,exceptions,parasitics
+.PHONY: signoff signoff-record
+signoff-record: final
+	signoff run signoff/rsmp.toml --record --only $(RECORDED_CHECKS) --out build/signoff/record
+
 signoff: final
 	signoff run signoff/rsmp.toml $(SIGNOFF_FLAGS) --out build/signoff/rsmp; status=$$?; \
 		$(MAKE) --no-print-directory own-checks equivalence && exit $$status
