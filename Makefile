@@ -233,3 +233,5 @@ ci:
 		"reset=$(MAKE) --no-print-directory reset-xcheck" \
 		"scan=$(MAKE) --no-print-directory scan-flush" \
 		"targets=$(MAKE) --no-print-directory check-targets"
+
+include eco/layout.mk

@@ -1,0 +1,782 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import random
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+SEQUENTIAL_GROUPS = {"ff", "latch", "statetable", "memory", "ff_bank", "latch_bank"}
+SCAN_PINS = {"SCD", "SCE"}
+CONSTANT_FREE = ("scan_en", "scan_mode")   # random in the simulation, so test logic is compared too
+PATTERN_BITS = 1024
+BIASES = [(1, 1), (1, 1), (1, 4), (3, 4), (1, 16), (15, 16), (1, 64), (63, 64)]
+SEED = 20261
+
+
+# LIBERTY
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.functions = {}
+        self.clocks = set()
+        self.sequential = False
+
+
+def read_liberty(paths):
+    masters = {}
+    group = re.compile(r"^\s*(\w+)\s*\(([^)]*)\)\s*\{")
+    attribute = re.compile(r"^\s*(\w+)\s*:\s*\"?(.*?)\"?\s*;")
+    for path in paths:
+        stack = []
+        master = pin = None
+        for line in Path(path).open():
+            found = group.match(line)
+            if found:
+                kind, name = found.group(1), found.group(2).strip().strip('"')
+                stack.append(kind)
+                if kind == "cell":
+                    master = masters.setdefault(name, Master(name))
+                elif kind == "pin" and master is not None:
+                    pin = name
+                elif kind in SEQUENTIAL_GROUPS and master is not None:
+                    master.sequential = True
+                if line.count("}") >= line.count("{"):
+                    stack.pop()
+                continue
+            found = attribute.match(line)
+            if found and master is not None and pin is not None:
+                key, value = found.groups()
+                if key == "function":
+                    master.functions[pin] = value
+                elif key == "clock" and value == "true":
+                    master.clocks.add(pin)
+                elif key in ("state_function", "internal_node"):
+                    master.sequential = True
+                elif key == "direction" and value == "internal":
+                    master.sequential = True
+            for _ in range(line.count("}")):
+                if not stack:
+                    break
+                kind = stack.pop()
+                if kind == "pin":
+                    pin = None
+                elif kind == "cell":
+                    master = None
+    return masters
+
+
+# BOOLEAN FUNCTIONS
+def compile_function(text, mask_name="M"):
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'&|^*+()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"({mask_name}^{primary()})"
+        if token == "(":
+            inner = expression()
+            take()
+            value = f"({inner})"
+        elif token == "1":
+            value = mask_name
+        elif token == "0":
+            value = "0"
+        else:
+            value = f"v[{token!r}]"
+        while peek() == "'":
+            take()
+            value = f"({mask_name}^{value})"
+        return value
+
+    def term():
+        value = primary()
+        while peek() is not None and peek() not in ("|", "+", "^", ")"):
+            if peek() in ("&", "*"):
+                take()
+            value = f"({value}&{primary()})"
+        return value
+
+    def xor_term():
+        value = term()
+        while peek() == "^":
+            take()
+            value = f"({value}^{term()})"
+        return value
+
+    def expression():
+        value = xor_term()
+        while peek() in ("|", "+"):
+            take()
+            value = f"({value}|{xor_term()})"
+        return value
+
+    code = expression()
+    return eval(f"lambda v, {mask_name}: {code}")
+
+
+# NETLIST
+class Netlist:
+    def __init__(self, path, masters):
+        self.cells = {}
+        self.pins = defaultdict(dict)
+        self.ports = {}
+        for line in Path(path).open():
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "cell":
+                name, master, x, y, status, orient = fields[1:7]
+                self.cells[name] = (master, int(x), int(y), status, orient)
+            elif fields[0] == "pin":
+                inst, pin, net, direction = fields[1:5]
+                self.pins[inst][pin] = (net, direction)
+            elif fields[0] == "port":
+                name, net, direction = fields[1:4]
+                self.ports[name] = (net, direction)
+        self.masters = masters
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for inst, pins in self.pins.items():
+            for pin, (net, direction) in pins.items():
+                if not net:
+                    continue
+                if direction == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+        for name, (net, direction) in self.ports.items():
+            if not net:
+                continue
+            if direction == "INPUT":
+                self.driver[net] = ("", name)
+            else:
+                self.loads[net].append(("", name))
+
+        self.logic = {}
+        for inst in self.cells:
+            master = self.master(inst)
+            outputs = [pin for pin, (_, direction) in self.pins[inst].items() if direction == "OUTPUT"]
+            self.logic[inst] = (master is not None and not master.sequential and bool(outputs)
+                                and all(pin in master.functions for pin in outputs))
+
+    def master(self, inst):
+        return self.masters.get(self.cells[inst][0])
+
+    def is_logic(self, inst):
+        return self.logic.get(inst, False)
+
+    def is_register(self, inst):
+        master = self.master(inst)
+        return master is not None and master.sequential and "CLK" in master.clocks and "Q" in self.pins[inst]
+
+    def source_key(self, net):
+        """Name of the free variable that drives a net, or None behind logic."""
+        inst, pin = self.driver.get(net, (None, None))
+        if inst is None:
+            return None
+        if inst == "":
+            return f"port:{pin}"
+        if self.is_logic(inst):
+            return None
+        return f"{inst}/{pin}"
+
+    def sinks(self):
+        found = {}
+        for inst, pins in self.pins.items():
+            if self.is_logic(inst):
+                continue
+            master = self.master(inst)
+            if master is None:
+                continue
+            for pin, (net, direction) in pins.items():
+                if direction != "INPUT" or pin in master.clocks or pin in SCAN_PINS:
+                    continue
+                if not master.functions and not master.sequential and not self.macro(inst):
+                    continue
+                found[f"{inst}/{pin}"] = net
+        for name, (net, direction) in self.ports.items():
+            if direction == "OUTPUT" and not name.startswith("scan_out"):
+                found[f"port:{name}"] = net
+        return found
+
+    def macro(self, inst):
+        master = self.master(inst)
+        return master is not None and master.sequential and not self.is_register(inst)
+
+    def order(self):
+        """Logic cells in an order in which every input is known before it is read."""
+        pending = {}
+        ready = []
+        for inst in self.cells:
+            if not self.is_logic(inst):
+                continue
+            count = 0
+            for pin, (net, direction) in self.pins[inst].items():
+                if direction == "INPUT" and net and net in self.driver and self.is_logic(self.driver[net][0]):
+                    count += 1
+            pending[inst] = count
+            if count == 0:
+                ready.append(inst)
+        ordered = []
+        while ready:
+            inst = ready.pop()
+            ordered.append(inst)
+            for pin, (net, direction) in self.pins[inst].items():
+                if direction != "OUTPUT" or not net:
+                    continue
+                for load, _ in self.loads[net]:
+                    if load in pending and pending[load] > 0:
+                        pending[load] -= 1
+                        if pending[load] == 0:
+                            ready.append(load)
+        if len(ordered) != len(pending):
+            raise SystemExit(f"combinational loop: {len(pending) - len(ordered)} cells are not ordered")
+        return ordered
+
+
+# SIMULATION
+def source_values(keys):
+    """The same random word for a source in both netlists, from its name alone."""
+    values = {}
+    for key in keys:
+        generator = random.Random(f"{SEED}:{key}")
+        word = 0
+        for numerator, denominator in BIASES:
+            if (numerator, denominator) == (1, 1):
+                part = generator.getrandbits(PATTERN_BITS)
+            else:
+                count = int(round(math.log2(denominator)))
+                part = (1 << PATTERN_BITS) - 1
+                for _ in range(count):
+                    part &= generator.getrandbits(PATTERN_BITS)
+                if numerator != 1:
+                    part ^= (1 << PATTERN_BITS) - 1
+            word = (word << PATTERN_BITS) | part
+        values[key] = word
+    return values
+
+
+def simulate(netlist, compiled):
+    mask = (1 << (PATTERN_BITS * len(BIASES))) - 1
+    keys = set()
+    for net in netlist.driver:
+        key = netlist.source_key(net)
+        if key is not None:
+            keys.add(key.replace("/Q_N", "/Q"))
+    values = source_values(keys)
+    signature = {}
+    for net in netlist.driver:
+        key = netlist.source_key(net)
+        if key is None:
+            continue
+        if key.endswith("/Q_N"):
+            signature[net] = mask ^ values[key[:-2]]
+        else:
+            signature[net] = values[key]
+    for inst in netlist.order():
+        master = netlist.cells[inst][0]
+        inputs = {}
+        for pin, (net, direction) in netlist.pins[inst].items():
+            if direction == "INPUT":
+                inputs[pin] = signature.get(net, 0) if net else 0
+        for pin, (net, direction) in netlist.pins[inst].items():
+            if direction == "OUTPUT" and net:
+                signature[net] = compiled[(master, pin)](inputs, mask) & mask
+    return signature, mask
+
+
+def compile_masters(netlist, cache):
+    for inst in netlist.cells:
+        if not netlist.is_logic(inst):
+            continue
+        master = netlist.master(inst)
+        for pin in netlist.pins[inst]:
+            if pin in master.functions and (master.name, pin) not in cache:
+                cache[(master.name, pin)] = compile_function(master.functions[pin])
+
+
+def support(netlist, net, memo):
+    """Sources in the cone of a net, as a frozen set."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        key = netlist.source_key(current)
+        if key is not None or current not in netlist.driver:
+            memo[current] = frozenset([key.replace("/Q_N", "/Q")] if key else [])
+            stack.pop()
+            continue
+        inst = netlist.driver[current][0]
+        inputs = [n for p, (n, d) in netlist.pins[inst].items() if d == "INPUT" and n]
+        missing = [n for n in inputs if n not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        merged = set()
+        for n in inputs:
+            merged |= memo[n]
+        memo[current] = frozenset(merged)
+        stack.pop()
+    return memo[net]
+
+
+# CLOCKS
+def clock_nets(netlist):
+    """Nets of the clock network: from every clock pin back through logic and clock gates."""
+    found = set()
+    stack = []
+    for inst, pins in netlist.pins.items():
+        master = netlist.master(inst)
+        if master is None:
+            continue
+        for pin, (net, direction) in pins.items():
+            if pin in master.clocks and net:
+                stack.append(net)
+    while stack:
+        net = stack.pop()
+        if net in found:
+            continue
+        found.add(net)
+        inst, pin = netlist.driver.get(net, ("", ""))
+        if not inst:
+            continue
+        master = netlist.master(inst)
+        if netlist.is_logic(inst):
+            stack.extend(n for p, (n, d) in netlist.pins[inst].items() if d == "INPUT" and n)
+        elif master is not None and master.clocks and not netlist.is_register(inst):
+            stack.extend(netlist.pins[inst][p][0] for p in master.clocks if netlist.pins[inst].get(p, ("",))[0])
+    return found
+
+
+def clock_root(netlist, net):
+    """The port or clock gate output at the root of a clock net, with its inversion count."""
+    inversions = 0
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        inst, pin = netlist.driver.get(net, (None, None))
+        if inst is None:
+            return None, inversions
+        if inst == "":
+            return f"port:{pin}", inversions % 2
+        if not netlist.is_logic(inst):
+            return f"{inst}/{pin}", inversions % 2
+        inputs = [n for p, (n, d) in netlist.pins[inst].items() if d == "INPUT" and n]
+        if len(inputs) != 1:
+            return f"{inst}/{pin}", inversions % 2
+        function = netlist.master(inst).functions[pin].replace(" ", "")
+        if function.startswith("!") or function.endswith("'"):
+            inversions += 1
+        net = inputs[0]
+    return None, inversions
+
+
+def domain_of(netlist, net):
+    """The clock port behind a clock net, through clock gates."""
+    for _ in range(64):
+        root, _ = clock_root(netlist, net)
+        if root is None or root.startswith("port:"):
+            return root
+        inst = root.split("/")[0]
+        master = netlist.master(inst)
+        clock_pins = [p for p in master.clocks if netlist.pins[inst].get(p, ("",))[0]]
+        if not clock_pins:
+            return None
+        net = netlist.pins[inst][clock_pins[0]][0]
+    return None
+
+
+# PATCH
+def scan_twin(master):
+    found = re.match(r"^(sky130_fd_sc_hd__)(df[a-z]+)_(\d+)$", master)
+    if not found:
+        return master
+    return f"{found.group(1)}s{found.group(2)}_{found.group(3)}"
+
+
+def kind_of(master):
+    found = re.match(r"^sky130_fd_sc_hd__s?(df[a-z]+)_\d+$", master)
+    return found.group(1) if found else master
+
+
+class Patch:
+    def __init__(self, old, new, old_signature, new_signature, prefix):
+        self.old = old
+        self.new = new
+        self.old_signature = old_signature
+        self.new_signature = new_signature
+        self.prefix = prefix
+        self.by_signature = defaultdict(list)
+        self.old_clock = clock_nets(old)
+        for net, signature in old_signature.items():
+            if net in self.old_clock:
+                continue
+            self.by_signature[signature].append(net)
+        self.mask = None
+        self.old_support = {}
+        self.new_support = {}
+        self.memo = {}
+        self.cells = {}         # new cell name: (master, {pin: net}), in creation order
+        self.nets = []
+        self.connects = []      # (inst, pin, net) on existing cells
+        self.copied = {}        # cell of the new netlist: name given to its copy
+        self.count = 0
+        self.new_registers = set(r for r in new.cells if new.is_register(r) and r not in old.cells)
+
+    def fresh(self, kind, like):
+        self.count += 1
+        path = like.rsplit(".", 1)[0] + "." if "." in like else ""
+        return f"{path}{self.prefix}_{kind}{self.count}"
+
+    def match(self, net):
+        signature = self.new_signature.get(net)
+        if signature is None:
+            return None, False
+        wanted = support(self.new, net, self.new_support)
+        for candidate in self.by_signature.get(signature, []):
+            if support(self.old, candidate, self.old_support) == wanted:
+                return candidate, False
+        for candidate in self.by_signature.get(self.mask ^ signature, []):
+            if support(self.old, candidate, self.old_support) == wanted:
+                return candidate, True
+        return None, False
+
+    def resolve(self, net):
+        """The database net that carries a net of the new netlist, made if needed."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            inst, pin = self.new.driver.get(current, (None, None))
+            if inst is None:
+                raise SystemExit(f"net {current} of the new netlist has no driver")
+            if not self.new.is_logic(inst):
+                self.memo[current] = self.source_net(current, inst, pin)
+                stack.pop()
+                continue
+            found, inverted = self.match(current)
+            if found is not None and not inverted:
+                self.memo[current] = found
+                stack.pop()
+                continue
+            if found is not None:
+                name = self.fresh("inv", inst)
+                output = self.fresh("net", inst)
+                self.nets.append(output)
+                self.cells[name] = ("sky130_fd_sc_hd__inv_2", {"A": found, "Y": output})
+                self.memo[current] = output
+                stack.pop()
+                continue
+            inputs = [n for p, (n, d) in self.new.pins[inst].items() if d == "INPUT" and n]
+            missing = [n for n in inputs if n not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.copy(inst)
+            stack.pop()
+        return self.memo[net]
+
+    def copy(self, inst):
+        name = self.fresh("cell", inst)
+        self.copied[inst] = name
+        pins = {}
+        for pin, (net, direction) in self.new.pins[inst].items():
+            if not net:
+                continue
+            if direction == "INPUT":
+                pins[pin] = self.memo[net]
+            else:
+                output = self.fresh("net", inst)
+                self.nets.append(output)
+                self.memo[net] = output
+                pins[pin] = output
+        self.cells[name] = (self.new.cells[inst][0], pins)
+
+    def source_net(self, net, inst, pin):
+        if inst == "":
+            found = self.old.ports.get(pin)
+            if not found or not found[0]:
+                raise SystemExit(f"input {pin} of the new netlist has no net in the start")
+            return found[0]
+        if inst in self.new_registers:
+            return self.register_output(inst, pin)
+        pins = self.old.pins.get(inst)
+        if pins is None or pin not in pins:
+            raise SystemExit(f"{inst}/{pin} drives logic in the new netlist but is not in the start")
+        if not pins[pin][0]:
+            output = self.fresh("net", inst)
+            self.nets.append(output)
+            self.connects.append((inst, pin, output))
+            self.old.pins[inst][pin] = (output, "OUTPUT")
+            return output
+        return pins[pin][0]
+
+    def register_output(self, inst, pin):
+        master, pins = self.cells.setdefault(inst, (scan_twin(self.new.cells[inst][0]), {}))
+        if pin not in pins:
+            output = self.fresh("net", inst)
+            self.nets.append(output)
+            pins[pin] = output
+        return pins[pin]
+
+
+def nearest(items, x, y):
+    return min(items, key=lambda item: abs(item[1] - x) + abs(item[2] - y))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Functional patch of a routed database from a new synthesis")
+    parser.add_argument("--start", required=True, help="connectivity dump of the start database")
+    parser.add_argument("--new", required=True, help="connectivity dump of the new synthesized netlist")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+    parser.add_argument("--out", required=True, help="patch file for the layout script")
+    parser.add_argument("--summary", required=True)
+    args = parser.parse_args()
+
+    masters = read_liberty(args.liberty)
+    old = Netlist(args.start, masters)
+    new = Netlist(args.new, masters)
+    cache = {}
+    compile_masters(old, cache)
+    compile_masters(new, cache)
+    old_signature, mask = simulate(old, cache)
+    new_signature, _ = simulate(new, cache)
+
+    # CHANGED SINKS
+    old_sinks = old.sinks()
+    new_sinks = new.sinks()
+    lines = []
+    changed = []
+    for key, net in sorted(new_sinks.items()):
+        if key in old_sinks:
+            before = old_signature.get(old_sinks[key], 0) if old_sinks[key] else 0
+            after = new_signature.get(net, 0) if net else 0
+            if before != after:
+                changed.append(key)
+    old_registers = set(r for r in old.cells if old.is_register(r))
+    new_registers = set(r for r in new.cells if new.is_register(r))
+    added = sorted(new_registers - old_registers)
+    removed = sorted(old_registers - new_registers)
+    for register in sorted(new_registers & old_registers):
+        if kind_of(old.cells[register][0]) != kind_of(new.cells[register][0]):
+            raise SystemExit(f"{register} changes from {old.cells[register][0]} to {new.cells[register][0]}")
+    missing_macros = [m for m in new.cells if new.macro(m) and m not in old.cells]
+    if missing_macros:
+        raise SystemExit(f"new macros or clock gates cannot be patched: {' '.join(missing_macros[:5])}")
+
+    # CONES
+    patch = Patch(old, new, old_signature, new_signature, args.prefix)
+    patch.mask = mask
+    rewired = []
+    for key in changed:
+        inst, pin = key.rsplit("/", 1) if not key.startswith("port:") else ("", key[5:])
+        net = new_sinks[key]
+        target = patch.resolve(net) if net else ""
+        rewired.append((inst, pin, target))
+    # A register of the new netlist that the start lacks is added only once a changed cone reads it.
+    # The others have no load that matters (the layout had swept them as dead or merged them), so they
+    # stay out.
+    done = set()
+    while True:
+        needed = [r for r in patch.cells if r in patch.new_registers and r not in done]
+        if not needed:
+            break
+        for register in needed:
+            done.add(register)
+            pins = patch.cells[register][1]
+            for pin, (net, direction) in new.pins[register].items():
+                if direction == "INPUT" and net and pin != "CLK":
+                    pins[pin] = patch.resolve(net)
+    left_out = sorted(set(added) - done)
+    added = sorted(done)
+
+    # SWEEP
+    # Cells that lose their last load are taken out, back to the registers.
+    loads = {net: set(items) for net, items in old.loads.items()}
+    orphans = []
+    for inst, pin, target in rewired:
+        net = old.ports[pin][0] if inst == "" else old.pins[inst][pin][0]
+        if net:
+            loads[net].discard((inst, pin))
+            orphans.append(net)
+    for inst, (_, pins) in patch.cells.items():
+        for pin, net in pins.items():
+            loads.setdefault(net, set()).add((inst, pin))
+    swept = []
+    swept_set = set()
+    while orphans:
+        net = orphans.pop()
+        real = [item for item in loads.get(net, ()) if item[0] not in swept_set and not
+                (item[0] in old.cells and old.cells[item[0]][0].endswith("diode_2"))]
+        if real:
+            continue
+        inst, pin = old.driver.get(net, (None, None))
+        if not inst or not old.is_logic(inst) or inst in swept_set:
+            continue
+        outputs = [n for p, (n, d) in old.pins[inst].items() if d == "OUTPUT" and n]
+        busy = False
+        for output in outputs:
+            for item in loads.get(output, ()):
+                if item[0] in swept_set:
+                    continue
+                if item[0] in old.cells and old.cells[item[0]][0].endswith("diode_2"):
+                    continue
+                busy = True
+        if busy:
+            continue
+        swept.append(inst)
+        swept_set.add(inst)
+        for output in outputs:
+            for item in loads.get(output, ()):
+                if item[0] in old.cells and old.cells[item[0]][0].endswith("diode_2") and item[0] not in swept_set:
+                    swept.append(item[0])
+                    swept_set.add(item[0])
+        for p, (n, d) in old.pins[inst].items():
+            if d == "INPUT" and n:
+                loads[n].discard((inst, p))
+                orphans.append(n)
+    for register in removed:
+        raise SystemExit(f"register {register} is not in the new netlist; removing registers is not supported")
+
+    # CLOCK LEAVES AND CHAINS
+    # A new flop takes the clock leaf net whose driver is nearest among those of its own clock root, and
+    # goes into the chain of the nearest start flop of its clock domain, just ahead of that flop, with
+    # that flop's scan enable net.
+    places = place_new(patch, old)
+    leaves = defaultdict(set)
+    flops_by_domain = defaultdict(list)
+    scan_data = {}
+    scan_enable = {}
+    for inst in old_registers:
+        if "SCD" not in old.pins[inst]:
+            continue
+        clock = old.pins[inst]["CLK"][0]
+        leaves[clock_root(old, clock)].add(clock)
+        flops_by_domain[domain_of(old, clock)].append((inst, old.cells[inst][1], old.cells[inst][2]))
+        scan_data[inst] = old.pins[inst]["SCD"][0]
+        scan_enable[inst] = old.pins[inst]["SCE"][0]
+    relinked = {}
+    chains = []
+    for register in added:
+        clock = new.pins[register]["CLK"][0]
+        root = clock_root(new, clock)
+        domain = domain_of(new, clock)
+        if not leaves.get(root) or not flops_by_domain.get(domain):
+            raise SystemExit(f"{register}: no flop of the start is clocked from {root[0]}")
+        x, y = places[register]
+        drivers = []
+        for leaf in leaves[root]:
+            driver = old.driver.get(leaf, ("", ""))[0]
+            if driver:
+                drivers.append((leaf, old.cells[driver][1], old.cells[driver][2]))
+        leaf, _, _ = nearest(drivers, x, y)
+        neighbour, _, _ = nearest(flops_by_domain[domain], x, y)
+        pins = patch.cells[register][1]
+        if "Q" not in pins:
+            patch.register_output(register, "Q")
+        pins["CLK"] = leaf
+        pins["SCE"] = scan_enable[neighbour]
+        pins["SCD"] = scan_data[neighbour]
+        scan_data[neighbour] = pins["Q"]
+        scan_data[register] = pins["SCD"]
+        scan_enable[register] = pins["SCE"]
+        relinked[neighbour] = pins["Q"]
+        if neighbour in patch.cells:
+            patch.cells[neighbour][1]["SCD"] = pins["Q"]
+        chains.append((register, neighbour, leaf))
+        flops_by_domain[domain].append((register, x, y))
+
+    # WRITE
+    with open(args.out, "w") as out:
+        for net in patch.nets:
+            out.write(f"net\t{net}\n")
+        for inst, (master, pins) in patch.cells.items():
+            x, y = places[inst]
+            out.write(f"cell\t{inst}\t{master}\t{x}\t{y}\n")
+            for pin, net in sorted(pins.items()):
+                out.write(f"connect\t{inst}\t{pin}\t{net}\n")
+        for inst, pin, net in patch.connects:
+            out.write(f"connect\t{inst}\t{pin}\t{net}\n")
+        for inst, pin, net in rewired:
+            out.write(f"{'port' if inst == '' else 'connect'}\t{inst or pin}\t{pin if inst else ''}\t{net}\n")
+        for inst, net in relinked.items():
+            if inst in old.cells:
+                out.write(f"connect\t{inst}\tSCD\t{net}\n")
+        for inst in swept:
+            out.write(f"remove\t{inst}\n")
+
+    with open(args.summary, "w") as out:
+        out.write(f"sinks compared\t{len(new_sinks)}\n")
+        out.write(f"sinks changed\t{len(changed)}\n")
+        out.write(f"registers added\t{len(added)}\n")
+        out.write(f"cells copied\t{len(patch.copied)}\n")
+        out.write(f"inverters added\t{sum(1 for name in patch.cells if '_inv' in name.rsplit('.', 1)[-1])}\n")
+        out.write(f"cells added\t{len(patch.cells)}\n")
+        out.write(f"cells swept\t{len(swept)}\n")
+        out.write(f"registers left out\t{len(left_out)}\n")
+        for key in changed:
+            out.write(f"changed\t{key}\n")
+        for register in added:
+            out.write(f"added\t{register}\n")
+        for register in left_out:
+            out.write(f"left out\t{register}\n")
+        for register, neighbour, leaf in chains:
+            out.write(f"chain\t{register}\tahead of {neighbour}\tclock {leaf}\n")
+    print("".join(line for line in open(args.summary) if not line.startswith(("changed", "added", "chain"))), end="")
+
+
+def place_new(patch, old):
+    """A first place for each new cell: the mean of the cells that it connects to."""
+    neighbours = defaultdict(list)
+    nets = defaultdict(list)
+    for inst, (_, pins) in patch.cells.items():
+        for pin, net in pins.items():
+            nets[net].append(inst)
+    for net, insts in nets.items():
+        members = set(insts)
+        inst, _ = old.driver.get(net, (None, None))
+        if inst:
+            members.add(inst)
+        for item, _ in old.loads.get(net, ()):
+            if item:
+                members.add(item)
+        for inst in insts:
+            neighbours[inst].extend(member for member in members if member != inst)
+    places = {}
+    for inst in patch.cells:
+        fixed = [old.cells[m][1:3] for m in neighbours[inst] if m in old.cells and m not in patch.cells]
+        if fixed:
+            places[inst] = (sum(p[0] for p in fixed) / len(fixed), sum(p[1] for p in fixed) / len(fixed))
+    for _ in range(50):
+        for inst in patch.cells:
+            points = []
+            for member in neighbours[inst]:
+                if member in patch.cells:
+                    if member in places:
+                        points.append(places[member])
+                elif member in old.cells:
+                    points.append(old.cells[member][1:3])
+            if points:
+                places[inst] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    for inst in patch.cells:
+        if inst not in places:
+            raise SystemExit(f"{inst} connects to no placed cell")
+    return {inst: (int(x), int(y)) for inst, (x, y) in places.items()}
+
+
+if __name__ == "__main__":
+    sys.exit(main())

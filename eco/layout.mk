@@ -1,0 +1,71 @@
+# ECO LAYOUT
+# An ECO starts from the routed layout of the revision before it: eco1 from the base, eco2 from eco1.
+ECO ?= eco1
+ECO_BUILD = build/$(ECO)
+ECO_START_BUILD_eco2 = build/eco1
+ECO_START_BUILD ?= $(or $(ECO_START_BUILD_$(ECO)),build/rsmp)
+ECO_START_DEF = $(ECO_START_BUILD)/final/rsmp.def
+ECO_START_SPEF = $(ECO_START_BUILD)/orfs/results/sky130hd/rsmp/base/6_final.spef
+ECO_RTL_LIST = $(ECO_BUILD)/src/rtl/files.f
+ECO_RESULTS = $(ECO_BUILD)/orfs/results/sky130hd/rsmp/base
+ECO_PATCH_DIR = $(ECO_BUILD)/patch
+ECO_THREADS = 4
+ECO_LIBERTY = $(SLOW_CELLS) $(foreach name,$(SRAM_NAMES),$(ECO_START_BUILD)/platform/$(name).lib)
+ECO_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach name,$(SRAM_NAMES),$(ECO_START_BUILD)/platform/$(name).lef)
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(ECO_BUILD)/orfs \
+	FLOW_BUILD=$(ECO_BUILD) \
+	ROUTER_EXE=$(ROUTER_EXE) \
+	NUM_CORES=$(ECO_THREADS)
+ECO_TCL = $(ROUTER_EXE) -no_init -exit -threads $(ECO_THREADS)
+
+.PHONY: eco-layout eco-patch eco-report eco-frozen
+# The synthesis of the patched copy decides by its own content stamps whether it runs again.
+eco-layout:
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
+	$(MAKE) --no-print-directory ECO=$(ECO) eco-report eco-frozen
+
+eco-patch: $(ECO_PATCH_DIR)/patch.tsv
+
+# PATCH
+$(ECO_PATCH_DIR)/start.tsv: $(ECO_START_DEF) eco/dump_netlist.tcl
+	mkdir -p $(@D)
+	ECO_LEFS="$(ECO_LEFS)" DEF_IN=$< DUMP_OUT=$@ $(ECO_TCL) eco/dump_netlist.tcl > $(@D)/dump_start.log 2>&1 \
+		|| { tail -20 $(@D)/dump_start.log; exit 1; }
+
+$(ECO_PATCH_DIR)/new.tsv: $(ECO_BUILD)/synth/rsmp.v eco/dump_netlist.tcl
+	mkdir -p $(@D)
+	ECO_LEFS="$(ECO_LEFS)" NETLIST_IN=$< ECO_TOP=rsmp DUMP_OUT=$@ $(ECO_TCL) eco/dump_netlist.tcl > $(@D)/dump_new.log 2>&1 \
+		|| { tail -20 $(@D)/dump_new.log; exit 1; }
+
+$(ECO_PATCH_DIR)/patch.tsv: $(ECO_PATCH_DIR)/start.tsv $(ECO_PATCH_DIR)/new.tsv eco/eco_patch.py
+	python3 eco/eco_patch.py --start $(ECO_PATCH_DIR)/start.tsv --new $(ECO_PATCH_DIR)/new.tsv \
+		--liberty $(ECO_LIBERTY) --prefix $(ECO) --out $@ --summary $(ECO_PATCH_DIR)/summary.txt
+
+# PLACEMENT, ROUTING AND REPAIR
+# The flow's settings need the outline and the run-time SRAM views of the start.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tsv eco/eco_layout.tcl $(ECO_START_DEF)
+	rm -rf $(ECO_BUILD)/floorplan $(ECO_BUILD)/platform
+	cp -r $(ECO_START_BUILD)/floorplan $(ECO_START_BUILD)/platform $(ECO_BUILD)/
+	ECO_START_DEF=$(ECO_START_DEF) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH=$< ECO_LOG=$(ECO_BUILD)/eco_layout.txt \
+		$(ECO_FLOW) run RUN_SCRIPT=eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout > $(ECO_BUILD)/eco_layout.log 2>&1 \
+		|| { tail -30 $(ECO_BUILD)/eco_layout.log; exit 1; }
+	cat $(ECO_BUILD)/eco_layout.txt
+
+# FINISH
+# The GDS is written beside the DEF, from the same finish run.
+$(ECO_BUILD)/final/rsmp.def: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report do-gds > $(ECO_BUILD)/eco_finish.log 2>&1 || { tail -30 $(ECO_BUILD)/eco_finish.log; exit 1; }
+	mkdir -p $(ECO_BUILD)/final
+	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final/rsmp.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/rsmp.gds
+
+# REPORT
+eco-report: $(ECO_BUILD)/eco_report.txt
+
+$(ECO_BUILD)/eco_report.txt: $(ECO_BUILD)/final/rsmp.def eco/eco_report.py
+	python3 eco/eco_report.py --start $(ECO_START_DEF) --final $(ECO_BUILD)/final/rsmp.def \
+		--patch $(ECO_PATCH_DIR)/summary.txt --layout $(ECO_BUILD)/eco_layout.txt --out $@
+	cat $@
