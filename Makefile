@@ -234,4 +234,5 @@ ci:
 		"scan=$(MAKE) --no-print-directory scan-flush" \
 		"targets=$(MAKE) --no-print-directory check-targets"
 
+include eco/eco.mk
 include eco/layout.mk
