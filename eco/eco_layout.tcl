@@ -160,6 +160,47 @@ foreach net [$block getNets] {
 global_connect
 note "patch: $added cells added, $removed removed, $rewired pins rewired"
 
+# DRIVE OF THE NEW CELLS
+# The cone comes mapped at the smallest drive. A new cell whose output spans more than 60 um from its
+# first place takes the next drive, and more than 120 um the one after, so that repair needs no
+# buffers on its nets, which would count as added cells.
+set dbu [$block getDbUnitsPerMicron]
+set resized_new 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        continue
+    }
+    set span 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach pin [$net getITerms] {
+            set location [[$pin getInst] getLocation]
+            lappend xs [lindex $location 0]
+            lappend ys [lindex $location 1]
+        }
+        set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+        set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set span [expr {max($span, $width + $height)}]
+    }
+    if {$span <= 60 || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+        continue
+    }
+    foreach wanted [expr {$span > 120 ? {4 2} : {2}}] {
+        set master [$db findMaster ${family}_$wanted]
+        if {$master ne "NULL" && $wanted > $size} {
+            $inst swapMaster $master
+            incr resized_new
+            break
+        }
+    }
+}
+note "patch: $resized_new new cells take a larger drive"
+
 # LEGALIZATION
 # Every cell of the start that keeps its master is locked, so the legalizer moves only new and
 # resized cells into free sites beside them.

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import math
 import random
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
+
+import cone_map
 
 SEQUENTIAL_GROUPS = {"ff", "latch", "statetable", "memory", "ff_bank", "latch_bank"}
 SCAN_PINS = {"SCD", "SCE"}
@@ -397,6 +400,19 @@ def domain_of(netlist, net):
     return None
 
 
+# STRUCTURAL GATES
+def add_gate_masters(masters):
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    from structure_dump import GATES
+    for name, function in list(GATES.items()) + [("$_CONST0_", "0"), ("$_CONST1_", "1")]:
+        master = masters.setdefault(name, Master(name))
+        master.functions["Y"] = function
+    for name in ("$_DFF_P_", "$_DFF_N_", "$_ALDFF_PN_", "$_ALDFF_PP_", "$_DFF_PN0_", "$_DFF_PN1_", "$_DFF_PP0_", "$_DFF_PP1_"):
+        master = masters.setdefault(name, Master(name))
+        master.sequential = True
+        master.clocks.add("CLK")
+
+
 # PATCH
 def scan_twin(master):
     found = re.match(r"^(sky130_fd_sc_hd__)(df[a-z]+)_(\d+)$", master)
@@ -433,17 +449,25 @@ class Patch:
         self.copied = {}        # cell of the new netlist: name given to its copy
         self.count = 0
         self.new_registers = set(r for r in new.cells if new.is_register(r) and r not in old.cells)
+        self.rewired = []
+        self.merged = 0
+        self.structure = None
+        self.use_twins = True
+        self.choices = []
 
     def fresh(self, kind, like):
         self.count += 1
         path = like.rsplit(".", 1)[0] + "." if "." in like else ""
         return f"{path}{self.prefix}_{kind}{self.count}"
 
-    def match(self, net):
-        signature = self.new_signature.get(net)
+    def match(self, net, netlist=None, signatures=None, supports=None):
+        netlist = netlist or self.new
+        signatures = signatures if signatures is not None else self.new_signature
+        supports = supports if supports is not None else self.new_support
+        signature = signatures.get(net)
         if signature is None:
             return None, False
-        wanted = support(self.new, net, self.new_support)
+        wanted = support(netlist, net, supports)
         for candidate in self.by_signature.get(signature, []):
             if support(self.old, candidate, self.old_support) == wanted:
                 return candidate, False
@@ -452,24 +476,102 @@ class Patch:
                 return candidate, True
         return None, False
 
-    def resolve(self, net):
-        """The database net that carries a net of the new netlist, made if needed."""
+    STATE = ("cells", "nets", "memo", "structure_memo", "copied", "count", "connects")
+
+    def snapshot(self):
+        return copy.deepcopy({name: getattr(self, name) for name in self.STATE})
+
+    def restore(self, state):
+        for name, value in state.items():
+            setattr(self, name, value)
+
+    def mapped_count(self, before, targets):
+        """Cells that the logic made since a snapshot takes once mapped again."""
+        made = {name: self.cells[name] for name in self.cells if name not in before["cells"]
+                and name not in self.new_registers}
+        if not made:
+            return 0
+        driven, read = set(), set()
+        for name, (master, pins) in made.items():
+            functions = self.new.masters[master].functions
+            for pin, net in pins.items():
+                (driven if pin in functions else read).add(net)
+        used = set(targets)
+        for name, (master, pins) in self.cells.items():
+            if name not in made:
+                used.update(pins.values())
+        outputs = sorted(driven & used)
+        try:
+            cells, _ = cone_map.remap(self.new.masters, made, sorted(read - driven), outputs)
+        except SystemExit:
+            return len(made)
+        return len(cells)
+
+    def choose(self, keys, build):
+        if self.structure is None:
+            return build()
+        before = self.snapshot()
+        self.use_twins = True
+        results = build()
+        structural = self.mapped_count(before, results)
+        after = self.snapshot()
+        self.restore(copy.deepcopy(before))
+        self.use_twins = False
+        plain_results = build()
+        plain = self.mapped_count(before, plain_results)
+        self.use_twins = True
+        self.choices.append((keys[0], structural, plain))
+        if structural < plain:
+            self.restore(after)
+            return results
+        return plain_results
+
+    def use_structure(self, structure, signatures):
+        """A structural netlist of the same RTL, whose cones are copied in place of the synthesized ones."""
+        self.structure = structure
+        self.structure_signature = signatures
+        self.structure_support = {}
+        self.structure_memo = {}
+        self.structure_nets = defaultdict(list)
+        for net, signature in signatures.items():
+            inst = structure.driver.get(net, ("", ""))[0]
+            if inst and structure.is_logic(inst):
+                self.structure_nets[signature].append(net)
+
+    def twin(self, net):
+        if self.structure is None:
+            return None
+        wanted = support(self.new, net, self.new_support)
+        # The structure may read signals that do not change its value, as a half-even decision does
+        # on some bits, so its support only has to hold that of the synthesized net.
+        for candidate in self.structure_nets.get(self.new_signature.get(net), []):
+            if wanted <= support(self.structure, candidate, self.structure_support):
+                return candidate
+        return None
+
+    def resolve(self, net, netlist=None):
+        """The database net that carries a net of the new netlist (or of the structure), made if needed."""
+        netlist = netlist or self.new
+        structural = netlist is not self.new
+        memo = self.structure_memo if structural else self.memo
+        signatures = self.structure_signature if structural else self.new_signature
+        supports = self.structure_support if structural else self.new_support
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.memo:
+            if current in memo:
                 stack.pop()
                 continue
-            inst, pin = self.new.driver.get(current, (None, None))
+            inst, pin = netlist.driver.get(current, (None, None))
             if inst is None:
-                raise SystemExit(f"net {current} of the new netlist has no driver")
-            if not self.new.is_logic(inst):
-                self.memo[current] = self.source_net(current, inst, pin)
+                raise SystemExit(f"net {current} has no driver")
+            if not netlist.is_logic(inst):
+                memo[current] = self.source_net(current, inst, pin)
                 stack.pop()
                 continue
-            found, inverted = self.match(current)
+            found, inverted = self.match(current, netlist, signatures, supports)
             if found is not None and not inverted:
-                self.memo[current] = found
+                memo[current] = found
                 stack.pop()
                 continue
             if found is not None:
@@ -477,33 +579,39 @@ class Patch:
                 output = self.fresh("net", inst)
                 self.nets.append(output)
                 self.cells[name] = ("sky130_fd_sc_hd__inv_2", {"A": found, "Y": output})
-                self.memo[current] = output
+                memo[current] = output
                 stack.pop()
                 continue
-            inputs = [n for p, (n, d) in self.new.pins[inst].items() if d == "INPUT" and n]
-            missing = [n for n in inputs if n not in self.memo]
+            if not structural and self.use_twins:
+                twin = self.twin(current)
+                if twin is not None:
+                    memo[current] = self.resolve(twin, self.structure)
+                    stack.pop()
+                    continue
+            inputs = [n for p, (n, d) in netlist.pins[inst].items() if d == "INPUT" and n]
+            missing = [n for n in inputs if n not in memo]
             if missing:
                 stack.extend(missing)
                 continue
-            self.copy(inst)
+            self.copy(inst, netlist, memo)
             stack.pop()
-        return self.memo[net]
+        return memo[net]
 
-    def copy(self, inst):
-        name = self.fresh("cell", inst)
+    def copy(self, inst, netlist, memo):
+        name = self.fresh("cell", inst if not inst.startswith("$") else "cell")
         self.copied[inst] = name
         pins = {}
-        for pin, (net, direction) in self.new.pins[inst].items():
+        for pin, (net, direction) in netlist.pins[inst].items():
             if not net:
                 continue
             if direction == "INPUT":
-                pins[pin] = self.memo[net]
+                pins[pin] = memo[net]
             else:
-                output = self.fresh("net", inst)
+                output = self.fresh("net", inst if not inst.startswith("$") else "net")
                 self.nets.append(output)
-                self.memo[net] = output
+                memo[net] = output
                 pins[pin] = output
-        self.cells[name] = (self.new.cells[inst][0], pins)
+        self.cells[name] = (netlist.cells[inst][0], pins)
 
     def source_net(self, net, inst, pin):
         if inst == "":
@@ -533,6 +641,14 @@ class Patch:
         return pins[pin]
 
 
+def grouped(keys):
+    """Keys by register word: the name without its bit index."""
+    groups = defaultdict(list)
+    for key in keys:
+        groups[re.sub(r"\\\[\d+\\\](?=\$_|/|$)", "", key.rsplit("/", 1)[0])].append(key)
+    return [groups[name] for name in sorted(groups)]
+
+
 def nearest(items, x, y):
     return min(items, key=lambda item: abs(item[1] - x) + abs(item[2] - y))
 
@@ -545,6 +661,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--out", required=True, help="patch file for the layout script")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--remap", action="store_true", help="maps the copied cone again for the fewest cells")
+    parser.add_argument("--structure", help="dump of a structural netlist of the new RTL, whose cones are copied")
     args = parser.parse_args()
 
     masters = read_liberty(args.liberty)
@@ -555,6 +673,12 @@ def main():
     compile_masters(new, cache)
     old_signature, mask = simulate(old, cache)
     new_signature, _ = simulate(new, cache)
+    structure = None
+    if args.structure:
+        add_gate_masters(masters)
+        structure = Netlist(args.structure, masters)
+        compile_masters(structure, cache)
+        structure_signature, _ = simulate(structure, cache)
 
     # CHANGED SINKS
     old_sinks = old.sinks()
@@ -581,12 +705,18 @@ def main():
     # CONES
     patch = Patch(old, new, old_signature, new_signature, args.prefix)
     patch.mask = mask
+    if structure is not None:
+        patch.use_structure(structure, structure_signature)
+    # Sinks are taken in groups of one register word or port bus. Where a structural netlist is given,
+    # each group is built both from it and from the synthesized netlist, and the way that needs fewer
+    # cells once mapped again is kept.
     rewired = []
-    for key in changed:
-        inst, pin = key.rsplit("/", 1) if not key.startswith("port:") else ("", key[5:])
-        net = new_sinks[key]
-        target = patch.resolve(net) if net else ""
-        rewired.append((inst, pin, target))
+    for group in grouped(changed):
+        results = patch.choose(group, lambda: [patch.resolve(new_sinks[key]) if new_sinks[key] else "" for key in group])
+        for key, target in zip(group, results):
+            inst, pin = key.rsplit("/", 1) if not key.startswith("port:") else ("", key[5:])
+            rewired.append((inst, pin, target))
+        patch.rewired = rewired
     # A register of the new netlist that the start lacks is added only once a changed cone reads it.
     # The others have no load that matters (the layout had swept them as dead or merged them), so they
     # stay out.
@@ -595,14 +725,22 @@ def main():
         needed = [r for r in patch.cells if r in patch.new_registers and r not in done]
         if not needed:
             break
-        for register in needed:
-            done.add(register)
-            pins = patch.cells[register][1]
-            for pin, (net, direction) in new.pins[register].items():
-                if direction == "INPUT" and net and pin != "CLK":
-                    pins[pin] = patch.resolve(net)
+        for group in grouped(needed):
+            done.update(group)
+            requests = [(register, pin, net) for register in group
+                        for pin, (net, direction) in new.pins[register].items()
+                        if direction == "INPUT" and net and pin != "CLK"]
+            results = patch.choose([f"{r}/{p}" for r, p, _ in requests],
+                                   lambda: [patch.resolve(net) for _, _, net in requests])
+            for (register, pin, _), target in zip(requests, results):
+                patch.cells[register][1][pin] = target
     left_out = sorted(set(added) - done)
     added = sorted(done)
+
+    # CONE
+    copied_count = len(patch.cells) - len(added)
+    if args.remap:
+        swap_cone(patch, masters)
 
     # SWEEP
     # Cells that lose their last load are taken out, back to the registers.
@@ -724,6 +862,9 @@ def main():
         out.write(f"sinks changed\t{len(changed)}\n")
         out.write(f"registers added\t{len(added)}\n")
         out.write(f"cells copied\t{len(patch.copied)}\n")
+        out.write(f"cone cells as copied\t{copied_count}\n")
+        out.write(f"cone cells mapped again\t{len(patch.cells) - len(added)}\n")
+        out.write(f"half adders merged\t{patch.merged}\n")
         out.write(f"inverters added\t{sum(1 for name in patch.cells if '_inv' in name.rsplit('.', 1)[-1])}\n")
         out.write(f"cells added\t{len(patch.cells)}\n")
         out.write(f"cells swept\t{len(swept)}\n")
@@ -732,11 +873,66 @@ def main():
             out.write(f"changed\t{key}\n")
         for register in added:
             out.write(f"added\t{register}\n")
+        for key, structural, plain in patch.choices:
+            out.write(f"choice\t{key}\tstructure {structural}, synthesis {plain}\n")
         for register in left_out:
             out.write(f"left out\t{register}\n")
         for register, neighbour, leaf in chains:
             out.write(f"chain\t{register}\tahead of {neighbour}\tclock {leaf}\n")
-    print("".join(line for line in open(args.summary) if not line.startswith(("changed", "added", "chain"))), end="")
+    print("".join(line for line in open(args.summary) if not line.startswith(("changed", "added", "chain", "left out"))), end="")
+
+
+# CONE
+def cone_nets(patch):
+    """Cells of the new logic, the nets that it reads from outside and those read outside it."""
+    cone = [name for name in patch.cells if name not in patch.new_registers]
+    members = set(cone)
+    driven = set()
+    read = set()
+    for name in cone:
+        master = patch.new.masters[patch.cells[name][0]]
+        for pin, net in patch.cells[name][1].items():
+            (driven if pin in master.functions else read).add(net)
+    outside = set()
+    for name, (_, pins) in patch.cells.items():
+        if name not in members:
+            outside.update(net for net in pins.values() if net in driven)
+    for inst, pin, net in patch.rewired:
+        if net in driven:
+            outside.add(net)
+    for inst, pin, net in patch.connects:
+        if net in driven:
+            outside.add(net)
+    return cone, sorted(read - driven), sorted(outside)
+
+
+def swap_cone(patch, masters):
+    """Puts the cone, mapped again for the fewest cells, in place of the copies."""
+    cone, inputs, outputs = cone_nets(patch)
+    cells = {name: patch.cells[name] for name in cone}
+    cells, patch.merged = cone_map.remap(masters, cells, inputs, outputs)
+
+    # Each new cell takes the unit path of an old cone cell that shared a net with it.
+    path_of = {}
+    for name in cone:
+        unit = name.rsplit(".", 1)[0] if "." in name else ""
+        for net in patch.cells[name][1].values():
+            path_of.setdefault(net, unit)
+    boundary = set(inputs) | set(outputs)
+    for name in cone:
+        for net in patch.cells[name][1].values():
+            if net not in boundary and net in patch.nets:
+                patch.nets.remove(net)
+        del patch.cells[name]
+    renamed = {}
+    for name, (master, pins) in sorted(cells.items()):
+        paths = [path_of[net] for net in pins.values() if net in path_of and path_of[net]]
+        like = f"{paths[0]}.cell" if paths else "cell"
+        for net in pins.values():
+            if net not in boundary and net not in renamed:
+                renamed[net] = patch.fresh("net", like)
+                patch.nets.append(renamed[net])
+        patch.cells[patch.fresh("cell", like)] = (master, {pin: renamed.get(net, net) for pin, net in pins.items()})
 
 
 def place_new(patch, old):

@@ -21,8 +21,9 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_TCL = $(ROUTER_EXE) -no_init -exit -threads $(ECO_THREADS)
 
 .PHONY: eco-layout eco-patch eco-report eco-frozen
-# The synthesis of the patched copy decides by its own content stamps whether it runs again.
+# The patched copy and its synthesis decide by their own content stamps whether they run again.
 eco-layout:
+	$(MAKE) --no-print-directory ECO=$(ECO) eco-source
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-report eco-frozen
 
@@ -39,8 +40,26 @@ $(ECO_PATCH_DIR)/new.tsv: $(ECO_BUILD)/synth/rsmp.v eco/dump_netlist.tcl
 	ECO_LEFS="$(ECO_LEFS)" NETLIST_IN=$< ECO_TOP=rsmp DUMP_OUT=$@ $(ECO_TCL) eco/dump_netlist.tcl > $(@D)/dump_new.log 2>&1 \
 		|| { tail -20 $(@D)/dump_new.log; exit 1; }
 
-$(ECO_PATCH_DIR)/patch.tsv: $(ECO_PATCH_DIR)/start.tsv $(ECO_PATCH_DIR)/new.tsv eco/eco_patch.py
+# A netlist of the patched RTL that keeps the RTL's own gates. Synthesis never uses half adders and
+# builds the carry-skip increment of ECO 1 again as 46 cells a lane, where the RTL's gates, mapped
+# for the fewest cells, take 30. The patch copies each register word's cone from whichever of the two
+# needs fewer cells.
+ECO_RTL_FILES = $(shell test -f $(ECO_RTL_LIST) && grep -v '^\s*\(#\|//\|+\|-\|$$\)' $(ECO_RTL_LIST))
+
+$(ECO_PATCH_DIR)/structure.json: $(ECO_RTL_LIST) $(ECO_RTL_FILES)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/structure.log -p "read_liberty -lib $(ECO_LIBERTY); \
+		read_slang --ignore-assertions -G LANES=$(LANES) --top rsmp $(ECO_RTL_FILES); hierarchy -top rsmp; \
+		proc; flatten; opt_clean; memory; opt_clean; techmap; opt_clean; dffunmap; opt_clean; write_json $@" \
+		> /dev/null || { tail -20 $(@D)/structure.log; exit 1; }
+
+$(ECO_PATCH_DIR)/structure.tsv: $(ECO_PATCH_DIR)/structure.json $(ECO_PATCH_DIR)/new.tsv eco/structure_dump.py
+	python3 eco/structure_dump.py --json $< --names $(ECO_PATCH_DIR)/new.tsv --out $@
+
+$(ECO_PATCH_DIR)/patch.tsv: $(ECO_PATCH_DIR)/start.tsv $(ECO_PATCH_DIR)/new.tsv $(ECO_PATCH_DIR)/structure.tsv \
+		eco/eco_patch.py eco/cone_map.py
 	python3 eco/eco_patch.py --start $(ECO_PATCH_DIR)/start.tsv --new $(ECO_PATCH_DIR)/new.tsv \
+		--structure $(ECO_PATCH_DIR)/structure.tsv --remap \
 		--liberty $(ECO_LIBERTY) --prefix $(ECO) --out $@ --summary $(ECO_PATCH_DIR)/summary.txt
 
 # PLACEMENT, ROUTING AND REPAIR
