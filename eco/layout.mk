@@ -88,3 +88,21 @@ $(ECO_BUILD)/eco_report.txt: $(ECO_BUILD)/final/rsmp.def eco/eco_report.py
 	python3 eco/eco_report.py --start $(ECO_START_DEF) --final $(ECO_BUILD)/final/rsmp.def \
 		--patch $(ECO_PATCH_DIR)/summary.txt --layout $(ECO_BUILD)/eco_layout.txt --out $@
 	cat $@
+
+# MACROS AND GRID
+# What [frozen] cannot name: macro places and orientations, and the wiring of the supply nets.
+eco-frozen: $(ECO_BUILD)/final/rsmp.def
+	python3 scripts/compare_frozen.py --start $(ECO_START_DEF) --final $< --lef $(ECO_LEFS) \
+		--fault $(ECO_BUILD)/compare_frozen
+
+# CHECKS OF THE REVISION
+# The project's checks run with the revision's build folder and patched file list.
+.PHONY: eco-equivalence eco-scan-flush eco-reset-xcheck
+eco-equivalence: $(ECO_BUILD)/final/rsmp.def
+	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
+
+eco-scan-flush: $(ECO_BUILD)/final/rsmp.def
+	$(MAKE) --no-print-directory scan-flush BUILD=$(ECO_BUILD)
+
+eco-reset-xcheck: $(ECO_RTL_LIST)
+	$(MAKE) --no-print-directory reset-xcheck BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)

@@ -1,2 +1,22 @@
 # ECO 1 REVISION, STORED TERM ROUNDED HALF TO EVEN
 design = "build/eco1/src/design.json"
+
+[files]
+synth = "build/eco1/synth/rsmp.v"
+def = "build/eco1/final/rsmp.def"
+gds = "build/eco1/final/rsmp.gds"
+
+# The revision starts from the routed base.
+[frozen]
+start = "build/rsmp/final/rsmp.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+except = ["g_lane[*].u_lane.u_bwd_solver.m_term[0]$_DFF_P_", "g_lane[*].u_lane.u_bwd_solver.m_term[1]$_DFF_P_"]
+reason = "the half-even decision reads m_term[1:0], whose flops the base layout had swept as unread; the ECO adds them back, each on an existing clock leaf of its lane, so they are new sinks of the frozen tree"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 1000
