@@ -452,6 +452,7 @@ class Patch:
         self.rewired = []
         self.merged = 0
         self.structure = None
+        self.structure_memo = {}
         self.use_twins = True
         self.choices = []
 
@@ -476,7 +477,7 @@ class Patch:
                 return candidate, True
         return None, False
 
-    STATE = ("cells", "nets", "memo", "structure_memo", "copied", "count", "connects")
+    STATE = ("cells", "nets", "memo", "structure_memo", "copied", "count", "connects", "merged")
 
     def snapshot(self):
         return copy.deepcopy({name: getattr(self, name) for name in self.STATE})
@@ -485,10 +486,13 @@ class Patch:
         for name, value in state.items():
             setattr(self, name, value)
 
-    def mapped_count(self, before, targets):
-        """Cells that the logic made since a snapshot takes once mapped again."""
-        made = {name: self.cells[name] for name in self.cells if name not in before["cells"]
+    def made_since(self, before):
+        return {name: self.cells[name] for name in self.cells if name not in before["cells"]
                 and name not in self.new_registers}
+
+    def remap_made(self, before, targets, apply):
+        """Maps the logic made since a snapshot again for the fewest cells; the count, or None."""
+        made = self.made_since(before)
         if not made:
             return 0
         driven, read = set(), set()
@@ -500,31 +504,71 @@ class Patch:
         for name, (master, pins) in self.cells.items():
             if name not in made:
                 used.update(pins.values())
-        outputs = sorted(driven & used)
+        inputs, outputs = sorted(read - driven), sorted(driven & used)
         try:
-            cells, _ = cone_map.remap(self.new.masters, made, sorted(read - driven), outputs)
+            cells, merged = cone_map.remap(self.new.masters, made, inputs, outputs)
         except SystemExit:
-            return len(made)
+            return None
+        if apply:
+            self.swap(made, cells, set(inputs) | set(outputs))
+            self.merged += merged
         return len(cells)
 
+    def swap(self, made, cells, boundary):
+        """Puts mapped cells in place of the made ones; each takes the unit path of a cell it replaces."""
+        path_of = {}
+        for name in made:
+            unit = name.rsplit(".", 1)[0] if "." in name else ""
+            for net in made[name][1].values():
+                if unit:
+                    path_of.setdefault(net, unit)
+        for name in made:
+            for net in made[name][1].values():
+                if net not in boundary and net in self.nets:
+                    self.nets.remove(net)
+            del self.cells[name]
+        renamed = {}
+        for name, (master, pins) in sorted(cells.items()):
+            paths = [path_of[net] for net in pins.values() if net in path_of]
+            like = f"{paths[0]}.cell" if paths else "cell"
+            for net in pins.values():
+                if net not in boundary and net not in renamed:
+                    renamed[net] = self.fresh("net", like)
+                    self.nets.append(renamed[net])
+            self.cells[self.fresh("cell", like)] = (master, {pin: renamed.get(net, net) for pin, net in pins.items()})
+        valid = set(self.nets) | set(self.old.driver) | set(self.old.loads)
+        for memo in (self.memo, self.structure_memo):
+            for key in [key for key, value in memo.items() if value not in valid]:
+                del memo[key]
+
     def choose(self, keys, build):
-        if self.structure is None:
-            return build()
+        """Builds a group of cones from the synthesized netlist, as copied and mapped again, and from
+        the structure, mapped again, and keeps the one with the fewest cells."""
         before = self.snapshot()
-        self.use_twins = True
-        results = build()
-        structural = self.mapped_count(before, results)
-        after = self.snapshot()
-        self.restore(copy.deepcopy(before))
         self.use_twins = False
-        plain_results = build()
-        plain = self.mapped_count(before, plain_results)
+        results = build()
+        options = [(len(self.made_since(before)), "synthesis as copied", self.snapshot(), results, False)]
+        mapped = self.remap_made(before, results, False)
+        if mapped is not None:
+            options.append((mapped, "synthesis mapped again", options[0][2], results, True))
+        if self.structure is not None:
+            self.restore(copy.deepcopy(before))
+            self.use_twins = True
+            results = build()
+            mapped = self.remap_made(before, results, False)
+            if mapped is not None:
+                options.append((mapped, "structure mapped again", self.snapshot(), results, True))
         self.use_twins = True
-        self.choices.append((keys[0], structural, plain))
-        if structural < plain:
-            self.restore(after)
-            return results
-        return plain_results
+        count, label, state, results, remap = min(options, key=lambda option: option[0])
+        self.choices.append((keys[0], label, ", ".join(f"{option[1]} {option[0]}" for option in options)))
+        self.restore(copy.deepcopy(state))
+        if remap:
+            self.remap_made(before, results, True)
+            results = [value if value in set(self.nets) | set(self.old.driver) | set(self.old.loads) else None
+                       for value in results]
+            if None in results:
+                raise SystemExit(f"a mapped cone lost a result net of {keys[0]}")
+        return results
 
     def use_structure(self, structure, signatures):
         """A structural netlist of the same RTL, whose cones are copied in place of the synthesized ones."""
@@ -661,7 +705,6 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--out", required=True, help="patch file for the layout script")
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--remap", action="store_true", help="maps the copied cone again for the fewest cells")
     parser.add_argument("--structure", help="dump of a structural netlist of the new RTL, whose cones are copied")
     args = parser.parse_args()
 
@@ -736,11 +779,6 @@ def main():
                 patch.cells[register][1][pin] = target
     left_out = sorted(set(added) - done)
     added = sorted(done)
-
-    # CONE
-    copied_count = len(patch.cells) - len(added)
-    if args.remap:
-        swap_cone(patch, masters)
 
     # SWEEP
     # Cells that lose their last load are taken out, back to the registers.
@@ -862,8 +900,6 @@ def main():
         out.write(f"sinks changed\t{len(changed)}\n")
         out.write(f"registers added\t{len(added)}\n")
         out.write(f"cells copied\t{len(patch.copied)}\n")
-        out.write(f"cone cells as copied\t{copied_count}\n")
-        out.write(f"cone cells mapped again\t{len(patch.cells) - len(added)}\n")
         out.write(f"half adders merged\t{patch.merged}\n")
         out.write(f"inverters added\t{sum(1 for name in patch.cells if '_inv' in name.rsplit('.', 1)[-1])}\n")
         out.write(f"cells added\t{len(patch.cells)}\n")
@@ -873,66 +909,13 @@ def main():
             out.write(f"changed\t{key}\n")
         for register in added:
             out.write(f"added\t{register}\n")
-        for key, structural, plain in patch.choices:
-            out.write(f"choice\t{key}\tstructure {structural}, synthesis {plain}\n")
+        for key, label, options in patch.choices:
+            out.write(f"choice\t{key}\t{label} ({options})\n")
         for register in left_out:
             out.write(f"left out\t{register}\n")
         for register, neighbour, leaf in chains:
             out.write(f"chain\t{register}\tahead of {neighbour}\tclock {leaf}\n")
     print("".join(line for line in open(args.summary) if not line.startswith(("changed", "added", "chain", "left out"))), end="")
-
-
-# CONE
-def cone_nets(patch):
-    """Cells of the new logic, the nets that it reads from outside and those read outside it."""
-    cone = [name for name in patch.cells if name not in patch.new_registers]
-    members = set(cone)
-    driven = set()
-    read = set()
-    for name in cone:
-        master = patch.new.masters[patch.cells[name][0]]
-        for pin, net in patch.cells[name][1].items():
-            (driven if pin in master.functions else read).add(net)
-    outside = set()
-    for name, (_, pins) in patch.cells.items():
-        if name not in members:
-            outside.update(net for net in pins.values() if net in driven)
-    for inst, pin, net in patch.rewired:
-        if net in driven:
-            outside.add(net)
-    for inst, pin, net in patch.connects:
-        if net in driven:
-            outside.add(net)
-    return cone, sorted(read - driven), sorted(outside)
-
-
-def swap_cone(patch, masters):
-    """Puts the cone, mapped again for the fewest cells, in place of the copies."""
-    cone, inputs, outputs = cone_nets(patch)
-    cells = {name: patch.cells[name] for name in cone}
-    cells, patch.merged = cone_map.remap(masters, cells, inputs, outputs)
-
-    # Each new cell takes the unit path of an old cone cell that shared a net with it.
-    path_of = {}
-    for name in cone:
-        unit = name.rsplit(".", 1)[0] if "." in name else ""
-        for net in patch.cells[name][1].values():
-            path_of.setdefault(net, unit)
-    boundary = set(inputs) | set(outputs)
-    for name in cone:
-        for net in patch.cells[name][1].values():
-            if net not in boundary and net in patch.nets:
-                patch.nets.remove(net)
-        del patch.cells[name]
-    renamed = {}
-    for name, (master, pins) in sorted(cells.items()):
-        paths = [path_of[net] for net in pins.values() if net in path_of and path_of[net]]
-        like = f"{paths[0]}.cell" if paths else "cell"
-        for net in pins.values():
-            if net not in boundary and net not in renamed:
-                renamed[net] = patch.fresh("net", like)
-                patch.nets.append(renamed[net])
-        patch.cells[patch.fresh("cell", like)] = (master, {pin: renamed.get(net, net) for pin, net in pins.items()})
 
 
 def place_new(patch, old):

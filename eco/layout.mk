@@ -46,7 +46,9 @@ $(ECO_PATCH_DIR)/new.tsv: $(ECO_BUILD)/synth/rsmp.v eco/dump_netlist.tcl
 # needs fewer cells.
 ECO_RTL_FILES = $(shell test -f $(ECO_RTL_LIST) && grep -v '^\s*\(#\|//\|+\|-\|$$\)' $(ECO_RTL_LIST))
 
-$(ECO_PATCH_DIR)/structure.json: $(ECO_RTL_LIST) $(ECO_RTL_FILES)
+ECO_STRUCTURE_INPUTS := $(call stamp,structure-$(ECO),$(ECO_RTL_LIST) $(ECO_RTL_FILES))
+
+$(ECO_PATCH_DIR)/structure.json: $(ECO_STRUCTURE_INPUTS)
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/structure.log -p "read_liberty -lib $(ECO_LIBERTY); \
 		read_slang --ignore-assertions -G LANES=$(LANES) --top rsmp $(ECO_RTL_FILES); hierarchy -top rsmp; \
@@ -59,7 +61,7 @@ $(ECO_PATCH_DIR)/structure.tsv: $(ECO_PATCH_DIR)/structure.json $(ECO_PATCH_DIR)
 $(ECO_PATCH_DIR)/patch.tsv: $(ECO_PATCH_DIR)/start.tsv $(ECO_PATCH_DIR)/new.tsv $(ECO_PATCH_DIR)/structure.tsv \
 		eco/eco_patch.py eco/cone_map.py
 	python3 eco/eco_patch.py --start $(ECO_PATCH_DIR)/start.tsv --new $(ECO_PATCH_DIR)/new.tsv \
-		--structure $(ECO_PATCH_DIR)/structure.tsv --remap \
+		--structure $(ECO_PATCH_DIR)/structure.tsv \
 		--liberty $(ECO_LIBERTY) --prefix $(ECO) --out $@ --summary $(ECO_PATCH_DIR)/summary.txt
 
 # PLACEMENT, ROUTING AND REPAIR
