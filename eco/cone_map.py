@@ -414,6 +414,16 @@ def simulate(masters, cells, values, mask):
     return values
 
 
+def values_of(masters, before, after, inputs):
+    """Values of every net of two cones over the same random inputs."""
+    import random
+    generator = random.Random(11)
+    bits = 4096
+    mask = (1 << bits) - 1
+    values = {net: generator.getrandbits(bits) for net in inputs}
+    return simulate(masters, before, values, mask), simulate(masters, after, values, mask)
+
+
 def check(masters, before, after, inputs, outputs):
     """The mapped cone must give every output as the copies do, on random and all-ones inputs."""
     import random

@@ -160,16 +160,14 @@ foreach net [$block getNets] {
 global_connect
 note "patch: $added cells added, $removed removed, $rewired pins rewired"
 
-# DRIVE OF THE NEW CELLS
+# DRIVE OF THE NEW CELLS AND OF THE NETS THEY JOIN
 # The cone comes mapped at the smallest drive. A new cell whose output spans more than 60 um from its
-# first place takes the next drive, and more than 120 um the one after, so that repair needs no
-# buffers on its nets, which would count as added cells.
+# first place takes the next drive, over 120 um the one after and over 400 um the largest, so that
+# repair needs no buffers on its nets, which would count as added cells. A start cell of a small drive
+# whose net the patch changed takes the same rule from 120 um on.
 set dbu [$block getDbUnitsPerMicron]
-set resized_new 0
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        continue
-    }
+
+proc output_span {inst} {
     set span 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -183,23 +181,52 @@ foreach inst [$block getInsts] {
             lappend xs [lindex $location 0]
             lappend ys [lindex $location 1]
         }
-        set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
-        set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-        set span [expr {max($span, $width + $height)}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set span [expr {max($span, ($width + $height) / double($::dbu))}]
     }
-    if {$span <= 60 || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
-        continue
+    return $span
+}
+
+proc take_drive {inst span} {
+    if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+        return 0
     }
-    foreach wanted [expr {$span > 120 ? {4 2} : {2}}] {
-        set master [$db findMaster ${family}_$wanted]
-        if {$master ne "NULL" && $wanted > $size} {
+    set wanted [expr {$span > 400 ? {8 4 2} : ($span > 120 ? {4 2} : ($span > 60 ? {2} : {}))}]
+    foreach drive $wanted {
+        set master [$::db findMaster ${family}_$drive]
+        if {$master ne "NULL" && $drive > $size} {
             $inst swapMaster $master
-            incr resized_new
-            break
+            return 1
         }
     }
+    return 0
 }
-note "patch: $resized_new new cells take a larger drive"
+
+set resized_new 0
+set resized_start 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        incr resized_new [take_drive $inst [output_span $inst]]
+    }
+}
+foreach name [changed_nets $before_patch] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $start_cells [$inst getName]] || [$inst isDoNotTouch] || [$inst isFixed]
+        || [regexp {clkbuf|clkinv|dlclkp|_(4|6|8|12|16)$} $master]} {
+        continue
+    }
+    set span [output_span $inst]
+    if {$span > 120} {
+        incr resized_start [take_drive $inst $span]
+    }
+}
+note "patch: $resized_new new cells and $resized_start start cells take a larger drive"
 
 # LEGALIZATION
 # Every cell of the start that keeps its master is locked, so the legalizer moves only new and

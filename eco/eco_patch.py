@@ -4,6 +4,7 @@ import copy
 import math
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -400,6 +401,133 @@ def domain_of(netlist, net):
     return None
 
 
+# DELAYS
+def read_delays(paths):
+    """A delay for each cell: the slowest arc at 0.22 ns of input slew and 18 fF of load."""
+    delays = defaultdict(float)
+    cell = None
+    reading = False
+    rows = []
+    for path in paths:
+        for line in Path(path).open():
+            found = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line)
+            if found:
+                cell = found.group(1)
+                continue
+            if re.match(r"\s*(cell_rise|cell_fall)\s*\(", line):
+                reading, rows = True, []
+                continue
+            if reading and "values" in line or (reading and rows and line.strip().startswith('"')):
+                rows += re.findall(r'"([^"]+)"', line)
+                if ");" in line:
+                    reading = False
+                    if len(rows) > 3:
+                        numbers = [float(value) for value in rows[3].split(",")]
+                        if len(numbers) > 3:
+                            delays[cell] = max(delays[cell], numbers[3])
+    return delays
+
+
+def cone_delay(cells, masters, delays):
+    """Longest path through the cells, from their inputs at time 0, by the delay of each cell."""
+    arrival = {}
+    driver = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in masters[master].functions:
+                driver[net] = name
+    finished = {}
+
+    def finish(name):
+        stack = [name]
+        while stack:
+            current = stack[-1]
+            if current in finished:
+                stack.pop()
+                continue
+            master, pins = cells[current]
+            functions = masters[master].functions
+            inputs = [driver[net] for pin, net in pins.items() if pin not in functions and net in driver]
+            waiting = [item for item in inputs if item not in finished]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            finished[current] = max([finished[item] for item in inputs], default=0.0) + delays.get(master, 0.5)
+            stack.pop()
+        return finished[name]
+
+    return max([finish(name) for name in cells], default=0.0)
+
+
+# CONE SYNTHESIS
+class ConeSynthesis:
+    """Builds a cone again for speed: written as assignments, synthesized within a delay budget by the
+    command given, and read back."""
+
+    def __init__(self, command, work, budget, masters):
+        self.command = command
+        self.work = Path(work)
+        self.budget = budget
+        self.masters = masters
+        self.count = 0
+
+    def __call__(self, made, inputs, outputs):
+        self.count += 1
+        folder = self.work / f"cone{self.count}"
+        folder.mkdir(parents=True, exist_ok=True)
+        names = {net: f"i{index}" for index, net in enumerate(inputs)}
+        names.update({net: f"o{index}" for index, net in enumerate(outputs)})
+        lines = []
+        for name, (master, pins) in made.items():
+            functions = self.masters[master].functions
+            for pin, net in pins.items():
+                if pin not in functions:
+                    continue
+                names.setdefault(net, f"w{len(names)}")
+                text = re.sub(r"[A-Za-z_]\w*", lambda found: "%" + found.group(0) + "%", functions[pin])
+                lines.append((names[net], text, pins))
+        body = []
+        for target, text, pins in lines:
+            text = re.sub(r"%([^%]+)%", lambda found: names[pins[found.group(1)]] if found.group(1) in pins else "1'b0", text)
+            body.append(f"  assign {target} = {text.replace('!', '~')};")
+        wires = sorted(set(names.values()) - {f"i{i}" for i in range(len(inputs))} - {f"o{i}" for i in range(len(outputs))})
+        ports = [f"i{i}" for i in range(len(inputs))] + [f"o{i}" for i in range(len(outputs))]
+        text = [f"module eco_cone ({', '.join(ports)});"]
+        text += [f"  input i{i};" for i in range(len(inputs))] + [f"  output o{i};" for i in range(len(outputs))]
+        text += [f"  wire {wire};" for wire in wires] + body + ["endmodule"]
+        (folder / "cone.v").write_text("\n".join(text) + "\n")
+        (folder / "budget.sdc").write_text(
+            f"create_clock -name budget -period {self.budget}\n"
+            "set_input_delay 0 -clock budget [all_inputs]\nset_output_delay 0 -clock budget [all_outputs]\n")
+        command = self.command.format(rtl=folder / "cone.v", sdc=folder / "budget.sdc",
+                                      netlist=folder / "netlist.v", top="eco_cone")
+        with open(folder / "synthesis.log", "w") as log:
+            if subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+                raise SystemExit(f"cone synthesis failed, see {folder / 'synthesis.log'}")
+        ports = {f"i{i}": net for i, net in enumerate(inputs)}
+        ports.update({f"o{i}": net for i, net in enumerate(outputs)})
+        netlist = (folder / "netlist.v").read_text()
+        aliases = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", netlist, re.M))
+        if any(left in ports and right in ports for left, right in aliases.items()):
+            return None
+
+        def net_of(name):
+            name = name.strip()
+            if name in ports:
+                return ports[name]
+            if name in aliases:
+                return net_of(aliases[name])
+            return f"cone{self.count}_{name}"
+
+        cells = {}
+        pattern = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\)\s*;", re.M | re.S)
+        for master, name, body in pattern.findall(netlist):
+            pins = {pin: net_of(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", body)}
+            cells[name.strip()] = (master, pins)
+        cone_map.check(self.masters, made, cells, inputs, outputs)
+        return cells
+
+
 # STRUCTURAL GATES
 def add_gate_masters(masters):
     sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -450,10 +578,12 @@ class Patch:
         self.count = 0
         self.new_registers = set(r for r in new.cells if new.is_register(r) and r not in old.cells)
         self.rewired = []
-        self.merged = 0
         self.structure = None
         self.structure_memo = {}
         self.use_twins = True
+        self.delays = {}
+        self.budget = None
+        self.synthesize_cone = None
         self.choices = []
 
     def fresh(self, kind, like):
@@ -477,7 +607,7 @@ class Patch:
                 return candidate, True
         return None, False
 
-    STATE = ("cells", "nets", "memo", "structure_memo", "copied", "count", "connects", "merged")
+    STATE = ("cells", "nets", "memo", "structure_memo", "copied", "count", "connects")
 
     def snapshot(self):
         return copy.deepcopy({name: getattr(self, name) for name in self.STATE})
@@ -490,11 +620,8 @@ class Patch:
         return {name: self.cells[name] for name in self.cells if name not in before["cells"]
                 and name not in self.new_registers}
 
-    def remap_made(self, before, targets, apply):
-        """Maps the logic made since a snapshot again for the fewest cells; the count, or None."""
-        made = self.made_since(before)
-        if not made:
-            return 0
+    def boundary(self, made, targets):
+        """Nets that the logic made since a snapshot reads, and those that others read from it."""
         driven, read = set(), set()
         for name, (master, pins) in made.items():
             functions = self.new.masters[master].functions
@@ -504,15 +631,26 @@ class Patch:
         for name, (master, pins) in self.cells.items():
             if name not in made:
                 used.update(pins.values())
-        inputs, outputs = sorted(read - driven), sorted(driven & used)
+        return sorted(read - driven), sorted(driven & used)
+
+    def variants(self, before, targets, label, raw):
+        """Ways to build the logic made since a snapshot, as (cells, delay, label, mapped cells or None)."""
+        made = self.made_since(before)
+        inputs, outputs = self.boundary(made, targets)
+        found = []
+        if raw:
+            found.append((len(made), cone_delay(made, self.new.masters, self.delays), f"{label} as copied", None))
         try:
             cells, merged = cone_map.remap(self.new.masters, made, inputs, outputs)
+            found.append((len(cells), cone_delay(cells, self.new.masters, self.delays), f"{label} mapped again", cells))
         except SystemExit:
-            return None
-        if apply:
-            self.swap(made, cells, set(inputs) | set(outputs))
-            self.merged += merged
-        return len(cells)
+            pass
+        if self.synthesize_cone is not None and made and raw:
+            cells = self.synthesize_cone(made, inputs, outputs)
+            if cells is not None:
+                found.append((len(cells), cone_delay(cells, self.new.masters, self.delays),
+                              f"{label} synthesized for speed", cells))
+        return found
 
     def swap(self, made, cells, boundary):
         """Puts mapped cells in place of the made ones; each takes the unit path of a cell it replaces."""
@@ -536,37 +674,56 @@ class Patch:
                     renamed[net] = self.fresh("net", like)
                     self.nets.append(renamed[net])
             self.cells[self.fresh("cell", like)] = (master, {pin: renamed.get(net, net) for pin, net in pins.items()})
+        # Nets of the copies that later cones may still read are found again among the new cells by
+        # their values on random inputs; the others are forgotten.
+        inputs = sorted(boundary - set(net for _, pins in cells.values() for pin, net in pins.items()
+                                       if pin in self.new.masters[_].functions))
+        before_values, after_values = cone_map.values_of(self.new.masters, made, cells, inputs)
+        by_value = {}
+        for net, value in after_values.items():
+            by_value.setdefault(value, renamed.get(net, net))
         valid = set(self.nets) | set(self.old.driver) | set(self.old.loads)
         for memo in (self.memo, self.structure_memo):
-            for key in [key for key, value in memo.items() if value not in valid]:
-                del memo[key]
+            for key, value in list(memo.items()):
+                if value in valid:
+                    continue
+                found = by_value.get(before_values.get(value))
+                if found is not None and found in valid:
+                    memo[key] = found
+                else:
+                    del memo[key]
 
     def choose(self, keys, build):
-        """Builds a group of cones from the synthesized netlist, as copied and mapped again, and from
-        the structure, mapped again, and keeps the one with the fewest cells."""
+        """Builds a group of cones from the synthesized netlist (as copied, mapped again for the fewest
+        cells, or synthesized again for speed) and from the structure (mapped again). The fewest cells
+        win among the ways within the delay budget; where none is, the fastest wins."""
         before = self.snapshot()
-        self.use_twins = False
-        results = build()
-        options = [(len(self.made_since(before)), "synthesis as copied", self.snapshot(), results, False)]
-        mapped = self.remap_made(before, results, False)
-        if mapped is not None:
-            options.append((mapped, "synthesis mapped again", options[0][2], results, True))
-        if self.structure is not None:
+        options = []
+        for twins, label in ((False, "synthesis"), (True, "structure")):
+            if twins and self.structure is None:
+                continue
             self.restore(copy.deepcopy(before))
-            self.use_twins = True
+            self.use_twins = twins
             results = build()
-            mapped = self.remap_made(before, results, False)
-            if mapped is not None:
-                options.append((mapped, "structure mapped again", self.snapshot(), results, True))
+            state = self.snapshot()
+            for count, delay, name, cells in self.variants(before, results, label, not twins):
+                options.append((count, delay, name, state, results, cells))
         self.use_twins = True
-        count, label, state, results, remap = min(options, key=lambda option: option[0])
-        self.choices.append((keys[0], label, ", ".join(f"{option[1]} {option[0]}" for option in options)))
+        within = [option for option in options if self.budget is None or option[1] <= self.budget]
+        if within:
+            chosen = min(within, key=lambda option: (option[0], option[1]))
+        else:
+            chosen = min(options, key=lambda option: (option[1], option[0]))
+        count, delay, label, state, results, cells = chosen
+        self.choices.append((keys[0], label, ", ".join(f"{option[2]} {option[0]} cells {option[1]:.2f} ns"
+                                                       for option in options)))
         self.restore(copy.deepcopy(state))
-        if remap:
-            self.remap_made(before, results, True)
-            results = [value if value in set(self.nets) | set(self.old.driver) | set(self.old.loads) else None
-                       for value in results]
-            if None in results:
+        if cells is not None:
+            made = self.made_since(before)
+            inputs, outputs = self.boundary(made, results)
+            self.swap(made, cells, set(inputs) | set(outputs))
+            valid = set(self.nets) | set(self.old.driver) | set(self.old.loads)
+            if any(value not in valid for value in results if value):
                 raise SystemExit(f"a mapped cone lost a result net of {keys[0]}")
         return results
 
@@ -706,6 +863,9 @@ def main():
     parser.add_argument("--out", required=True, help="patch file for the layout script")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--structure", help="dump of a structural netlist of the new RTL, whose cones are copied")
+    parser.add_argument("--cone-delay", type=float, help="delay budget of a cone in ns, by the cells' own delays")
+    parser.add_argument("--cone-synthesis", help="command that synthesizes a cone for speed: {rtl} {sdc} {netlist} {top}")
+    parser.add_argument("--work", help="folder for the cones synthesized again")
     args = parser.parse_args()
 
     masters = read_liberty(args.liberty)
@@ -728,14 +888,18 @@ def main():
     new_sinks = new.sinks()
     lines = []
     changed = []
+    old_registers = set(r for r in old.cells if old.is_register(r))
+    new_registers = set(r for r in new.cells if new.is_register(r))
+    # A sink that reads a register new to this revision has changed, even where the random values
+    # never reach the condition under which it does (a compare of wide words, say).
+    new_keys = set(f"{register}/{pin}" for register in new_registers - old_registers for pin in ("Q", "Q_N"))
+    supports = {}
     for key, net in sorted(new_sinks.items()):
         if key in old_sinks:
             before = old_signature.get(old_sinks[key], 0) if old_sinks[key] else 0
             after = new_signature.get(net, 0) if net else 0
-            if before != after:
+            if before != after or (net and support(new, net, supports) & new_keys):
                 changed.append(key)
-    old_registers = set(r for r in old.cells if old.is_register(r))
-    new_registers = set(r for r in new.cells if new.is_register(r))
     added = sorted(new_registers - old_registers)
     removed = sorted(old_registers - new_registers)
     for register in sorted(new_registers & old_registers):
@@ -750,6 +914,12 @@ def main():
     patch.mask = mask
     if structure is not None:
         patch.use_structure(structure, structure_signature)
+    patch.delays = read_delays(args.liberty)
+    patch.budget = args.cone_delay
+    if args.cone_synthesis:
+        # Synthesis times a cone faster than the cells' own delays at this slew and load do, so it gets
+        # 0.6 of the budget as its period.
+        patch.synthesize_cone = ConeSynthesis(args.cone_synthesis, args.work, round(0.6 * args.cone_delay, 3), masters)
     # Sinks are taken in groups of one register word or port bus. Where a structural netlist is given,
     # each group is built both from it and from the synthesized netlist, and the way that needs fewer
     # cells once mapped again is kept.
@@ -830,10 +1000,12 @@ def main():
 
     # CLOCK LEAVES AND CHAINS
     # A new flop takes the clock leaf net whose driver is nearest among those of its own clock root, and
-    # goes into the chain of the nearest start flop of its clock domain, just ahead of that flop, with
-    # that flop's scan enable net.
+    # is placed beside the nearest flop on that leaf, so that the leaf wire grows by little. It goes
+    # into the chain of the nearest start flop of its clock domain, just ahead of that flop, with that
+    # flop's scan enable net.
     places = place_new(patch, old)
     leaves = defaultdict(set)
+    leaf_sinks = defaultdict(list)
     flops_by_domain = defaultdict(list)
     scan_data = {}
     scan_enable = {}
@@ -842,6 +1014,7 @@ def main():
             continue
         clock = old.pins[inst]["CLK"][0]
         leaves[clock_root(old, clock)].add(clock)
+        leaf_sinks[clock].append((inst, old.cells[inst][1], old.cells[inst][2]))
         flops_by_domain[domain_of(old, clock)].append((inst, old.cells[inst][1], old.cells[inst][2]))
         scan_data[inst] = old.pins[inst]["SCD"][0]
         scan_enable[inst] = old.pins[inst]["SCE"][0]
@@ -860,6 +1033,8 @@ def main():
             if driver:
                 drivers.append((leaf, old.cells[driver][1], old.cells[driver][2]))
         leaf, _, _ = nearest(drivers, x, y)
+        _, x, y = nearest(leaf_sinks[leaf], x, y)
+        places[register] = (x, y)
         neighbour, _, _ = nearest(flops_by_domain[domain], x, y)
         pins = patch.cells[register][1]
         if "Q" not in pins:
@@ -900,7 +1075,7 @@ def main():
         out.write(f"sinks changed\t{len(changed)}\n")
         out.write(f"registers added\t{len(added)}\n")
         out.write(f"cells copied\t{len(patch.copied)}\n")
-        out.write(f"half adders merged\t{patch.merged}\n")
+        out.write(f"half adders\t{sum(1 for master, _ in patch.cells.values() if master.endswith('__ha_1'))}\n")
         out.write(f"inverters added\t{sum(1 for name in patch.cells if '_inv' in name.rsplit('.', 1)[-1])}\n")
         out.write(f"cells added\t{len(patch.cells)}\n")
         out.write(f"cells swept\t{len(swept)}\n")

@@ -58,10 +58,18 @@ $(ECO_PATCH_DIR)/structure.json: $(ECO_STRUCTURE_INPUTS)
 $(ECO_PATCH_DIR)/structure.tsv: $(ECO_PATCH_DIR)/structure.json $(ECO_PATCH_DIR)/new.tsv eco/structure_dump.py
 	python3 eco/structure_dump.py --json $< --names $(ECO_PATCH_DIR)/new.tsv --out $@
 
+# Each cone must stay within 6.5 ns by the cells' own delays (0.22 ns of slew and 18 fF of load at
+# ss), which leaves clock to output, setup, uncertainty and about 1.5 ns of wire in the period.
+# ECO 1's increment from the structure comes to 5.8 ns by this count and met setup with 0.36 ns.
+# Where no way of building a cone fits, synthesis builds it again for speed.
+ECO_CONE_DELAY = 6.5
+
 $(ECO_PATCH_DIR)/patch.tsv: $(ECO_PATCH_DIR)/start.tsv $(ECO_PATCH_DIR)/new.tsv $(ECO_PATCH_DIR)/structure.tsv \
 		eco/eco_patch.py eco/cone_map.py
+	rm -rf $(ECO_PATCH_DIR)/cones
 	python3 eco/eco_patch.py --start $(ECO_PATCH_DIR)/start.tsv --new $(ECO_PATCH_DIR)/new.tsv \
-		--structure $(ECO_PATCH_DIR)/structure.tsv \
+		--structure $(ECO_PATCH_DIR)/structure.tsv --cone-delay $(ECO_CONE_DELAY) \
+		--cone-synthesis '$(CONE_SYNTHESIZE)' --work $(ECO_PATCH_DIR)/cones \
 		--liberty $(ECO_LIBERTY) --prefix $(ECO) --out $@ --summary $(ECO_PATCH_DIR)/summary.txt
 
 # PLACEMENT, ROUTING AND REPAIR
