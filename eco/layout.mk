@@ -42,8 +42,8 @@ $(ECO_PATCH_DIR)/new.tsv: $(ECO_BUILD)/synth/rsmp.v eco/dump_netlist.tcl
 
 # A netlist of the patched RTL that keeps the RTL's own gates. Synthesis never uses half adders and
 # builds the carry-skip increment of ECO 1 again as 46 cells a lane, where the RTL's gates, mapped
-# for the fewest cells, take 30. The patch copies each register word's cone from whichever of the two
-# needs fewer cells.
+# for the fewest cells, take 29. The patch builds each register word's cone from both netlists and
+# keeps the smallest way within the delay budget below.
 ECO_RTL_FILES = $(shell test -f $(ECO_RTL_LIST) && grep -v '^\s*\(#\|//\|+\|-\|$$\)' $(ECO_RTL_LIST))
 
 ECO_STRUCTURE_INPUTS := $(call stamp,structure-$(ECO),$(ECO_RTL_LIST) $(ECO_RTL_FILES))
@@ -109,10 +109,10 @@ eco-frozen: $(ECO_BUILD)/final/rsmp.def
 # The project's checks run with the revision's build folder and patched file list.
 .PHONY: eco-equivalence eco-scan-flush eco-reset-xcheck
 eco-equivalence: $(ECO_BUILD)/final/rsmp.def
-	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
+	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST) LAYOUT_THREADS=$(ECO_THREADS)
 
 eco-scan-flush: $(ECO_BUILD)/final/rsmp.def
-	$(MAKE) --no-print-directory scan-flush BUILD=$(ECO_BUILD)
+	$(MAKE) --no-print-directory scan-flush BUILD=$(ECO_BUILD) LAYOUT_THREADS=$(ECO_THREADS)
 
 eco-reset-xcheck: $(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory reset-xcheck BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
