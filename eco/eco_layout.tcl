@@ -17,6 +17,8 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
+# SUPPLY CONNECTIONS
+# The DEF does not carry the grid script's global connections, which the new cells need.
 add_global_connection -net VDD -pin_pattern {^VPWR$} -power
 add_global_connection -net VDD -pin_pattern {^VPB$}
 add_global_connection -net VDD -pin_pattern {^vccd1$}
@@ -42,9 +44,25 @@ proc slacks {stage} {
     }
 }
 
+# EXTRACTION AND REPAIR
+# The timer gets the extracted parasitics through a SPEF file. The router's own hooks, named by
+# ECO_HOOKS, may replace these two procedures with its own options.
 proc extract {} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/eco_extracted.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/eco_extracted.spef
+    }
+}
+
+proc repair_timing_eco {} {
+    repair_timing -setup -skip_pin_swap -skip_last_gasp
+    repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_last_gasp
+}
+
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+    source $::env(ECO_HOOKS)
 }
 
 # START TIMING
@@ -68,7 +86,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-
 
 # NET PIN SNAPSHOTS
 # A net whose pins differ from the snapshot has to be routed again.
@@ -354,8 +371,7 @@ set before_repair [pin_snapshot]
 global_route -start_incremental
 note "clock tree: [hold_clock_tree 1] cells held"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -skip_pin_swap -skip_last_gasp -skip_cell_moves
-repair_timing -hold -hold_margin 0.05 -hold_missed_only -skip_pin_swap -skip_last_gasp -skip_cell_moves
+repair_timing_eco
 hold_clock_tree 0
 legalize
 set routed [route_changes [lsort -unique [concat [changed_nets $before_repair] [moved_nets]]]]

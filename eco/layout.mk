@@ -74,10 +74,11 @@ $(ECO_PATCH_DIR)/patch.tsv: $(ECO_PATCH_DIR)/start.tsv $(ECO_PATCH_DIR)/new.tsv 
 
 # PLACEMENT, ROUTING AND REPAIR
 # The flow's settings need the outline and the run-time SRAM views of the start.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tsv eco/eco_layout.tcl $(ECO_START_DEF)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tsv eco/eco_layout.tcl $(ECO_LAYOUT_HOOKS) $(ECO_START_DEF)
 	rm -rf $(ECO_BUILD)/floorplan $(ECO_BUILD)/platform
 	cp -r $(ECO_START_BUILD)/floorplan $(ECO_START_BUILD)/platform $(ECO_BUILD)/
 	ECO_START_DEF=$(ECO_START_DEF) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH=$< ECO_LOG=$(ECO_BUILD)/eco_layout.txt \
+		ECO_HOOKS=$(ECO_LAYOUT_HOOKS) \
 		$(ECO_FLOW) run RUN_SCRIPT=eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout > $(ECO_BUILD)/eco_layout.log 2>&1 \
 		|| { tail -30 $(ECO_BUILD)/eco_layout.log; exit 1; }
 	cat $(ECO_BUILD)/eco_layout.txt
