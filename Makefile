@@ -305,3 +305,4 @@ ci:
 		"targets=$(MAKE) --no-print-directory check-targets"
 
 include eco/eco.mk
+include eco/layout.mk

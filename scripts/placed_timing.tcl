@@ -23,7 +23,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -corner slow
-report_checks -path_delay min -group_path_count 10 -format end -corner fast
-report_checks -path_delay max -group_path_count 5 -corner slow -fields {fanout cap slew}
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -scenes slow
+report_checks -path_delay min -group_path_count 10 -format end -scenes fast
+report_checks -path_delay max -group_path_count 5 -scenes slow -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -violators
