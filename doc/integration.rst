@@ -8,10 +8,14 @@ ECO revisions are scripts on the routed layout of the revision before them,
 and keep its outline, pins, grid and clock tree, so the chip places all three
 in the same way. These notes are for the chip team that places the block.
 
-Each figure names the run that made it. The base layout is run r40; its
-views were built by ``make views`` on r40. The last whole sign-off run is
-r29, an earlier layout of the same RTL and outline. The ECO layouts are still
-being built, and what has not been measured for them is said in each section.
+Each figure names the run that made it. The base layout is run r46, which is
+r29's floorplan rebuilt with the SRAM antenna stage, and its views were built
+by ``make views`` on r46. The last whole sign-off that has reported is r29's,
+on an earlier layout of the same RTL, outline and floorplan. r46's whole
+sign-off had not reported when these notes were revised, so its figures are
+not in them. The ECO layouts so far are trials on r29's base, and their runs
+on r46 have not been made. What has not been measured for them is said in
+each section.
 
 Outline
 -------
@@ -39,7 +43,7 @@ Every signal pin sits at the die edge, buses in bit order. Pins on the west
 and east edges are met3 shapes of 0.8 x 0.3 um at a pitch of 5.44 um. Pins on
 the north and south edges are met2 shapes of 0.14 x 0.49 um at a pitch of
 5.52 um (``clk`` and ``rst_n`` at 11.04 um). The positions below are those of
-r40's DEF.
+r46's DEF.
 
 .. list-table::
    :header-rows: 1
@@ -67,26 +71,25 @@ r40's DEF.
    * - north
      - ``cfg_*``
      - 77
-     - x 1413.35 to 1832.87
-     - 73.6% of the width
+     - x 782.69 to 1202.21
+     - 45% of the width
    * - south
      - ``clk``, ``rst_n``
      - 2
      - x 1097.33 to 1108.37
      - 50% of the width
 
-The configuration port sits above the east gap, which its wires climb to the
-register file in the east column (*Wimereux-RSMP specification*, section
-"Floorplan"). It moved there from 45% of the width in r38, so a chip
-floorplan made from r29's views must move its configuration wires too.
+The configuration port sits above the middle gap, and the register file
+behind it is placed freely (*Wimereux-RSMP specification*, section
+"Floorplan").
 
-The flow's GDS carries the signal pins on the pin datatype alone, and on r40
-no pin shape was wholly covered by drawn metal. The GDS of the hand-off views
-therefore draws every met2 and met3 pin shape on its metal as well, so that a
-wire of the chip that ends on the pin joins the block's metal. The script
-checks that this adds no width or spacing error around the pins (none on r40),
-and it was seen to fail on a copy with one pin drawn at half the least
-spacing from its neighbour.
+The flow's GDS carries the signal pins on the pin datatype alone, and on r46
+none of the 113 met2 and 133 met3 pin shapes was wholly covered by drawn
+metal. The GDS of the hand-off views therefore draws every met2 and met3 pin
+shape on its metal as well, so that a wire of the chip that ends on the pin
+joins the block's metal. The script checks that this adds no width or spacing
+error around the pins (none on r46). It was seen to fail on a copy of r40's
+GDS with one pin drawn at half the least spacing from its neighbour.
 
 Power
 -----
@@ -124,19 +127,21 @@ points, ideal there) with 6 mW in each SRAM:
      - 0.69% (12.5 mV) at 220 mW
      - 2.31%
 
-In r29 the worst drop lay at the phase buffer. The chip's drop is counted at the
-strap ends, where its grid hands over. The SRAM power is an estimate (their
-views are typical only). r40 and the ECO revisions have not been through the
-``ir`` check, and a newer whole run will replace these figures.
+In r29 the worst drop lay at the phase buffer. The chip's drop is counted at
+the strap ends, where its grid hands over. The SRAM power is an estimate
+(their views are typical only). The strap positions above are those of
+r46's DEF, but the table holds r29's figures. The ``ir`` figures of r46's
+whole sign-off replace them once that run has reported. The ECO revisions
+have not been through the ``ir`` check.
 
 Clocks and port timing
 ----------------------
 
 ``clk`` (9.62 ns), ``adc_clk`` (12.5 ns) and ``cfg_clk`` (40 ns) are
-asynchronous to each other. Insertion delay from the clock pin to the
-register clock pins on r40, from the timing sessions of ``make views``
-(extracted with the kit's rules for each corner, no input slew, without
-derates):
+asynchronous to each other. Insertion delay of a rising edge from the clock
+pin to the register and SRAM clock pins on r46, from the timing sessions of
+``make views`` (extracted with the kit's rules for each corner, no input slew,
+without derates):
 
 .. list-table::
    :header-rows: 1
@@ -146,22 +151,24 @@ derates):
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk``
-     - 3.675 to 4.029 ns
-     - 2.003 to 2.217 ns
-     - 1.334 to 1.492 ns
+     - 3.302 to 3.617 ns
+     - 1.832 to 1.952 ns
+     - 1.222 to 1.326 ns
    * - ``adc_clk``
-     - 0.769 to 0.783 ns
-     - 0.443 to 0.452 ns
-     - 0.309 to 0.320 ns
+     - 0.793 to 0.818 ns
+     - 0.454 to 0.467 ns
+     - 0.316 to 0.328 ns
    * - ``cfg_clk``
-     - 0.547 to 0.556 ns
-     - 0.315 to 0.321 ns
-     - 0.223 to 0.228 ns
+     - 0.524 to 0.530 ns
+     - 0.301 to 0.305 ns
+     - 0.210 to 0.213 ns
 
 The Liberty views hold the same figures as ``min_clock_tree_path`` and
-``max_clock_tree_path`` of each clock pin. They are larger than r29's
-figures in the earlier notes (3.33 to 3.62 ns for ``clk`` at ss), which came
-from r29's layout and the flow's own extraction.
+``max_clock_tree_path`` of each clock pin, at no input slew. The falling edge
+is in the views too and spreads further (``clk`` 3.326 to 4.292 ns at ss).
+r46 has r29's floorplan, and its ``clk`` figures at ss are close to r29's in
+the earlier notes (3.33 to 3.62 ns), which came from the flow's own
+extraction.
 
 The port budgets are in ``constraints/rsmp_func.sdc``:
 
@@ -189,8 +196,9 @@ the ADC lanes to the west edge together. For ``clk`` and ``cfg_clk`` the chip
 balances its tree against the block's: the registers of the chip that talk to
 ``out_*`` and ``cfg_*`` must be clocked about as late as the block's own
 registers, within the insertion range above. The Liberty views state the
-result at the block's pins, with the tree inside. From the r40 views, setup
-and hold at no input slew and clock to output at 10 fF:
+result at the block's pins, with the tree inside. From the r46 views, setup
+and hold at no input slew, and clock to output at no clock slew and 10 fF
+(where a table starts above 10 fF, at its first load):
 
 .. list-table::
    :header-rows: 1
@@ -200,25 +208,25 @@ and hold at no input slew and clock to output at 10 fF:
      - tt
      - ff
    * - ``clk`` to ``out_valid``, ``out_data``
-     - 5.01 to 5.87 ns
-     - 2.71 to 3.14 ns
-     - 1.81 to 2.07 ns
+     - 4.57 to 5.46 ns
+     - 2.49 to 2.96 ns
+     - 1.67 to 1.97 ns
    * - ``out_ready`` setup, hold to ``clk``
-     - -0.39, 2.90 ns
-     - -0.34, 1.62 ns
-     - -0.33, 1.11 ns
+     - 0.16, 2.31 ns
+     - -0.06, 1.33 ns
+     - -0.19, 0.93 ns
    * - ``cfg_clk`` to ``cfg_ack``, ``cfg_rdata``
-     - 2.07 to 3.10 ns
-     - 1.10 to 1.62 ns
-     - 0.73 to 1.04 ns
+     - 1.54 to 1.74 ns
+     - 0.81 to 0.92 ns
+     - 0.54 to 0.60 ns
    * - ``cfg_*`` inputs, worst setup, hold
-     - 2.98, -0.24 ns
-     - 1.52, -0.07 ns
-     - 0.93, -0.01 ns
+     - 2.49, -0.02 ns
+     - 1.23, 0.04 ns
+     - 0.75, 0.06 ns
    * - ``adc_*`` inputs, worst setup, hold
-     - 2.92, -0.72 ns
-     - 1.46, -0.31 ns
-     - 0.84, -0.19 ns
+     - 2.80, -0.74 ns
+     - 1.40, -0.33 ns
+     - 0.81, -0.20 ns
 
 The hold time of ``out_ready`` is the block's tree less its input path: a
 chip register that drives ``out_ready`` from an early clock misses it.
@@ -228,9 +236,10 @@ Notes on the timing views:
 - They model the ``func`` mode only, from the final SDC of the layout without
   its driving cells.
 - The setup and hold tables carry the block's derates (5%, 10% on the SRAMs).
-  The clock-to-output arcs and the tree paths do not: a session without
-  derates gave the same tables for those. A chip that derates the block's
-  instance counts the derates of the inputs twice.
+  The clock-to-output arcs and the tree paths do not. A session without
+  derates on r40 gave the same tables for those, and r46's views come from
+  the same scripts. A chip that derates the block's instance counts the
+  derates of the inputs twice.
 - The model leaves out exceptions with ``-to``, so the scan outputs' bound of
   one core period and the missing hold check on them appear as plain paths,
   tighter than the SDC.
@@ -256,9 +265,14 @@ the block's side of each net across the edge.
 Inside the block, every net into an SRAM input is judged by OpenROAD's
 antenna check after detailed routing, with a gate area of 0.06 um2 on each
 SRAM input pin. A pin that fails gets a buffer beside it, and the changed
-nets are routed again (*r30 to r41: the first channel's crossing and the SRAM
-input antennas*, section "SRAM input antennas"). On r40 no pin failed, and
-sign-off's ``antenna`` check found no failing net. The ECO revisions have not
+nets are routed again (*r30 to r46: the first channel's crossing and the SRAM
+input antennas*, section "SRAM input antennas").
+
+On r46 the first check failed one pin, lane 2's knot buffer pin ``addr1[1]``
+on net2024, with a side-area ratio of 4688.67 on met4 against 400. The stage
+added one buffer beside the pin (6.9 um from its legal site), and the check
+after that round found no violation. Sign-off's ``antenna`` check of r46 is
+part of its whole run, which has not reported yet. The ECO revisions have not
 been through sign-off's antenna check.
 
 Metal density and fill
@@ -270,9 +284,10 @@ met5 over the whole die, so a fill step that works from the abstract leaves
 the block empty, and fill over the block must be added in the merged GDS.
 
 Sign-off's DRC did not check density. The kit's KLayout density deck
-(``met_min_ca_density.lydrc``) was run on r40's hand-off GDS. It checks only
-that at least 40% of each layer's area is clear (24% on met5) over the whole
-die, and it gave no marker:
+(``met_min_ca_density.lydrc``) was run on r46's hand-off GDS
+(``build/rsmp/views/rsmp.gds``, 143 s). It checks only that at least 40% of
+each layer's area is clear (24% on met5) over the whole die, and it gave no
+marker:
 
 .. list-table::
    :header-rows: 1
@@ -284,11 +299,11 @@ die, and it gave no marker:
      - met3
      - met4
      - met5
-   * - Metal over the die (r40)
-     - 16.2%
-     - 21.7%
-     - 13.5%
-     - 6.1%
+   * - Metal over the die (r46)
+     - 16.3%
+     - 22.3%
+     - 13.7%
+     - 6.8%
      - 8.8%
      - 11.6%
 
@@ -304,7 +319,8 @@ and ``make eco-views ECO=eco1`` (or ``eco2``) those of an ECO layout into
 parasitics extracted with the kit's rules for that corner, and the SPEF of
 that extraction is handed over with it. The run record *r40: hand-off views
 at three corners* has the commands, the checks and a comparison with views
-on the flow's single SPEF.
+on the flow's single SPEF. It was made on r40, and the same rule built
+r46's views.
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +356,16 @@ count each port budget from the mean clock arrival at the block's own
 registers. They serve the chip as the budgets behind the views rather than as
 constraints to read at the top.
 
-r40's GDS has not been through sign-off's ``drc`` and ``lvs`` checks. The last
-run of both is r29's whole run, where both passed.
+r46's GDS goes through sign-off's ``drc`` and ``lvs`` checks in its whole run,
+which has not reported yet. The last run of both that has reported is r29's
+whole run, where both passed.
 
 The LEF and the three Liberty files of each revision are committed under
 ``views/``, each with a first line naming the command that made it, and
 sign-off's ``rebuilt`` check holds them to the ones just built. The base views
-are those of r40. The ECO views are not committed yet: ``make eco-views`` ran
-on copies of trial ECO layouts that started from r29's base, and those
-layouts are not the revisions' own.
+are those of r46. The ECO views are not committed. ``make eco-views`` has run
+only on copies of the trial ECO layouts, which were made on r29's base and
+are not the revisions' own. The ECO runs on r46 have not been made.
 
 Revisions
 ---------
@@ -381,6 +398,7 @@ The rules are in *Wimereux-RSMP specification*, sections "ECO 1 revision"
 and "ECO 2 revision", and in *Wimereux-RSMP interface*, section "Mode-hop
 blanking". The ports are the same by name, direction and place in every
 revision, and sign-off's ``frozen`` check holds each ECO layout to the pins,
-pin order, outline and clock tree of its start. For ``eco1`` and ``eco2`` the
-insertion delay, port timing, drop, antennas and density above have not been
-measured on their own layouts yet.
+pin order, outline and clock tree of its start. The ``eco1`` and ``eco2``
+layouts made so far are trials on r29's base, and their runs on r46 have not
+been made. The insertion delay, port timing, drop, antennas and density above
+have therefore not been measured for either ECO revision.
