@@ -27,6 +27,7 @@ PLATFORM_COPIES = $(foreach name,$(SRAM_NAMES),$(BUILD)/platform/$(name).lib $(B
 
 include tools/tools.mk
 include tools/views.mk
+include tools/eco.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its own inputs changes, whatever their dates say.
@@ -123,9 +124,6 @@ ECO_VIEW_ARGS = BUILD=build/$(ECO) RTL_LIST=build/$(ECO)/src/rtl/files.f REVISIO
 
 .PHONY: views views-copy eco-views eco-views-copy
 views: $(VIEW_FILES)
-
-# Sign-off holds the committed views to these, so a whole run builds them first.
-signoff: views
 
 # The LEF and the Liberty files are committed, and sign-off holds those copies to the rebuilt ones.
 views-copy: $(VIEWS)/rsmp.lef $(VIEW_LIBS)
@@ -267,16 +265,23 @@ equivalence: $(BUILD)/synth/rsmp.v $(LAYOUT_NETLIST)
 		--expect-difference "$$(cut -f1 $(BUILD)/equivalence/damaged.txt)"
 
 # SIGN-OFF
-# Every result from the committed files to GDS, then the whole sign-off in both modes under the release
-# bars, and the project's own checks. A release compares its figures with runs/signoff.csv, which a run
-# of its own writes (signoff-record) over the checks that give them.
+# Every revision from the committed files to GDS, each followed by the whole sign-off under the release
+# bars and the project's own checks. eco1 starts from the base layout and eco2 from eco1's, so they run
+# in that order. A release compares its figures with runs/signoff.csv, which a run of its own writes
+# (signoff-record) over the checks that give them.
 SIGNOFF_FLAGS ?= --release
 RECORDED_CHECKS = bench,size,placement,slack,power,routing,constrained,exceptions,parasitics
-.PHONY: signoff signoff-record
+.PHONY: signoff signoff-base signoff-eco signoff-record
 signoff-record: final
 	signoff run signoff/rsmp.toml --record --only $(RECORDED_CHECKS) --out build/signoff/record
 
-signoff: final
+signoff:
+	CHECK_LOG_DIR=build/signoff/logs scripts/run_checks.sh \
+		"base=$(MAKE) --no-print-directory signoff-base" \
+		"eco1=$(MAKE) --no-print-directory signoff-eco ECO=eco1" \
+		"eco2=$(MAKE) --no-print-directory signoff-eco ECO=eco2"
+
+signoff-base: final views
 	signoff run signoff/rsmp.toml $(SIGNOFF_FLAGS) --out build/signoff/rsmp; status=$$?; \
 		$(MAKE) --no-print-directory own-checks equivalence && exit $$status
 
@@ -295,6 +300,8 @@ ci:
 	@for tool in $(TEAM_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	scripts/run_checks.sh \
 		"function=signoff run signoff/rsmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/function" \
+		"eco1=$(MAKE) --no-print-directory eco-function ECO=eco1" \
+		"eco2=$(MAKE) --no-print-directory eco-function ECO=eco2" \
 		"flow=$(MAKE) --no-print-directory final" \
 		"early=$(MAKE) --no-print-directory early" \
 		"routed=signoff run signoff/rsmp.toml --only timing,routing,placement,grid,antenna --out build/signoff/routed" \

@@ -117,3 +117,24 @@ eco-scan-flush: $(ECO_BUILD)/final/rsmp.def
 
 eco-reset-xcheck: $(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory reset-xcheck BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
+
+# SIGN-OFF OF THE REVISION
+# CI runs the function checks of each revision. The layout, its views, the whole sign-off and the
+# project's checks run in make signoff, after the revision before it.
+.PHONY: eco-function eco-record signoff-eco
+eco-function:
+	$(MAKE) --no-print-directory ECO=$(ECO) eco-source
+	signoff run signoff/rsmp.toml -D variant=$(ECO) --only lock,design,bench --out build/signoff/$(ECO)-function
+
+eco-record:
+	signoff run signoff/rsmp.toml -D variant=$(ECO) --record --only $(RECORDED_CHECKS) --out build/signoff/$(ECO)-record
+
+signoff-eco:
+	$(MAKE) --no-print-directory ECO=$(ECO) eco-layout
+	$(MAKE) --no-print-directory ECO=$(ECO) eco-views
+	signoff run signoff/rsmp.toml -D variant=$(ECO) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO); status=$$?; \
+		CHECK_LOG_DIR=build/signoff/logs/$(ECO) scripts/run_checks.sh \
+			"frozen=$(MAKE) --no-print-directory ECO=$(ECO) eco-frozen" \
+			"equivalence=$(MAKE) --no-print-directory ECO=$(ECO) eco-equivalence" \
+			"scan=$(MAKE) --no-print-directory ECO=$(ECO) eco-scan-flush" \
+			"reset=$(MAKE) --no-print-directory ECO=$(ECO) eco-reset-xcheck" && exit $$status

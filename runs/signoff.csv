@@ -14,3 +14,33 @@ rsmp-base,setup_slack_ns,0.551176
 rsmp-base,synth_cells,44795
 rsmp-base,timed_endpoints,38943
 rsmp-base,wire_length_um,3.5648e+06
+rsmp-eco1,bench_lane_msps,80
+rsmp-eco1,bench_points_per_cycle,0.998
+rsmp-eco1,cell_area_um2,613297
+rsmp-eco1,core_area_um2,5.8612e+06
+rsmp-eco1,die_area_um2,6.05224e+06
+rsmp-eco1,excepted_endpoints,2894
+rsmp-eco1,exceptions,24
+rsmp-eco1,hold_slack_ns,0.110639
+rsmp-eco1,max_delays_ns,65.62
+rsmp-eco1,period_ns,9.62
+rsmp-eco1,power_mw,220.182
+rsmp-eco1,setup_slack_ns,0.463176
+rsmp-eco1,synth_cells,44514
+rsmp-eco1,timed_endpoints,38975
+rsmp-eco1,wire_length_um,3.57037e+06
+rsmp-eco2,bench_lane_msps,80
+rsmp-eco2,bench_points_per_cycle,0.998
+rsmp-eco2,cell_area_um2,614872
+rsmp-eco2,core_area_um2,5.8612e+06
+rsmp-eco2,die_area_um2,6.05224e+06
+rsmp-eco2,excepted_endpoints,2908
+rsmp-eco2,exceptions,24
+rsmp-eco2,hold_slack_ns,0.107317
+rsmp-eco2,max_delays_ns,65.62
+rsmp-eco2,period_ns,9.62
+rsmp-eco2,power_mw,220.421
+rsmp-eco2,setup_slack_ns,0.442499
+rsmp-eco2,synth_cells,44677
+rsmp-eco2,timed_endpoints,39005
+rsmp-eco2,wire_length_um,3.62353e+06

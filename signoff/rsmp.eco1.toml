@@ -38,3 +38,12 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 1000
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/eco1/*.lef"
+built = "build/eco1/views/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/eco1/views/*.lib"

@@ -38,3 +38,12 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 1000
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/eco2/*.lef"
+built = "build/eco2/views/*.lef"
+
+[[rebuilt]]
+committed = "views/eco2/*.lib"
+built = "build/eco2/views/*.lib"
