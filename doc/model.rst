@@ -29,7 +29,8 @@ changes.
 
 Overload is not modelled. Stalls move the selector against the writers cycle
 by cycle, and the model gives the unstalled output only. The testbench checks
-a stalled run as an ordered subsequence of the expected points.
+a stalled run as an ordered subsequence of the expected points, and finds the
+block of every missing point from the case's trace.
 
 Unit functions
 --------------
@@ -166,6 +167,17 @@ Cases
        0x191A. The stream asks for 0.981 points per core cycle, and its
        busiest block for 291 points, the 291 core cycles of a block. At 35
        blocks the stream takes the block number past 32
+   * - ``overload``
+     - 12,672
+     - 10,400
+     - 1,644
+     - stalls that cost single blocks, for the bench's ``stall_long`` run.
+       The fringe and lanes are those of ``workload`` with another seed,
+       and ``GRID_STEP`` is 0xC8D8, eight times the workload's rule, so the
+       stream asks for about 0.12 points per core cycle. At this density
+       the walk catches up after a stall, which it never does at the
+       workload's. The stream has 46 normal passes, so blocks up to 43 can
+       be abandoned
    * - ``breaks``
      - 9,331
      - 500, 520, 540, 600, 460

@@ -1077,7 +1077,7 @@ After the base testbench was refactored, both patches were rebuilt on it
 (``eco/rebuild_patches.py``). The white-box benches of each revision now read
 that revision's cases. ``signoff run signoff/rsmp.toml -D variant=ecoN --only
 lock,design,bench,mutants,coverage`` passes for eco1 and eco2, with 98.8% of
-lines and 98.6% of branches. The mutants check gives 28 of 30 and 18 of 20
-with the extra benches, and 25 of 30 and 17 of 20 by the main bench alone,
-in both revisions. The default draw puts no mutant into the ECO logic, so the
-fault tables above remain the evidence for it.
+lines and 98.6% of branches. With the bench's overload case, the whole
+release runs of both revisions give 26 of 30 and 17 of 20 by the main bench
+alone, the release bars. The default draw puts no mutant into the ECO logic,
+so the fault tables above remain the evidence for it.

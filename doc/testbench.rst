@@ -82,7 +82,9 @@ Runs
        before its last sample; nothing may be lost in either
    * - ``+test=stall_long``
      - ``workload`` with a stall of 270 cycles: lost blocks, the points as
-       an ordered subsequence, ``OVERRUN`` and ``OVERRUN_COUNT``
+       an ordered subsequence, ``OVERRUN`` and ``OVERRUN_COUNT``. Then
+       ``overload`` with stalls of 2,500 cycles after 30 and 1,150 points,
+       which abandon blocks 8 and 9, and then 41 and 42
    * - ``+test=backpressure``
      - ``breaks`` and ``workload`` with ``out_ready`` in random bursts
    * - ``+test=registers``
@@ -102,11 +104,24 @@ handshake, and that every point matches the model's case exactly (as an
 ordered subsequence where a stall loses blocks, and up to the reset where a
 reset in traffic cuts a stream short). After each case ``STATUS``,
 ``OVERRUN_COUNT`` and ``POINT_COUNT`` must hold the model's values, or after
-a stall that loses blocks or a reset the values that these imply.
+a stall that loses blocks or a reset the values that these imply. Where
+points are lost, the bench finds the block of each missing point from the
+case's trace (the interval over 224, the last pass's block beyond its
+start), and ``OVERRUN_COUNT`` must be at least the number of blocks that
+lost points. In ``overload`` every abandon cuts a block short, so the count
+must be exactly that number.
 
 The stall across a stream end holds the selector in the block before last
 while the last normal pass ends. The last pass must then wait until the
-selector leaves that block's half. The ADC resets of ``adc_reset`` fall 2
+selector leaves that block's half.
+
+At the workload's density the walk never catches up after an abandon: it
+resumes at the start of block k+1 as pass k+2 starts, and pass k+3 starts
+before it has walked the 224 intervals of that block. The 270-cycle stall
+of ``stall_long`` therefore abandons every block from 6 to 31 and costs
+each of them its last points. On the coarse grid of ``overload`` the walk
+catches up after two blocks, so each of its two stalls costs two blocks and
+nothing in between is lost. The ADC resets of ``adc_reset`` fall 2
 to 47.5 ns after the edge with valids low, never more than 8 ns apart, and
 the run checks that resets fall 1, 2, 3 and 4 ``clk`` edges after a stream
 end.
@@ -142,12 +157,29 @@ the main bench alone. The release option itself refuses a partial run.
      - 28 of 30
      - 17 of 20
      - 17 of 20
+   * - ``447bf5f`` (``overload`` in ``stall_long``)
+     - 26 of 30
+     - 29 of 30
+     - 17 of 20
+     - 17 of 20
 
 The bars are 26 of 30 and 14 of 20. The stall across a stream end catches
 control mutant 91, which stops the selector from counting its own walk as a
-use of a knot-buffer half. Eight mutants survive the main bench. None of
-them changes what the ports show, and the main bench may not look inside
-the design, which sign-off's bench rules forbid.
+use of a knot-buffer half.
+
+The two stalls of ``overload`` catch mutant 23, bit 5 of the selector's slot
+block stuck at 1. Besides the read-port test, which cannot fire (below),
+that bit reaches the key with which the read port counts one overrun per
+block. Two blocks abandoned in a row that differ only in bit 5 then share a
+key, and the second is not counted. ``overload`` abandons block 9 and then
+block 41, and with the mutant ``OVERRUN_COUNT`` reads 3 where four blocks
+lost points::
+
+    317414.780 ns: ERROR case overload: OVERRUN_COUNT 3, but points were lost in 4 blocks
+
+Seven mutants survive the main bench. None of them changes what the ports
+show, and the main bench may not look inside the design, which sign-off's
+bench rules forbid.
 
 .. list-table::
    :header-rows: 1
@@ -165,22 +197,22 @@ the design, which sign-off's bench rules forbid.
      - the selector's hold count does not count down
      - The selector's clock runs on after the first stream. The extra edges
        load the values that the registers hold, or data that no valid
-       signal takes.
+       signal takes. The registers that sample an input at every edge
+       (the ``GRID_STEP`` copy, the credit, the half check) sample it again
+       from the first edge of the next stream, long before the walk uses
+       them after lock.
    * - 27
      - ``pass_busy`` inverted in the lanes' activity
      - The lanes' clocks run whenever no pass is busy. During a pass the
-       solve reads and the hold keep them running as before.
+       solve reads and the hold keep them running as before: the hold of
+       15 cycles outlasts the 7 from the last solve read to
+       ``pass_written``.
    * - 14
      - the tracker's release flop bypassed
      - The tracker leaves reset one cycle before the other units. In that
        cycle its gate enable still comes from registers in reset, so it gets
        no edge; with ``scan_en`` high it gets one and loads its reset
        values.
-   * - 23
-     - bit 5 of the selector's slot block stuck at 1
-     - It changes only the read-port test of blocks 0 to 31 and the key
-       that counts one overrun per block. The read-port test cannot fire
-       (below).
    * - 92
      - ``pair_forward_valid`` without reset
      - It is on the free clock and loads 0 at the first ``clk`` edge of a
@@ -218,7 +250,8 @@ meets the test in cycle s+23. The pass reads offsets 255 to 225 before its
 first kept step, so the half is marked as written from cycle s+33 on, 10
 cycles later. The last pass starts only when ``half_busy`` is low for its
 half, and ``half_busy`` counts every slot of that half until it has passed
-the test. The test therefore cannot fire, and mutant 23 stays a survivor.
+the test. The test therefore cannot fire, and mutant 23 shows only through
+the overrun key (above).
 
 We checked this with a probe bound to the selector in a scratch build of the
 RTL, over all twelve runs. The test never fired. The least margin from a

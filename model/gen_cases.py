@@ -80,6 +80,35 @@ def workload_case():
     return stimulus, [(model.ADDR_GRID_STEP, grid_step)]
 
 
+# OVERLOAD
+
+# A long stream on a grid eight times as coarse as the workload's, about 0.12 points a core cycle.
+# At the workload's density the walk never catches up once it has abandoned a block, so every later
+# block loses its tail. Here it does, so that two stalls can abandon blocks k and k+32 with no other
+# block abandoned in between.
+OVERLOAD_LENGTH = 10400
+OVERLOAD_RATE = 8
+
+
+def overload_case():
+    generator = signals.make_generator(1010)
+    count = OVERLOAD_LENGTH
+    aux = fringe_signal(count, generator, 0.1225, 0.1275)
+    lanes = lane_signals(count, generator)
+
+    tags = model.tracker(aux)[0]
+    block_limit = math.floor(model.BLOCK * CORE_CYCLES_PER_SAMPLE)
+    advance = max(model.signed(tags[min(k + model.BLOCK, count - 1)] - tags[k], 32)
+                  for k in range(0, count - 1, model.BLOCK))
+    grid_step = OVERLOAD_RATE * -(-advance // block_limit)
+
+    stimulus = Stimulus()
+    stimulus.power_on()
+    stimulus.samples(aux, lanes)
+    stimulus.idle(TAIL_IDLE)
+    return stimulus, [(model.ADDR_GRID_STEP, grid_step)]
+
+
 # BREAKS
 
 def breaks_case():
@@ -275,6 +304,7 @@ def gains_case():
 CASES = {
     "workload": workload_case,
     "breaks": breaks_case,
+    "overload": overload_case,
     "short": short_case,
     "wrap": wrap_case,
     "saturate": saturate_case,
@@ -295,7 +325,7 @@ def check_case(name, result):
             if forward and not stream.points:
                 raise AssertionError(f"{name}: stream {number} locked and gave no points")
 
-    if name in ("workload", "breaks"):
+    if name in ("workload", "overload", "breaks"):
         for number, stream in enumerate(streams):
             last_block = model.normal_pass_count(len(stream.aux))
             if not any(model.interval_block(point["index"], len(stream.aux)) == last_block

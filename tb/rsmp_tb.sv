@@ -23,9 +23,15 @@ module rsmp_tb;
   localparam int END_STALL_LEAD = 230;      // adc_clk cycles from the stall to the last sample
   localparam int END_STALL_LENGTH = 560;    // clk cycles
 
+  // Two stalls in overload. The first costs blocks 8 and 9, the second blocks 41 and 42, so that two
+  // abandoned blocks in a row differ only in bit 5 of their number.
+  localparam int OVERLOAD_STALL_AT = 30;
+  localparam int OVERLOAD_AGAIN_AT = 1150;
+  localparam int OVERLOAD_STALL = 2500;
+
   typedef enum int {CHECK_NONE, CHECK_EXACT, CHECK_ORDERED, CHECK_PREFIX} check_t;
   typedef enum int {READY_HIGH, READY_STALL, READY_RANDOM} ready_t;
-  typedef enum int {OVERRUN_NEVER, OVERRUN_ALWAYS, OVERRUN_MAYBE} overrun_t;
+  typedef enum int {OVERRUN_NEVER, OVERRUN_ALWAYS, OVERRUN_MAYBE, OVERRUN_EACH} overrun_t;
   typedef enum int {DISRUPT_NONE, DISRUPT_CORE, DISRUPT_ADC, DISRUPT_CFG, DISRUPT_ALL, DISRUPT_FROZEN} disrupt_t;
 
   // DESIGN AND ITS INPUTS
@@ -47,6 +53,7 @@ module rsmp_tb;
   int received;
   int cursor;
   bit diverged;
+  bit lost_blocks [int];                    // stream * 65536 + block of every expected point not given
   realtime strict_until;
   int quiet;
 
@@ -57,6 +64,9 @@ module rsmp_tb;
   int stall_length;
   int stall_left;
   bit stall_taken;
+  int again_at;                             // a second stall after this many points, where not 0
+  int again_length;
+  bit again_taken;
   int burst_left;
 
   disrupt_t disrupt_kind;
@@ -137,6 +147,7 @@ module rsmp_tb;
         if (index >= driver.point_count)
           fail($sformatf("case %s: point %0d (%016h) is not in the expected sequence after point %0d", driver.case_name,
                          received, data, cursor));
+        for (int lost = cursor; lost < index; lost++) lost_blocks[driver.point_block(lost)] = 1'b1;
         cursor = index + 1;
       end
       CHECK_PREFIX: begin
@@ -222,6 +233,10 @@ module rsmp_tb;
         end else if (!stall_taken && (stall_line > 0 ? stim_line >= stall_line : received >= stall_at)) begin
           stall_taken = 1'b1;
           stall_left = stall_length - 1;
+          driver.out_ready = 1'b0;
+        end else if (stall_taken && !again_taken && again_at > 0 && received >= again_at) begin
+          again_taken = 1'b1;
+          stall_left = again_length - 1;
           driver.out_ready = 1'b0;
         end else begin
           driver.out_ready = 1'b1;
@@ -459,6 +474,8 @@ module rsmp_tb;
     stall_taken = 1'b0;
     stall_left = 0;
     stall_line = 0;
+    again_taken = 1'b0;
+    lost_blocks.delete();
     if (stall_lead > 0)
       for (int line = 1; line <= driver.stim_count; line++)
         if (driver.is_sample(driver.stim[line])) stall_line = line - stall_lead;
@@ -510,6 +527,15 @@ module rsmp_tb;
       if (status !== (driver.status_words[0] | OVERRUN))
         fail($sformatf("case %s: STATUS %08h, expected %08h", name, status, driver.status_words[0] | OVERRUN));
       if (overruns == 32'h0) fail($sformatf("case %s: points were lost but OVERRUN_COUNT is 0", name));
+      if (mode == CHECK_ORDERED) begin
+        for (int lost = cursor; lost < driver.point_count; lost++) lost_blocks[driver.point_block(lost)] = 1'b1;
+        $display("%0.3f ns: case %s: points lost in %0d blocks", $realtime, name, lost_blocks.num());
+        if (overruns < 32'(lost_blocks.num()))
+          fail($sformatf("case %s: OVERRUN_COUNT %0d, but points were lost in %0d blocks", name, overruns, lost_blocks.num()));
+        if (overrun_rule == OVERRUN_EACH && overruns != 32'(lost_blocks.num()))
+          fail($sformatf("case %s: OVERRUN_COUNT %0d, expected one for each of the %0d blocks that lost points", name,
+                         overruns, lost_blocks.num()));
+      end
       if (delta !== 32'(received)) fail($sformatf("case %s: POINT_COUNT %0d, %0d points given", name, delta, received));
     end
     disrupt_kind = DISRUPT_NONE;
@@ -878,6 +904,16 @@ module rsmp_tb;
     end
     $display("%0.3f ns: stall of %0d cycles after %0d points", $realtime, stall_length, stall_at);
 
+    if (long_stall) begin
+      if (!$value$plusargs("overload_at=%d", stall_at)) stall_at = OVERLOAD_STALL_AT;
+      if (!$value$plusargs("overload_again=%d", again_at)) again_at = OVERLOAD_AGAIN_AT;
+      if (!$value$plusargs("overload_stall=%d", stall_length)) stall_length = OVERLOAD_STALL;
+      again_length = stall_length;
+      run_case("overload", 1'b0, CHECK_ORDERED, OVERRUN_EACH);
+      $display("%0.3f ns: stalls of %0d cycles after %0d and %0d points", $realtime, stall_length, stall_at, again_at);
+      again_at = 0;
+    end
+
     // a stream that ends during a stall, with nothing lost
     if (!long_stall) begin
       stall_lead = END_STALL_LEAD;
@@ -904,6 +940,8 @@ module rsmp_tb;
     stall_left = 0;
     stall_lead = 0;
     stall_line = 0;
+    again_at = 0;
+    again_taken = 1'b0;
     burst_left = 0;
     disrupt_kind = DISRUPT_NONE;
     window_on = 1'b0;

@@ -209,6 +209,10 @@ module rsmp_tb_driver;
   int    point_count;
   int    write_count;
 
+  // Stream and interval of every expected point, and each stream's length, from the model's trace.
+  logic [39:0]  trace [0:POINT_DEPTH];
+  logic [159:0] streams [0:STREAM_DEPTH];
+
   task automatic load_case(input string name);
     string path;
     path = {"tests/cases/", name};
@@ -220,6 +224,10 @@ module rsmp_tb_driver;
     $readmemh({path, ".exp"}, expected);
     $readmemh({path, ".cfg"}, writes);
     $readmemh({path, ".sts"}, status_words);
+    trace[0] = '0;
+    streams[0] = '0;
+    $readmemh({path, ".trace"}, trace);
+    $readmemh({path, ".streams"}, streams);
     stim_count = int'(stim[0]);
     point_count = int'(expected[0]);
     write_count = int'(writes[0]);
@@ -228,6 +236,24 @@ module rsmp_tb_driver;
     if (write_count < 0 || write_count > WRITE_DEPTH) fail($sformatf("case %s: %0d register writes", name, write_count));
     if (status_words[2] !== 32'(point_count))
       fail($sformatf("case %s: the expected POINT_COUNT %08h disagrees with %0d points", name, status_words[2], point_count));
+    if (int'(trace[0]) != point_count) fail($sformatf("case %s: %0d trace lines for %0d points", name, int'(trace[0]), point_count));
+    if (int'(streams[0]) < 1 || int'(streams[0]) > STREAM_DEPTH) fail($sformatf("case %s: %0d streams", name, int'(streams[0])));
   endtask
+
+  // Stream and block of expected point number point (from 0), as stream * 65536 + block. Block k
+  // serves intervals 224k to 224k+223, and the last pass's block every interval after the last normal
+  // pass.
+  function automatic int point_block(input int point);
+    int stream;
+    int interval;
+    int length;
+    int passes;
+    stream = int'(trace[point + 1][39:32]);
+    interval = int'(trace[point + 1][31:16]);
+    if (stream >= int'(streams[0])) fail($sformatf("case %s: point %0d lies in stream %0d of %0d", case_name, point, stream, int'(streams[0])));
+    length = int'(streams[stream + 1][127:96]);
+    passes = (length < PASS_LENGTH) ? 0 : (length - PASS_LENGTH) / BLOCK + 1;
+    return stream * 65536 + ((interval / BLOCK < passes) ? interval / BLOCK : passes);
+  endfunction
 
 endmodule

@@ -4,7 +4,10 @@ package rsmp_tb_pkg;
 
   // SIZES
   localparam int LANES = 4;
+  localparam int BLOCK = 224;                // intervals of a normal block
+  localparam int PASS_LENGTH = 256;
   localparam int STIM_DEPTH = 32768;
+  localparam int STREAM_DEPTH = 16;
   localparam int POINT_DEPTH = 65536;
   localparam int WRITE_DEPTH = 64;
 
