@@ -10,12 +10,11 @@ in the same way. These notes are for the chip team that places the block.
 
 Each figure names the run that made it. The base layout is run r46, which is
 r29's floorplan rebuilt with the SRAM antenna stage, and its views were built
-by ``make views`` on r46. The last whole sign-off that has reported is r29's,
-on an earlier layout of the same RTL, outline and floorplan. r46's whole
-sign-off had not reported when these notes were revised, so its figures are
-not in them. The ECO layouts so far are trials on r29's base, and their runs
-on r46 have not been made. What has not been measured for them is said in
-each section.
+by ``make views`` on r46. Its figures come from its whole sign-off under the
+release bars (record *r46: whole sign-off under the release bars*), in which
+every check but the mutation bar passed. The ECO layouts were made on r46 by
+``make eco-layout``. What has not been measured for them is said in each
+section.
 
 Outline
 -------
@@ -111,14 +110,14 @@ straps on the same pitch and offset up to the block. The SRAM rings
 
 The limit is a static drop of 3% per rail, for the block and the chip's grid
 together, since the two drops add. The block's share comes from sign-off's
-``ir`` check of r29, which fed every strap at both ends (198 VDD and 200 VSS
+``ir`` check of r46, which fed every strap at both ends (198 VDD and 200 VSS
 points, ideal there) with 6 mW in each SRAM:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block (r29)
+     - Block (r46)
      - Left to the chip's grid
    * - VDD
      - 0.65% (11.7 mV) at 220 mW
@@ -127,12 +126,10 @@ points, ideal there) with 6 mW in each SRAM:
      - 0.69% (12.5 mV) at 220 mW
      - 2.31%
 
-In r29 the worst drop lay at the phase buffer. The chip's drop is counted at
-the strap ends, where its grid hands over. The SRAM power is an estimate
-(their views are typical only). The strap positions above are those of
-r46's DEF, but the table holds r29's figures. The ``ir`` figures of r46's
-whole sign-off replace them once that run has reported. The ECO revisions
-have not been through the ``ir`` check.
+The worst drop lies at the phase buffer (``u_phase_buffer.u_macro``). The
+chip's drop is counted at the strap ends, where its grid hands over. The SRAM
+power is an estimate (their views are typical only). r29 gave the same
+figures.
 
 Clocks and port timing
 ----------------------
@@ -169,6 +166,26 @@ is in the views too and spreads further (``clk`` 3.326 to 4.292 ns at ss).
 r46 has r29's floorplan, and its ``clk`` figures at ss are close to r29's in
 the earlier notes (3.33 to 3.62 ns), which came from the flow's own
 extraction.
+
+The ECO revisions keep the tree. Their views (``make eco-views``) give the
+same ``adc_clk`` and ``cfg_clk`` figures, and ``clk`` within 5 ps of the
+base's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - ss
+     - tt
+     - ff
+   * - ``eco1``
+     - 3.302 to 3.617 ns
+     - 1.832 to 1.953 ns
+     - 1.222 to 1.326 ns
+   * - ``eco2``
+     - 3.305 to 3.621 ns
+     - 1.835 to 1.958 ns
+     - 1.222 to 1.327 ns
 
 The port budgets are in ``constraints/rsmp_func.sdc``:
 
@@ -271,9 +288,8 @@ input antennas*, section "SRAM input antennas").
 On r46 the first check failed one pin, lane 2's knot buffer pin ``addr1[1]``
 on net2024, with a side-area ratio of 4688.67 on met4 against 400. The stage
 added one buffer beside the pin (6.9 um from its legal site), and the check
-after that round found no violation. Sign-off's ``antenna`` check of r46 is
-part of its whole run, which has not reported yet. The ECO revisions have not
-been through sign-off's antenna check.
+after that round found no violation. Sign-off's ``antenna`` check passes on
+r46 in its whole run.
 
 Metal density and fill
 ----------------------
@@ -356,16 +372,13 @@ count each port budget from the mean clock arrival at the block's own
 registers. They serve the chip as the budgets behind the views rather than as
 constraints to read at the top.
 
-r46's GDS goes through sign-off's ``drc`` and ``lvs`` checks in its whole run,
-which has not reported yet. The last run of both that has reported is r29's
-whole run, where both passed.
+r46's GDS passes sign-off's ``drc`` (3 of 3) and ``lvs`` (11 of 11) in its
+whole run, with the SRAMs as the kit's black boxes.
 
 The LEF and the three Liberty files of each revision are committed under
 ``views/``, each with a first line naming the command that made it, and
 sign-off's ``rebuilt`` check holds them to the ones just built. The base views
-are those of r46. The ECO views are not committed. ``make eco-views`` has run
-only on copies of the trial ECO layouts, which were made on r29's base and
-are not the revisions' own. The ECO runs on r46 have not been made.
+are those of r46, and the ECO views those of the ECO layouts made on r46.
 
 Revisions
 ---------
@@ -398,7 +411,37 @@ The rules are in *Wimereux-RSMP specification*, sections "ECO 1 revision"
 and "ECO 2 revision", and in *Wimereux-RSMP interface*, section "Mode-hop
 blanking". The ports are the same by name, direction and place in every
 revision, and sign-off's ``frozen`` check holds each ECO layout to the pins,
-pin order, outline and clock tree of its start. The ``eco1`` and ``eco2``
-layouts made so far are trials on r29's base, and their runs on r46 have not
-been made. The insertion delay, port timing, drop, antennas and density above
-have therefore not been measured for either ECO revision.
+pin order, outline and clock tree of its start.
+
+Both ECO layouts were judged by their own whole sign-off under the release
+bars, after the base's, in one ``make signoff`` on a clean clone of commit
+``64f0cb7`` (record *r46: whole sign-off under the release bars*, section
+"ECO revisions"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base``
+     - ``eco1``
+     - ``eco2``
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - IR drop, VDD and VSS
+     - 0.65%, 0.69%
+     - 0.65%, 0.69%
+     - 0.65%, 0.69%
+   * - Port skew of ``clk`` at ss
+     - 0.162 ns
+     - 0.162 ns
+     - 0.158 ns
+   * - Antenna, DRC, LVS
+     - pass, clean, pass
+     - pass, clean, pass
+     - pass, clean, pass
+   * - Power at the workload
+     - 220.0 mW
+     - 220.2 mW
+     - 220.4 mW

@@ -1,5 +1,5 @@
-ECO layout: eco1 and eco2 on the r29 base
-=========================================
+ECO layout: eco1 and eco2 on the r29 and r46 bases
+==================================================
 
 Both functional ECOs are scripts on the routed database (``make eco-layout
 ECO=eco1``, then ``ECO=eco2``). eco1 starts from the base final DEF of run
@@ -10,6 +10,12 @@ start, sweeps the gates that lost their last load, legalizes only the new
 cells, reroutes the touched nets, repairs timing on extracted parasitics and
 writes DEF, GDS and ``eco_report.txt``. A run takes two and a half to three
 minutes on four threads.
+
+The runs below were first made on r29's base. They were made again on r46,
+the kept base, which differs from r29 by one antenna buffer on an SRAM
+address net that neither ECO touches. Both revisions gave the same patch,
+the same cell and net counts and the same slack lines on r46 as on r29
+(section "On the r46 base").
 
 Cause and fix
 -------------
@@ -136,12 +142,42 @@ Sign-off figures of the last runs; slack is the worse of both modes.
      - equivalent, 74 s; the damaged copy caught
      - equivalent, 86 s; the damaged copy caught
 
+On the r46 base
+---------------
+
+``make signoff`` on a clean clone of ``64f0cb7`` ran both ECO layouts on
+r46 and judged each by its whole sign-off under the release bars (record
+*r46: whole sign-off under the release bars*, section "ECO revisions"). The
+patch and slack lines equal those of the r29 base above. Sign-off's
+``frozen`` figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco1
+     - eco2
+   * - Cells added (goal 150)
+     - 138
+     - 149
+   * - Cells removed, resized
+     - 46, 0
+     - 23, 62
+   * - Cells moved (goal 1,000)
+     - 0
+     - 37
+   * - Nets rerouted
+     - 450
+     - 613
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
 What failed or was not run
 --------------------------
 
-- Neither revision has had a whole sign-off, DRC, LVS, power, IR drop or the
-  bench on the routed netlist, nor sign-off's ``goals`` check; the goals are
-  read from the figures above.
+- On the r29 base neither revision had a whole sign-off; on r46 both had
+  (section "On the r46 base").
 - eco2 adds 149 cells against the goal of 150. Its repair buffers (30) sit on
   nets that cross the die, and a rebuilt base can move them either way.
 - Early eco1 runs from one patch gave 143 and 144 cells added, so the router

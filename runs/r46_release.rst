@@ -1,0 +1,178 @@
+r46: whole sign-off under the release bars
+==========================================
+
+Two whole runs judged r46. The first failed the mutation bar alone. The
+second, after the bench's overload case (record *Mutation check of the main
+bench*, section "Second round: the overrun key"), gave SIGNOFF PASS.
+
+r46 is the kept base layout (RTL ``f70c770``, r29's floorplan with the SRAM
+antenna stage). We judged it with ``signoff run signoff/rsmp.toml --release``
+on commit ``226ad5e``, in ``func`` and ``shift`` at ss, tt and ff. The run
+took 57 minutes, DRC most of it. It is the first whole run of r46.
+
+Before the run, the synthesis stamp of the base had changed with the ECO
+steps' command lines, which sat in the same make include as the flow's
+tools, so ``make final`` would have started the base flow again from
+synthesis. Those lines moved to an include of their own (``tools/eco.mk``).
+The flow's include is then byte for byte the one that r46 was built with.
+
+First run
+---------
+
+Every check passes but ``mutants``::
+
+    PASS  antenna      1 of 1 items passed, 281 s
+    PASS  equiv        6 of 6 items passed, 332 s
+    PASS  slack        45 of 45 items passed, 380 s
+    PASS  clocks       22 of 22 items passed, 651 s
+    PASS  gatesim      24 of 24 items passed, 773 s
+    FAIL  mutants      1 of 2 items passed, 868 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 1 set aside)
+    PASS  ir           2 of 2 items passed, 1338 s
+    PASS  lvs          11 of 11 items passed, 2247 s
+    PASS  drc          3 of 3 items passed, 3577 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL rsmp-base (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The drop lines of ``ir``::
+
+    drop/VDD  0.65211 % (at most 3), 11.7 mV at u_phase_buffer.u_macro (1896.93, 1158.96)
+    drop/VSS  0.69283 % (at most 3), 12.5 mV at u_phase_buffer.u_macro (1896.93, 1158.96)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r29 (whole run)
+     - r46 (this run)
+   * - Setup, worst mode and corner (``func``, ss)
+     - +0.551 ns
+     - +0.551 ns
+   * - Hold, worst corner (ff)
+     - +0.110 ns
+     - +0.111 ns
+   * - Antenna
+     - 1 net fails (net2024)
+     - pass
+   * - DRC, LVS
+     - clean, pass
+     - clean, pass
+   * - IR drop, VDD and VSS
+     - 0.65%, 0.69%
+     - 0.65%, 0.69%
+   * - Power at the workload
+     - 220 mW
+     - 220.0 mW
+   * - ``clock_skew_ns``, ``port_skew_ns``
+     - 0.335, 0.162
+     - 0.335, 0.162
+   * - Mutants, all and control, main bench alone
+     - 25 of 30, 17 of 20
+     - 25 of 30, 17 of 20
+
+The r29 column is that of the record *r29: whole sign-off of the frozen
+RTL*. r46 differs from r29 by the one antenna buffer on ``net2024``, so its
+figures move only in the last digit.
+
+In the first run the all draw of the mutation check stayed one short of the
+bar with the main bench alone (survivors 4, 14, 23, 26 and 27; control
+survivors 92, 95 and 97).
+
+Second run: SIGNOFF PASS
+------------------------
+
+``make signoff`` on a clean clone of commit ``64f0cb7``, with an empty build
+folder. Synthesis and the flow rebuilt r46 in about six minutes on eight
+threads. The final DEF has the same SHA-256 as the one of the first run, so
+the layout is r46 exactly. The sign-off run itself took about 55 minutes::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  bench        17 of 17 items passed, 119 s
+    PASS  coverage     3 of 3 items passed, 216 s
+    PASS  equiv        6 of 6 items passed, 237 s
+    PASS  antenna      1 of 1 items passed, 272 s
+    PASS  slack        45 of 45 items passed, 330 s
+    PASS  clocks       22 of 22 items passed, 522 s
+    PASS  gatesim      24 of 24 items passed, 643 s
+    PASS  power        5 of 5 items passed, 657 s
+    PASS  mutants      2 of 2 items passed, 722 s
+    PASS  routing      5 of 5 items passed, 877 s
+    PASS  ir           2 of 2 items passed, 948 s
+    PASS  rtl          7 of 7 items passed, 1123 s
+    PASS  lvs          11 of 11 items passed, 1723 s
+    PASS  drc          3 of 3 items passed, 2839 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rsmp-base: 31 passed; not applicable: frozen, levels, faults
+
+The mutation figures are 86.7% of the all draw (26 of 30) and 85.0% of the
+control draw (17 of 20), by the main bench alone. Every other figure equals
+the first run's. Survivors 4, 14, 26 and 27 remain, and no port shows them
+(*Wimereux-RSMP testbench*, section "Mutation check").
+
+ECO revisions
+-------------
+
+The same ``make signoff`` went on with ``eco1`` on r46 and ``eco2`` on
+``eco1``. Each rebuilt its patched copy, synthesized it, ran the ECO layout
+script on the routed start, built its views and then its whole sign-off
+under the release bars, followed by the macro and grid comparison with its
+start, the equivalence proofs, the scan shift and the four-state reset check.
+
+``eco1``::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  mutants      2 of 2 items passed, 508 s
+    PASS  frozen       5 of 5 items passed, 651 s
+            note: clock_tree: frozen.except allows 8 changes
+    PASS  ir           2 of 2 items passed, 1162 s
+    PASS  lvs          11 of 11 items passed, 1867 s
+    PASS  drc          3 of 3 items passed, 2862 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS rsmp-eco1: 32 passed; not applicable: levels, faults
+
+``eco2``::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 413 s
+    PASS  frozen       5 of 5 items passed, 488 s
+            note: clock_tree: frozen.except allows 5 changes
+    PASS  ir           2 of 2 items passed, 904 s
+    PASS  lvs          11 of 11 items passed, 1588 s
+    PASS  drc          3 of 3 items passed, 2601 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS rsmp-eco2: 32 passed; not applicable: levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco1``
+     - ``eco2``
+   * - Cells added (goal 150), removed, resized
+     - 138, 46, 0
+     - 149, 23, 62
+   * - Cells moved (goal 1,000), nets rerouted
+     - 0, 450
+     - 37, 613
+   * - Setup (``func``, ss), hold (ff)
+     - +0.463 ns, +0.111 ns
+     - +0.442 ns, +0.107 ns
+   * - IR drop, VDD and VSS
+     - 0.65%, 0.69%
+     - 0.65%, 0.69%
+   * - Mutants, main bench alone
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - Own checks (frozen macros and grid, equivalence, scan, reset)
+     - all four pass
+     - all four pass
+
+Not judged
+----------
+
+- Power and IR drop are estimates, since the SRAM views are typical only
+  and carry no power of their own beyond ``power.macro_mw``.
+- Sign-off's DRC reads the SRAMs as the kit's black boxes and checks no
+  density.
