@@ -242,7 +242,17 @@ own-checks:
 	scripts/run_checks.sh \
 		"layout=$(MAKE) --no-print-directory check-layout" \
 		"scan=$(MAKE) --no-print-directory scan-flush" \
-		"targets=$(MAKE) --no-print-directory check-targets"
+		"targets=$(MAKE) --no-print-directory check-targets" \
+		"density=$(MAKE) --no-print-directory density"
+
+# METAL DENSITY
+# The kit's density deck on the hand-off GDS: the share of each layer's metal over the die, and a
+# marker where a layer is under the deck's minimum. The judgement is also seen to fail on a log that
+# lacks a layer and on a report with a marker.
+DENSITY_DECK = $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc
+.PHONY: density
+density: $(VIEWS)/rsmp.gds
+	python3 scripts/metal_density.py --gds $< --deck $(DENSITY_DECK) --out $(BUILD)/density --fault
 
 # EQUIVALENCE
 # The synthesized netlist and the flow's last netlist (routed, else placed) are proved against the

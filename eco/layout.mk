@@ -115,13 +115,16 @@ eco-equivalence: $(ECO_BUILD)/final/rsmp.def
 eco-scan-flush: $(ECO_BUILD)/final/rsmp.def
 	$(MAKE) --no-print-directory scan-flush BUILD=$(ECO_BUILD) LAYOUT_THREADS=$(ECO_THREADS)
 
+eco-density:
+	$(MAKE) --no-print-directory density $(ECO_VIEW_ARGS)
+
 eco-reset-xcheck: $(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory reset-xcheck BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
 
 # SIGN-OFF OF THE REVISION
 # CI runs the function checks of each revision. The layout, its views, the whole sign-off and the
 # project's checks run in make signoff, after the revision before it.
-.PHONY: eco-function eco-record signoff-eco
+.PHONY: eco-function eco-record signoff-eco eco-density
 eco-function:
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-source
 	signoff run signoff/rsmp.toml -D variant=$(ECO) --only lock,design,bench --out build/signoff/$(ECO)-function
@@ -137,4 +140,5 @@ signoff-eco:
 			"frozen=$(MAKE) --no-print-directory ECO=$(ECO) eco-frozen" \
 			"equivalence=$(MAKE) --no-print-directory ECO=$(ECO) eco-equivalence" \
 			"scan=$(MAKE) --no-print-directory ECO=$(ECO) eco-scan-flush" \
-			"reset=$(MAKE) --no-print-directory ECO=$(ECO) eco-reset-xcheck" && exit $$status
+			"reset=$(MAKE) --no-print-directory ECO=$(ECO) eco-reset-xcheck" \
+			"density=$(MAKE) --no-print-directory ECO=$(ECO) eco-density" && exit $$status
