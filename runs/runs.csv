@@ -52,3 +52,5 @@ r49,2026-12-23,f70c770,GDS (routed repair slew margin 35%: no change),0.28,0.00,
 r50,2026-12-23,f70c770,GDS and sign-off slack electrical antenna routing clocks,0.358,0.00,0.140,47,0,458100,r47_clock_spread.rst
 eco1-r46,2026-12-23,f70c770+eco1,ECO layout on r46 and whole release sign-off (SIGNOFF PASS),0.463,0.00,0.111,,0,,eco1_layout.rst
 eco2-r46,2026-12-23,f70c770+eco2,ECO layout on eco1 and whole release sign-off (SIGNOFF PASS),0.442,0.00,0.107,,0,,eco1_layout.rst
+r51-eco1,2026-12-23,f70c770+eco1,ECO layout on rebuilt r50 and sign-off slack frozen (trial),0.281,0.00,0.140,,0,,r51_eco_on_r50.rst
+r51-eco2,2026-12-23,f70c770+eco2,ECO layout on r51-eco1 and sign-off slack frozen (trial),0.159,0.00,0.071,,0,,r51_eco_on_r50.rst
