@@ -302,6 +302,8 @@ clean:
 	rm -rf $(BUILD)
 
 # CONTINUOUS INTEGRATION
+# The base's function checks run beside the flow: they read only the committed files and run no make, so
+# they share no content stamp with it. Every step that runs make runs alone.
 # The function checks, the layout at full size to GDS, the early run on the placed DEF, the routed
 # layout's timing, routing, placement, grid and antenna checks (a miss passes only where signoff/pending lists
 # it), equivalence, and the project's own checks, each with its damaged copy.
@@ -309,10 +311,10 @@ clean:
 ci:
 	@for tool in $(TEAM_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	scripts/run_checks.sh \
-		"function=signoff run signoff/rsmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/function" \
+		"&function=signoff run signoff/rsmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/function" \
+		"flow=$(MAKE) --no-print-directory final" \
 		"eco1=$(MAKE) --no-print-directory eco-function ECO=eco1" \
 		"eco2=$(MAKE) --no-print-directory eco-function ECO=eco2" \
-		"flow=$(MAKE) --no-print-directory final" \
 		"early=$(MAKE) --no-print-directory early" \
 		"routed=signoff run signoff/rsmp.toml --only timing,routing,placement,grid,antenna --out build/signoff/routed" \
 		"equivalence=$(MAKE) --no-print-directory equivalence" \
