@@ -299,32 +299,52 @@ rows, which add li1 and met1. The LEF closes every layer from the wells to
 met5 over the whole die, so a fill step that works from the abstract leaves
 the block empty, and fill over the block must be added in the merged GDS.
 
-Sign-off's DRC did not check density. The kit's KLayout density deck
-(``met_min_ca_density.lydrc``) was run on r46's hand-off GDS
-(``build/rsmp/views/rsmp.gds``, 143 s). It checks only that at least 40% of
-each layer's area is clear (24% on met5) over the whole die, and it gave no
-marker:
+Sign-off's DRC did not check density. ``make density`` runs the kit's
+KLayout density deck (``met_min_ca_density.lydrc``) on a revision's hand-off
+GDS (``build/rsmp/views/rsmp.gds``, or ``build/eco1/views/rsmp.gds`` through
+``make eco-density ECO=eco1``) and writes each layer's share of metal
+(``scripts/metal_density.py``, about five minutes). The deck checks only that
+at least 40% of each layer's area is clear over the whole die, and it gave
+no marker on any revision. The figures below come from that script run on
+the hand-off GDS of the release run on commit ``394b502`` (record *r46:
+whole sign-off under the release bars*, section "Third run: release 1.0"):
 
 .. list-table::
    :header-rows: 1
 
-   * - Layer
+   * - Metal over the die
      - li1
      - met1
      - met2
      - met3
      - met4
      - met5
-   * - Metal over the die (r46)
+   * - base (r46)
      - 16.3%
      - 22.3%
      - 13.7%
      - 6.8%
      - 8.8%
      - 11.6%
+   * - ``eco1``
+     - 16.4%
+     - 22.3%
+     - 13.7%
+     - 6.8%
+     - 8.8%
+     - 11.6%
+   * - ``eco2``
+     - 16.4%
+     - 22.3%
+     - 13.8%
+     - 6.8%
+     - 8.9%
+     - 11.6%
 
+The ECOs move the figures by less than 0.1 point: their 140 or so cells and
+few hundred rerouted nets are a small share of the block's wiring.
 Density in windows, and any lower bound that the chip's fill must reach, was
-not checked. The ECO revisions add at most 150 cells and were not measured.
+not checked.
 
 Hand-off views
 --------------
@@ -415,7 +435,7 @@ pin order, outline and clock tree of its start.
 
 Both ECO layouts were judged by their own whole sign-off under the release
 bars, after the base's, in one ``make signoff`` on a clean clone of commit
-``64f0cb7`` (record *r46: whole sign-off under the release bars*, section
+``394b502`` (record *r46: whole sign-off under the release bars*, section
 "ECO revisions"):
 
 .. list-table::

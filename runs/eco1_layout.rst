@@ -145,7 +145,7 @@ Sign-off figures of the last runs; slack is the worse of both modes.
 On the r46 base
 ---------------
 
-``make signoff`` on a clean clone of ``64f0cb7`` ran both ECO layouts on
+``make signoff`` on a clean clone of ``394b502`` ran both ECO layouts on
 r46 and judged each by its whole sign-off under the release bars (record
 *r46: whole sign-off under the release bars*, section "ECO revisions"). The
 patch and slack lines equal those of the r29 base above. Sign-off's

@@ -1,9 +1,11 @@
 r46: whole sign-off under the release bars
 ==========================================
 
-Two whole runs judged r46. The first failed the mutation bar alone. The
+Three whole runs judged r46. The first failed the mutation bar alone. The
 second, after the bench's overload case (record *Mutation check of the main
-bench*, section "Second round: the overrun key"), gave SIGNOFF PASS.
+bench*, section "Second round: the overrun key"), gave SIGNOFF PASS, and the
+third, the release run of 1.0, gave it again from the commits of this
+history.
 
 r46 is the kept base layout (RTL ``f70c770``, r29's floorplan with the SRAM
 antenna stage). We judged it with ``signoff run signoff/rsmp.toml --release``
@@ -111,36 +113,84 @@ control draw (17 of 20), by the main bench alone. Every other figure equals
 the first run's. Survivors 4, 14, 26 and 27 remain, and no port shows them
 (*Wimereux-RSMP testbench*, section "Mutation check").
 
+Commits ``226ad5e`` and ``64f0cb7`` are not in this history. They were made
+on a machine that was replaced before they were kept, and the same work was
+committed again (commits ``8bf6097`` to ``394b502``). The third run was made
+from those commits.
+
+Third run: release 1.0
+----------------------
+
+``make signoff`` on a clean clone of commit ``394b502``, with an empty build
+folder, on a new machine. The whole ``make signoff`` took 3 hours 48 minutes
+(base 74 minutes, ``eco1`` 76, ``eco2`` 76) and ended with ``ci: 3 passed,
+0 failed``. The base flow took eight
+minutes on eight threads. Sign-off's ``rebuilt`` check found the rebuilt LEF
+and the Liberty views of all three corners equal to the committed ones,
+which were built from the second run's layout, so the layout is r46 again.
+CI (``.ci/run`` on a clean checkout of the same commit) ran beside it for
+its first 41 minutes, which is why DRC took longer than before::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 167 s
+    PASS  equiv        6 of 6 items passed, 271 s
+    PASS  coverage     3 of 3 items passed, 284 s
+    PASS  antenna      1 of 1 items passed, 406 s
+    PASS  slack        45 of 45 items passed, 468 s
+    PASS  clocks       22 of 22 items passed, 729 s
+    PASS  gatesim      24 of 24 items passed, 974 s
+    PASS  routing      5 of 5 items passed, 1054 s
+    PASS  mutants      2 of 2 items passed, 1055 s
+    PASS  power        5 of 5 items passed, 1102 s
+    PASS  ir           2 of 2 items passed, 1252 s
+    PASS  rtl          7 of 7 items passed, 1276 s
+    PASS  lvs          11 of 11 items passed, 2172 s
+    PASS  drc          3 of 3 items passed, 3476 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=220.01 period_ns=9.62 setup_slack_ns=0.55118 hold_slack_ns=0.11068 ...
+    SIGNOFF PASS rsmp-base: 31 passed; not applicable: frozen, levels, faults
+
+Every figure equals the second run's: setup +0.551 ns, hold +0.111 ns,
+220.0 mW, IR drop 0.69% on VSS (12.5 mV), mutants 26 of 30 and 17 of 20,
+lines and branches 98.8% and 98.6%. The project's checks that followed
+passed: layout (10 s), scan shift (33 s), targets (27 s) and the
+equivalence proofs of the synthesized and routed netlists, with the damaged
+copy caught.
+
 ECO revisions
 -------------
 
-The same ``make signoff`` went on with ``eco1`` on r46 and ``eco2`` on
-``eco1``. Each rebuilt its patched copy, synthesized it, ran the ECO layout
-script on the routed start, built its views and then its whole sign-off
-under the release bars, followed by the macro and grid comparison with its
-start, the equivalence proofs, the scan shift and the four-state reset check.
+Both ``make signoff`` runs, the second and the third, went on with ``eco1``
+on r46 and ``eco2`` on ``eco1``. Each rebuilt its patched copy, synthesized
+it, ran the ECO layout script on the routed start, built its views and then
+its whole sign-off under the release bars, followed by the macro and grid
+comparison with its start, the equivalence proofs, the scan shift and the
+four-state reset check. In the third run, sign-off's ``rebuilt`` check found
+each revision's LEF and Liberty views equal to the committed ones, and every
+figure below equals the second run's. The lines are the third run's.
 
-``eco1``::
+``eco1`` (76 minutes with its own checks)::
 
     PASS  rebuilt      4 of 4 items passed, 2 s
-    PASS  mutants      2 of 2 items passed, 508 s
-    PASS  frozen       5 of 5 items passed, 651 s
+    PASS  mutants      2 of 2 items passed, 401 s
+    PASS  frozen       5 of 5 items passed, 536 s
             note: clock_tree: frozen.except allows 8 changes
-    PASS  ir           2 of 2 items passed, 1162 s
-    PASS  lvs          11 of 11 items passed, 1867 s
-    PASS  drc          3 of 3 items passed, 2862 s
+    PASS  ir           2 of 2 items passed, 1000 s
+    PASS  lvs          11 of 11 items passed, 2026 s
+    PASS  drc          3 of 3 items passed, 3303 s
     PASS  goals        6 of 6 items passed, 0 s
     SIGNOFF PASS rsmp-eco1: 32 passed; not applicable: levels, faults
 
-``eco2``::
+``eco2`` (76 minutes with its own checks)::
 
-    PASS  rebuilt      4 of 4 items passed, 1 s
-    PASS  mutants      2 of 2 items passed, 413 s
-    PASS  frozen       5 of 5 items passed, 488 s
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    PASS  mutants      2 of 2 items passed, 544 s
+    PASS  frozen       5 of 5 items passed, 702 s
             note: clock_tree: frozen.except allows 5 changes
-    PASS  ir           2 of 2 items passed, 904 s
-    PASS  lvs          11 of 11 items passed, 1588 s
-    PASS  drc          3 of 3 items passed, 2601 s
+    PASS  ir           2 of 2 items passed, 1391 s
+    PASS  lvs          11 of 11 items passed, 2287 s
+    PASS  drc          3 of 3 items passed, 3254 s
     PASS  goals        6 of 6 items passed, 0 s
     SIGNOFF PASS rsmp-eco2: 32 passed; not applicable: levels, faults
 
@@ -168,6 +218,28 @@ start, the equivalence proofs, the scan shift and the four-state reset check.
    * - Own checks (frozen macros and grid, equivalence, scan, reset)
      - all four pass
      - all four pass
+
+Weakness of the equivalence check's damaged copy
+------------------------------------------------
+
+Each revision's equivalence step also runs a copy of the routed netlist
+with one gate of the register file swapped (``u_regs._0569_``, an ``and2``
+made an ``or2``), which must not pass. On the base the equivalence checker
+decided it (exit 1, NOT-EQUIVALENT, in the third run and in CI). On
+``eco1`` and ``eco2`` in the third run it gave no answer (exit 2, its 900 s
+budget spent at 779 and 808 s), each time with the damaged cell named as
+the only suspect and the note that the designs differ from some power-up
+but no difference was found after a reset. The project's script counts a
+no-answer that names the damaged cell as caught, so the steps passed. That is weaker than a decided
+difference. Two more tries on ``eco1``'s netlist, outside the release run,
+also ended with no answer: the same copy with the three resets named and
+1,500 s (no relation found in 1,239 s), and a copy with a gate of lane 2's
+evaluator swapped in its place (618 s, the damaged cell among three
+suspects). ``eco1`` does not change the register file, and the same swap is
+decided on the base, but for both ECO revisions the damaged copy is caught
+only by the diagnosis, not by a decided difference. The proofs of the
+synthesized and routed netlists themselves ended with exit 0 in every
+revision.
 
 Not judged
 ----------

@@ -80,9 +80,10 @@ Reading
 -------
 
 - ``eco2`` on r50 adds 141 cells, 9 under the goal, where it adds 149 on
-  r46. Its functional patch is 119 cells on r50 (the ECO layout's report,
-  ``build/eco2/eco_report.txt``), so repair and the larger drives added the
-  other 22. Which nets took the extra repair cells on r46 was not traced.
+  r46. Its functional patch is 119 cells on both bases (the ECO layout's
+  report, ``build/eco2/eco_report.txt``, of this trial and of the release
+  run), so repair and the larger drives added the other 30 on r46 and 22 on
+  r50. Which nets took the extra cells on r46 was not traced.
 - Setup is lower on r50 in both revisions (+0.281 and +0.159 ns, against
   +0.463 and +0.442 on r46), because r50's base starts at +0.358 ns against
   r46's +0.551. ``eco2``'s worst path at the ECO layout's own report was

@@ -45,7 +45,7 @@ r43,2026-12-23,f70c770,GDS (clock tree trial on r40),,,,,,458100,r30_r46_crossin
 r44,2026-12-23,f70c770,GDS (clock tree trial on r40),,,,,,458100,r30_r46_crossing_and_antennas.rst
 r45,2026-12-23,f70c770,GDS (clock tree trial on r40),,,,45,,458100,r30_r46_crossing_and_antennas.rst
 r46,2026-12-23,f70c770,GDS and whole sign-off,-0.22,-0.78,0.05,218,,458100,r30_r46_crossing_and_antennas.rst
-r46-release,2026-12-23,f70c770,whole sign-off under the release bars (first run FAIL on mutants; second SIGNOFF PASS),0.551,0.00,0.111,218,0,458100,r46_release.rst
+r46-release,2026-12-23,f70c770,whole sign-off under the release bars (first run FAIL on mutants; second and third SIGNOFF PASS),0.551,0.00,0.111,218,0,458100,r46_release.rst
 r47,2026-12-23,f70c770,GDS (r40's floorplan again),0.10,0.00,0.13,51,0,458100,r47_clock_spread.rst
 r48,2026-12-23,f70c770,GDS and sign-off slack electrical antenna routing clocks (FAIL: electrical slew),0.359,0.00,0.133,47,0,458100,r47_clock_spread.rst
 r49,2026-12-23,f70c770,GDS (routed repair slew margin 35%: no change),0.28,0.00,0.14,47,0,458100,r47_clock_spread.rst
