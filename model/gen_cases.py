@@ -66,13 +66,20 @@ def workload_case():
     aux = fringe_signal(count, generator, 0.1225, 0.1275)
     lanes = lane_signals(count, generator)
 
-    # Grid step from the tags, so that no block asks for more than one point per core cycle
+    return paced_case(aux, lanes, one_point_step(aux))
+
+
+def one_point_step(aux):
+    """Grid step from the tags, so that no block asks for more than one point per core cycle."""
+    count = len(aux)
     tags = model.tracker(aux)[0]
     block_limit = math.floor(model.BLOCK * CORE_CYCLES_PER_SAMPLE)
     advance = max(model.signed(tags[min(k + model.BLOCK, count - 1)] - tags[k], 32)
                   for k in range(0, count - 1, model.BLOCK))
-    grid_step = -(-advance // block_limit)
+    return -(-advance // block_limit)
 
+
+def paced_case(aux, lanes, grid_step):
     stimulus = Stimulus()
     stimulus.power_on()
     stimulus.samples(aux, lanes)
@@ -96,17 +103,7 @@ def overload_case():
     aux = fringe_signal(count, generator, 0.1225, 0.1275)
     lanes = lane_signals(count, generator)
 
-    tags = model.tracker(aux)[0]
-    block_limit = math.floor(model.BLOCK * CORE_CYCLES_PER_SAMPLE)
-    advance = max(model.signed(tags[min(k + model.BLOCK, count - 1)] - tags[k], 32)
-                  for k in range(0, count - 1, model.BLOCK))
-    grid_step = OVERLOAD_RATE * -(-advance // block_limit)
-
-    stimulus = Stimulus()
-    stimulus.power_on()
-    stimulus.samples(aux, lanes)
-    stimulus.idle(TAIL_IDLE)
-    return stimulus, [(model.ADDR_GRID_STEP, grid_step)]
+    return paced_case(aux, lanes, OVERLOAD_RATE * one_point_step(aux))
 
 
 # BREAKS
