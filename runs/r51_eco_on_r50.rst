@@ -5,7 +5,8 @@ r50 (record *r47 to r50: clk spread on r40's floorplan*) is the candidate
 for the next base: 47 tracks of global-route overflow against r46's 218. The
 open question was whether the ECO scripts still fit their goals on it, since
 ``eco2`` adds 149 cells on r46 against the goal of 150. r51 answers that
-with both ECO layouts on a rebuilt r50. Nothing of it is in the release.
+with both ECO layouts on a rebuilt r50, and a whole sign-off of the rebuilt
+r50 itself. Nothing of it is in the release.
 
 Build
 -----
@@ -93,11 +94,60 @@ Reading
 - ``frozen`` passes on both with the ``except`` lists of the committed
   configurations.
 
+Whole sign-off of the rebuilt r50
+---------------------------------
+
+After the release run, the rebuilt r50 had its own views (``make views
+views-copy``) and sign-off record (``make signoff-record``) written in the
+trial's work tree, and then ``signoff run signoff/rsmp.toml --release`` on
+that tree (not a clean clone; 44 minutes)::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  antenna      1 of 1 items passed, 206 s
+    PASS  slack        45 of 45 items passed, 262 s
+    PASS  clocks       22 of 22 items passed, 449 s
+    PASS  gatesim      24 of 24 items passed, 652 s
+    PASS  ir           2 of 2 items passed, 927 s
+    PASS  lvs          11 of 11 items passed, 1571 s
+    PASS  drc          3 of 3 items passed, 2648 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rsmp-base: 31 passed; not applicable: frozen, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r46 (release run)
+     - r50 (this run)
+   * - Setup (``func``, ss), hold (ff)
+     - +0.551 ns, +0.111 ns
+     - +0.358 ns, +0.140 ns
+   * - Power at the workload
+     - 220.0 mW
+     - 214.0 mW
+   * - IR drop, VDD and VSS
+     - 0.65%, 0.69%
+     - 0.65%, 0.69%
+   * - ``clock_skew_ns``, ``port_skew_ns``
+     - 0.335, 0.162
+     - 0.226, 0.086
+   * - Wire length
+     - 3.56 m
+     - 3.14 m
+   * - Global-route overflow before detailed routing
+     - 218 tracks
+     - 47 tracks
+
 Not run
 -------
 
-No whole sign-off was run on r50 or on either ECO revision on it: DRC, LVS,
-IR drop, gate-level simulation, equivalence and the rest of sign-off are
-untested there. Adopting r50 as the base needs its whole sign-off, both ECO
-layouts on it with their whole sign-offs, and the views, records and
-documents of all three revisions again.
+- No whole sign-off was run on either ECO revision on r50: DRC, LVS, IR
+  drop, gate-level simulation, equivalence and the rest of sign-off are
+  untested there. The project's own checks (layout, scan shift, targets,
+  equivalence, density) were not run on this rebuild; the target check of
+  the clock spread passed on r48, whose tree r50 keeps (record *r47 to r50*).
+- The whole sign-off above ran in a work tree with the three changes, not
+  from a clean clone of a commit of this history.
+- Adopting r50 as the base needs those changes committed, a clean
+  ``make signoff`` of all three revisions, and the views, records and
+  documents of all three revisions again.

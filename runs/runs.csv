@@ -54,3 +54,4 @@ eco1-r46,2026-12-23,f70c770+eco1,ECO layout on r46 and whole release sign-off (S
 eco2-r46,2026-12-23,f70c770+eco2,ECO layout on eco1 and whole release sign-off (SIGNOFF PASS),0.442,0.00,0.107,,0,,eco1_layout.rst
 r51-eco1,2026-12-23,f70c770+eco1,ECO layout on rebuilt r50 and sign-off slack frozen (trial),0.281,0.00,0.140,,0,,r51_eco_on_r50.rst
 r51-eco2,2026-12-23,f70c770+eco2,ECO layout on r51-eco1 and sign-off slack frozen (trial),0.159,0.00,0.071,,0,,r51_eco_on_r50.rst
+r51-base,2026-12-24,f70c770,whole sign-off of rebuilt r50 under the release bars in a work tree (SIGNOFF PASS),0.358,0.00,0.140,47,0,458100,r51_eco_on_r50.rst
