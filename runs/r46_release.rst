@@ -129,7 +129,9 @@ minutes on eight threads. Sign-off's ``rebuilt`` check found the rebuilt LEF
 and the Liberty views of all three corners equal to the committed ones,
 which were built from the second run's layout, so the layout is r46 again.
 CI (``.ci/run`` on a clean checkout of the same commit) ran beside it for
-its first 41 minutes, which is why DRC took longer than before::
+its first 41 minutes, and the r51 trials ran beside it later (record *r51:
+both ECO layouts on r50, the next base*), so its check times are longer
+than the second run's::
 
     PASS  rebuilt      4 of 4 items passed, 1 s
     PASS  bench        17 of 17 items passed, 167 s
@@ -230,8 +232,8 @@ decided it (exit 1, NOT-EQUIVALENT, in the third run and in CI). On
 budget spent at 779 and 808 s), each time with the damaged cell named as
 the only suspect and the note that the designs differ from some power-up
 but no difference was found after a reset. The project's script counts a
-no-answer that names the damaged cell as caught, so the steps passed. That is weaker than a decided
-difference. Two more tries on ``eco1``'s netlist, outside the release run,
+no-answer that names the damaged cell as caught, so the steps passed.
+That is weaker than a decided difference. Two more tries on ``eco1``'s netlist, outside the release run,
 also ended with no answer: the same copy with the three resets named and
 1,500 s (no relation found in 1,239 s), and a copy with a gate of lane 2's
 evaluator swapped in its place (618 s, the damaged cell among three

@@ -138,6 +138,22 @@ that tree (not a clean clone; 44 minutes)::
      - 218 tracks
      - 47 tracks
 
+Pictures of the rebuilt r50, drawn by ``make picture`` and ``make
+congestion-picture`` in the trial's work tree: the routed layout, and the
+47 gcell edges that overflow at the last global route before detailed
+routing (orange horizontal, purple vertical). They lie in small groups,
+one or two tracks an edge, at the first channel's crossing with the middle
+gap and at the north edge of the middle channel under lane 1's SRAMs. r29
+and r46 had a dense block of them at that same crossing (compare
+``r29_congestion.png``). The vertical stripes are the drawing's rows of
+gcells, not overflow.
+
+.. image:: r51_layout.png
+   :width: 320
+
+.. image:: r51_congestion.png
+   :width: 320
+
 Not run
 -------
 
