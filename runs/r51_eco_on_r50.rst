@@ -139,14 +139,16 @@ that tree (not a clean clone; 44 minutes)::
      - 47 tracks
 
 Pictures of the rebuilt r50, drawn by ``make picture`` and ``make
-congestion-picture`` in the trial's work tree: the routed layout, and the
+congestion-picture`` on the trial's layout: the routed layout, and the
 47 gcell edges that overflow at the last global route before detailed
 routing (orange horizontal, purple vertical). They lie in small groups,
 one or two tracks an edge, at the first channel's crossing with the middle
 gap and at the north edge of the middle channel under lane 1's SRAMs. r29
 and r46 had a dense block of them at that same crossing (compare
-``r29_congestion.png``). The vertical stripes are the drawing's rows of
-gcells, not overflow.
+``r29_congestion.png``). The congestion picture was drawn by the drawing
+script of commit ``b0c42af``'s successor, which draws blocks alone; the
+earlier script also drew the fixed tap cells as thin grey columns, as in
+``r40_congestion.png``.
 
 .. image:: r51_layout.png
    :width: 320

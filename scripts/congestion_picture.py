@@ -11,18 +11,23 @@ EDGE_COLOUR = (40, 40, 40)
 
 
 def read_macro_sizes(lef_paths):
+    """Sizes of the blocks (CLASS BLOCK) alone, so that fixed tap cells are not drawn as macros."""
     sizes = {}
     for path in lef_paths:
         name = None
+        block = False
         with open(path) as lef:
             for line in lef:
                 match = re.match(r"\s*MACRO\s+(\S+)", line)
                 if match:
                     name = match.group(1)
+                    block = False
+                if re.match(r"\s*CLASS\s+BLOCK\b", line):
+                    block = True
                 match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
                 if match and name:
-                    sizes[name] = (float(match.group(1)), float(match.group(2)))
-    return sizes
+                    sizes[name] = (float(match.group(1)), float(match.group(2)), block)
+    return {name: size[:2] for name, size in sizes.items() if size[2]}
 
 
 def read_def(path, sizes):
