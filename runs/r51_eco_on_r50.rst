@@ -145,9 +145,9 @@ routing (orange horizontal, purple vertical). They lie in small groups,
 one or two tracks an edge, at the first channel's crossing with the middle
 gap and at the north edge of the middle channel under lane 1's SRAMs. r29
 and r46 had a dense block of them at that same crossing (compare
-``r29_congestion.png``). The congestion picture was drawn by the drawing
-script of commit ``b0c42af``'s successor, which draws blocks alone; the
-earlier script also drew the fixed tap cells as thin grey columns, as in
+``r29_congestion.png``). The congestion picture was drawn by
+``scripts/congestion_picture.py`` as of commit ``b839dba``, which draws
+blocks alone; the earlier script also drew the fixed tap cells as thin grey columns, as in
 ``r40_congestion.png``.
 
 .. image:: r51_layout.png
