@@ -247,8 +247,9 @@ own-checks:
 
 # METAL DENSITY
 # The kit's density deck on the hand-off GDS: the share of each layer's metal over the die, and a
-# marker where a layer is under the deck's minimum. The judgement is also seen to fail on a log that
-# lacks a layer and on a report with a marker.
+# marker where a layer is under the deck's minimum. The deck can log an ERROR and still exit 0, so
+# such a line fails the run. The judgement is also seen to fail on a log that lacks a layer, on a log
+# with an ERROR line and on a report with a marker.
 DENSITY_DECK = $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc
 .PHONY: density
 density: $(VIEWS)/rsmp.gds

@@ -4,7 +4,7 @@
 The deck logs the share of each layer's area that is clear over the die and marks a layer that is
 under its minimum. This script runs it, reads every layer's figure from its log and its markers from
 its report, and writes the metal share of each layer. A layer missing from the log, a log line that
-names a layer it does not know, or a marker in the report fails the check.
+names a layer it does not know, an ERROR line in the log, or a marker in the report fails the check.
 """
 import argparse
 import re
@@ -19,6 +19,9 @@ FIGURE = re.compile(r"(\w+)_ca_density is ([0-9.eE+-]+)")
 
 
 def read_log(text):
+    errors = [line.strip() for line in text.splitlines() if line.lstrip().startswith("ERROR:")]
+    if errors:
+        raise ValueError(f"the deck's run failed: {errors[0]}")
     clear = {}
     for layer, value in FIGURE.findall(text):
         if layer not in LAYERS:
@@ -47,8 +50,8 @@ def main():
     parser.add_argument("--log", help="read this log and report in place of running the deck")
     parser.add_argument("--report", help="with --log: the deck's report")
     parser.add_argument("--fault", action="store_true",
-                        help="also judge a log with one layer's line taken out and a report with one marker "
-                             "added, both of which must fail")
+                        help="also judge a log with one layer's line taken out, a log with an ERROR line added "
+                             "and a report with one marker added, all of which must fail")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -59,10 +62,12 @@ def main():
     else:
         if not args.gds or not args.deck:
             parser.error("--gds and --deck are needed to run the deck")
-        report = out / "density.lyrdb"
+        # The deck resolves a relative path against the GDS's folder, so both paths go in absolute.
+        report = out.resolve() / "density.lyrdb"
         if report.exists():
             report.unlink()
-        run = subprocess.run(["klayout", "-b", "-r", args.deck, "-rd", f"input={args.gds}",
+        gds = Path(args.gds).resolve()
+        run = subprocess.run(["klayout", "-b", "-r", args.deck, "-rd", f"input={gds}",
                               "-rd", f"top_cell={args.top}", "-rd", f"report={report}"],
                              capture_output=True, text=True)
         log_text = run.stdout + run.stderr
@@ -90,11 +95,18 @@ def main():
 
 
 def check_faults(log_text, report, out):
-    """The judgement must fail on a log without met3's figure and on a report with one marker."""
+    """The judgement must fail on a log without met3's figure, on a log with an ERROR line and on a
+    report with one marker."""
     damaged_log = "\n".join(line for line in log_text.splitlines() if not line.startswith("m3_ca_density"))
     try:
         read_log(damaged_log)
         sys.exit("FAIL density: a log without met3's figure was not caught")
+    except ValueError as error:
+        print(f"fault caught: {error}")
+    failed_log = log_text + "\nERROR: RuntimeError: Unable to open file: density.lyrdb (errno=2)\n"
+    try:
+        read_log(failed_log)
+        sys.exit("FAIL density: a log with an ERROR line was not caught")
     except ValueError as error:
         print(f"fault caught: {error}")
     damaged_report = out / "damaged.lyrdb"
