@@ -383,11 +383,12 @@ truncated. The revision adds three unit functions:
        ``(address, M' in Q14.10, word)``: the normal passes from knot 224k+224
        down to 224k, then the last pass, block k in the half k mod 2
 
-``python3 build/eco1/src/model/gen_cases.py`` writes the revision's cases
-into the copy, and the case files in the patch are the output of that
-command. Every expected file (``.exp``) changes, in 5% of the points (498 of
-the workload's 9,710), and the stimulus, register and stream files stay as in
-the base. The revision adds one case:
+The patch holds no case file. ``make eco-source`` writes the revision's
+cases into the copy with the copy's own generator
+(``build/eco1/src/model/gen_cases.py``). Every expected file (``.exp``)
+changes, in 5% of the points (498 of the workload's 9,710), and the
+stimulus, register and stream files stay as in the base. The revision adds
+one case:
 
 .. list-table::
    :header-rows: 1
