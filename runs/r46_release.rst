@@ -243,6 +243,24 @@ only by the diagnosis, not by a decided difference. The proofs of the
 synthesized and routed netlists themselves ended with exit 0 in every
 revision.
 
+After the release
+-----------------
+
+CI (``.ci/run`` on a clean checkout) took 41 minutes on ``394b502``, with
+every step in turn. From commit ``c2b8dd4`` the base's function checks run
+beside the flow, and CI took 30 minutes on that commit and 26 minutes on
+``ebf64f7``, each with a sign-off run on the same machine. Both ended with
+``ci: 11 passed, 0 failed``.
+
+The commits after ``394b502`` add run records, the metal density measurement
+(``make density``, among each revision's own checks in ``make signoff`` since
+``f6d5ca1``), the CI change above, and one grid-step function and stimulus
+builder that the workload and overload cases share, with every case written
+byte for byte as before. None of them changes the RTL, the ECO patches, the
+constraints or the layout scripts. The release run had no density step, so
+the density of its three hand-off GDS files was measured apart
+(*Wimereux-RSMP integration notes*, section "Metal density and fill").
+
 Not judged
 ----------
 
