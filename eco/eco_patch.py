@@ -131,7 +131,8 @@ def compile_function(text, mask_name="M"):
 
 # NETLIST
 class Netlist:
-    def __init__(self, path, masters):
+    def __init__(self, path, masters, renamed=None):
+        renamed = renamed or {}
         self.cells = {}
         self.pins = defaultdict(dict)
         self.ports = {}
@@ -139,10 +140,10 @@ class Netlist:
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "cell":
                 name, master, x, y, status, orient = fields[1:7]
-                self.cells[name] = (master, int(x), int(y), status, orient)
+                self.cells[renamed.get(name, name)] = (master, int(x), int(y), status, orient)
             elif fields[0] == "pin":
                 inst, pin, net, direction = fields[1:5]
-                self.pins[inst][pin] = (net, direction)
+                self.pins[renamed.get(inst, inst)][pin] = (net, direction)
             elif fields[0] == "port":
                 name, net, direction = fields[1:4]
                 self.ports[name] = (net, direction)
@@ -245,6 +246,34 @@ class Netlist:
         if len(ordered) != len(pending):
             raise SystemExit(f"combinational loop: {len(pending) - len(ordered)} cells are not ordered")
         return ordered
+
+
+# REGISTER NAMES
+# Synthesis names a register after its RTL name and the kind of flop that it inferred ($_DFFE_PP0P_,
+# $_DFF_PP0_). A register whose enable is now formed ahead of its data pin keeps its RTL name but
+# not its suffix, and is the start's register all the same.
+FLOP_SUFFIX = re.compile(r"\$_[A-Z]+_[PN01]*_$")
+
+
+def cell_names(path):
+    return [line.split("\t", 2)[1] for line in Path(path).open() if line.startswith("cell\t")]
+
+
+def register_renames(old_path, new_path):
+    old_names = set(cell_names(old_path))
+    new_names = set(cell_names(new_path))
+    by_base = defaultdict(list)
+    for name in old_names - new_names:
+        if FLOP_SUFFIX.search(name):
+            by_base[FLOP_SUFFIX.sub("", name)].append(name)
+    renamed = {}
+    for name in sorted(new_names - old_names):
+        if not FLOP_SUFFIX.search(name):
+            continue
+        found = by_base.get(FLOP_SUFFIX.sub("", name), [])
+        if len(found) == 1:
+            renamed[name] = found[0]
+    return renamed
 
 
 # SIMULATION
@@ -870,7 +899,8 @@ def main():
 
     masters = read_liberty(args.liberty)
     old = Netlist(args.start, masters)
-    new = Netlist(args.new, masters)
+    renamed = register_renames(args.start, args.new)
+    new = Netlist(args.new, masters, renamed)
     cache = {}
     compile_masters(old, cache)
     compile_masters(new, cache)
@@ -1074,6 +1104,7 @@ def main():
         out.write(f"sinks compared\t{len(new_sinks)}\n")
         out.write(f"sinks changed\t{len(changed)}\n")
         out.write(f"registers added\t{len(added)}\n")
+        out.write(f"registers renamed\t{len(renamed)}\n")
         out.write(f"cells copied\t{len(patch.copied)}\n")
         out.write(f"half adders\t{sum(1 for master, _ in patch.cells.values() if master.endswith('__ha_1'))}\n")
         out.write(f"inverters added\t{sum(1 for name in patch.cells if '_inv' in name.rsplit('.', 1)[-1])}\n")
