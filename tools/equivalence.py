@@ -21,6 +21,8 @@ parser.add_argument("--constants", nargs="*", default=[], metavar="INPUT=VALUE")
 parser.add_argument("--remove-outputs", nargs="*", default=[], help="outputs that the scan chains drive")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--budget", type=int, default=900, help="wall-clock budget in seconds")
+parser.add_argument("--rename", metavar="FILE",
+                    help="instances to rename in the copy, one 'new name<TAB>name in the netlist' a line")
 parser.add_argument("--expect-difference", metavar="INSTANCE",
                     help="pass only if the check fails and names this instance")
 arguments = parser.parse_args()
@@ -73,6 +75,17 @@ for port in arguments.remove_outputs:
                           r"\1wire\2 " + port + ";", text, count=1, flags=re.M)
     if count != 1:
         sys.exit(f"equivalence {arguments.name}: no output {port} in {arguments.netlist}")
+renamed = 0
+if arguments.rename:
+    with open(arguments.rename) as handle:
+        for line in handle:
+            if not line.strip():
+                continue
+            new_name, old_name = (field.replace("\\[", "[").replace("\\]", "]") for field in line.rstrip("\n").split("\t"))
+            text, count = re.subn(r"(?<=\s)\\" + re.escape(old_name) + r"(?=\s)", lambda _: "\\" + new_name, text)
+            if count != 1:
+                sys.exit(f"equivalence {arguments.name}: {old_name} is in the netlist {count} times, not once")
+            renamed += 1
 text, dropped = re.subn(r"^\s*[\w$]+\s+(\\\S+|[\w$]+)\s*\(\s*\)\s*;[ \t]*\n", "", text, flags=re.M)
 with open(os.path.join(inputs, "netlist.v"), "w") as handle:
     handle.write(text)
@@ -114,7 +127,7 @@ with open(os.path.join(work, "eqcheck.out")) as handle:
     output = handle.read()
 verdict = re.findall(r"Verdict: .*", output)
 suspects = re.findall(r"diagnosis: suspect: (\S+)", output)
-print(f"equivalence {arguments.name}: {arguments.netlist}, {dropped} empty instances dropped")
+print(f"equivalence {arguments.name}: {arguments.netlist}, {dropped} empty instances dropped, {renamed} renamed")
 print(f"equivalence {arguments.name}: exit {code} in {seconds:.0f} s: {verdict[-1] if verdict else 'no verdict'}")
 
 # RESULT
