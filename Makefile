@@ -269,10 +269,10 @@ $(BUILD)/equivalence/placed.v: $(RESULTS)/3_place.odb
 
 equivalence: $(BUILD)/synth/rsmp.v $(LAYOUT_NETLIST)
 	$(EQUIVALENCE) --name synth --netlist $(BUILD)/synth/rsmp.v
-	$(EQUIVALENCE) --name layout --netlist $(LAYOUT_NETLIST)
+	$(EQUIVALENCE) --name layout --netlist $(LAYOUT_NETLIST) $(EQUIVALENCE_NAMES)
 	python3 scripts/mutate_netlist.py --netlist $(LAYOUT_NETLIST) --out $(BUILD)/equivalence/damaged.v \
 		$(EQUIVALENCE_DAMAGE) > $(BUILD)/equivalence/damaged.txt
-	$(EQUIVALENCE) --name damaged --netlist $(BUILD)/equivalence/damaged.v \
+	$(EQUIVALENCE) --name damaged --netlist $(BUILD)/equivalence/damaged.v $(EQUIVALENCE_NAMES) \
 		--expect-difference "$$(cut -f1 $(BUILD)/equivalence/damaged.txt)"
 
 # SIGN-OFF

@@ -1,8 +1,10 @@
 # ECO LAYOUT
-# An ECO starts from the routed layout of the revision before it: eco1 from the base, eco2 from eco1.
+# An ECO starts from the routed layout of the revision before it: eco1 from the base, eco2 from eco1,
+# eco3 from eco2.
 ECO ?= eco1
 ECO_BUILD = build/$(ECO)
 ECO_START_BUILD_eco2 = build/eco1
+ECO_START_BUILD_eco3 = build/eco2
 ECO_START_BUILD ?= $(or $(ECO_START_BUILD_$(ECO)),build/rsmp)
 ECO_START_DEF = $(ECO_START_BUILD)/final/rsmp.def
 ECO_START_SPEF = $(ECO_START_BUILD)/orfs/results/sky130hd/rsmp/base/6_final.spef
@@ -64,13 +66,35 @@ $(ECO_PATCH_DIR)/structure.tsv: $(ECO_PATCH_DIR)/structure.json $(ECO_PATCH_DIR)
 # Where no way of building a cone fits, synthesis builds it again for speed.
 ECO_CONE_DELAY = 6.5
 
+# ECO 3 rebuilds whole register words and proves every start net that the patch takes for a new one.
+# A pair that fails its proof is never taken again, and the patch is made anew, up to five times.
+ECO_PATCH_OPTIONS.eco3 = --whole-words
+ECO_PROVE_PAIRS.eco3 = yes
+ECO_PATCH_COMMAND = python3 eco/eco_patch.py --start $(ECO_PATCH_DIR)/start.tsv --new $(ECO_PATCH_DIR)/new.tsv \
+	--structure $(ECO_PATCH_DIR)/structure.tsv --cone-delay $(ECO_CONE_DELAY) \
+	--cone-synthesis '$(CONE_SYNTHESIZE)' --work $(ECO_PATCH_DIR)/cones \
+	--liberty $(ECO_LIBERTY) --prefix $(ECO) --out $(ECO_PATCH_DIR)/patch.tsv --summary $(ECO_PATCH_DIR)/summary.txt \
+	--renamed $(ECO_PATCH_DIR)/renamed.tsv $(ECO_PATCH_OPTIONS.$(ECO))
+ECO_PROVE_COMMAND = python3 eco/check_pairs.py --start $(ECO_PATCH_DIR)/start.tsv --new $(ECO_PATCH_DIR)/new.tsv \
+	--pairs $(ECO_PATCH_DIR)/pairs.tsv --liberty $(ECO_LIBERTY) --work $(ECO_PATCH_DIR)/proofs \
+	--out $(ECO_PATCH_DIR)/unproved.txt
+
 $(ECO_PATCH_DIR)/patch.tsv: $(ECO_PATCH_DIR)/start.tsv $(ECO_PATCH_DIR)/new.tsv $(ECO_PATCH_DIR)/structure.tsv \
-		eco/eco_patch.py eco/cone_map.py
-	rm -rf $(ECO_PATCH_DIR)/cones
-	python3 eco/eco_patch.py --start $(ECO_PATCH_DIR)/start.tsv --new $(ECO_PATCH_DIR)/new.tsv \
-		--structure $(ECO_PATCH_DIR)/structure.tsv --cone-delay $(ECO_CONE_DELAY) \
-		--cone-synthesis '$(CONE_SYNTHESIZE)' --work $(ECO_PATCH_DIR)/cones \
-		--liberty $(ECO_LIBERTY) --prefix $(ECO) --out $@ --summary $(ECO_PATCH_DIR)/summary.txt
+		eco/eco_patch.py eco/cone_map.py eco/check_pairs.py
+	rm -rf $(ECO_PATCH_DIR)/cones $(ECO_PATCH_DIR)/distrust.txt
+ifeq ($(ECO_PROVE_PAIRS.$(ECO)),yes)
+	touch $(ECO_PATCH_DIR)/distrust.txt
+	for round in 1 2 3 4 5; do \
+		rm -rf $(ECO_PATCH_DIR)/cones; \
+		$(ECO_PATCH_COMMAND) --pairs $(ECO_PATCH_DIR)/pairs.tsv --distrust $(ECO_PATCH_DIR)/distrust.txt || exit 1; \
+		$(ECO_PROVE_COMMAND) || exit 1; \
+		test -s $(ECO_PATCH_DIR)/unproved.txt || exit 0; \
+		cat $(ECO_PATCH_DIR)/unproved.txt >> $(ECO_PATCH_DIR)/distrust.txt; \
+	done; \
+	echo "pairs still unproved after five patches: $$(cat $(ECO_PATCH_DIR)/unproved.txt)"; rm -f $@; exit 1
+else
+	$(ECO_PATCH_COMMAND)
+endif
 
 # PLACEMENT, ROUTING AND REPAIR
 # The flow's settings need the outline and the run-time SRAM views of the start.
@@ -109,8 +133,11 @@ eco-frozen: $(ECO_BUILD)/final/rsmp.def
 # CHECKS OF THE REVISION
 # The project's checks run with the revision's build folder and patched file list.
 .PHONY: eco-equivalence eco-scan-flush eco-reset-xcheck
+# A register that the patch kept under its start name takes its synthesized name again in the proof's
+# copy of the netlist, so that the synthesis stages pair it.
 eco-equivalence: $(ECO_BUILD)/final/rsmp.def
-	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST) LAYOUT_THREADS=$(ECO_THREADS)
+	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST) LAYOUT_THREADS=$(ECO_THREADS) \
+		EQUIVALENCE_NAMES="--rename $(ECO_PATCH_DIR)/renamed.tsv"
 
 eco-scan-flush: $(ECO_BUILD)/final/rsmp.def
 	$(MAKE) --no-print-directory scan-flush BUILD=$(ECO_BUILD) LAYOUT_THREADS=$(ECO_THREADS)
