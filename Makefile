@@ -103,7 +103,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/rsmp.gds
 
 # HAND-OFF VIEWS
-# REVISION names the layout in BUILD: base here, eco1 or eco2 through eco-views.
+# REVISION names the layout in BUILD: base here, eco1, eco2 or eco3 through eco-views.
 REVISION ?= base
 VIEWS = $(BUILD)/views
 VIEW_WORK = $(BUILD)/view_work
@@ -290,7 +290,8 @@ signoff:
 	CHECK_LOG_DIR=build/signoff/logs scripts/run_checks.sh \
 		"base=$(MAKE) --no-print-directory signoff-base" \
 		"eco1=$(MAKE) --no-print-directory signoff-eco ECO=eco1" \
-		"eco2=$(MAKE) --no-print-directory signoff-eco ECO=eco2"
+		"eco2=$(MAKE) --no-print-directory signoff-eco ECO=eco2" \
+		"eco3=$(MAKE) --no-print-directory signoff-eco ECO=eco3"
 
 signoff-base: final views
 	signoff run signoff/rsmp.toml $(SIGNOFF_FLAGS) --out build/signoff/rsmp; status=$$?; \
@@ -316,6 +317,7 @@ ci:
 		"flow=$(MAKE) --no-print-directory final" \
 		"eco1=$(MAKE) --no-print-directory eco-function ECO=eco1" \
 		"eco2=$(MAKE) --no-print-directory eco-function ECO=eco2" \
+		"eco3=$(MAKE) --no-print-directory eco-function ECO=eco3" \
 		"early=$(MAKE) --no-print-directory early" \
 		"routed=signoff run signoff/rsmp.toml --only timing,routing,placement,grid,antenna --out build/signoff/routed" \
 		"equivalence=$(MAKE) --no-print-directory equivalence" \

@@ -217,3 +217,160 @@ Second set of cases
        The case generator checks that the model's points peak at the
        overshoot and that none is clipped, and the bench compares every
        point
+
+Review of the ECO 3 resume rule
+-------------------------------
+
+The new resume rule of *Wimereux-RSMP specification*, section "ECO 3
+revision", was reviewed before the RTL was settled, from the specification
+and the change alone, by working concrete stalls through it with a cycle
+model built from the specification's own figures. The rule was then changed
+for V4 and the text for the rest. Cases that the review confirmed are listed
+too, with the run that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Stalls of 250 and 270 cycles at the workload's grid, at 56 start
+       points in a block: two blocks lose points (54 to 57 points), the
+       count rises by 2, and every damaged block's pass ends within 256
+       cycles of ``out_ready`` returning.
+     - confirmed
+     -
+     - ``stall_long`` (the 270-cycle stall, exact lost blocks and points
+       against the model)
+   * - V2
+     - A stall of 300 to 1,200 cycles whose output returns 40 to 75 cycles
+       after an abandon: the resume point was taken at the abandon, its lag
+       has grown past what can be finished, and the walk loses one more
+       block (three blocks at 300 cycles, up to six at 1,200).
+     - fault
+     - Not changed. The walk cannot know when output returns, and the bound
+       of 582 cycles holds. Taking the resume point again at the first
+       credit needs a flop and a second compare. The specification states
+       the limit and its figures.
+     - ``stall_recover`` (1,200-cycle stall: every block after the bound
+       exact, count equal to the blocks that lost points); the extra block
+       is listed open
+   * - V3
+     - A second stall soon after an overrun: the FIFO stays nearly full for
+       thousands of cycles, so a second stall of 60 cycles one block period
+       later costs another block.
+     - ambiguity
+     - The survivable stall of 243 to 257 cycles is stated from an empty
+       FIFO (*Overload* and *ECO 3 revision*).
+     - ``stall_recover`` (two 270-cycle stalls one block period apart)
+   * - V4
+     - A phase-buffer stop at offsets 168 to 180 resumes at offset 1 to 13
+       of the next block, whose start lies at a lag of 453 to 465 and
+       could be walked whole, and counts that block.
+     - fault
+     - Fixed: the trail rule applies only where its resume point is at
+       offset 16 or more, else the walk resumes at the next block's start.
+     - ``stall_long`` (``overload`` case's second abandons fall in this
+       window and must cost no more block)
+   * - V5
+     - On a coarse grid (0.5 points an interval) the resume at offset 30
+       gives up points that the base's block-start resume keeps (21 against
+       7 points for the same 700-cycle stall).
+     - fault
+     - Not changed: the rule is for the workload's density, where the base
+       never recovers. The cost is stated in the specification.
+     - No run; listed open
+   * - V6
+     - On a very sparse grid a cut part of a block may hold no point, and
+       ``OVERRUN_COUNT`` still counts the block.
+     - fault
+     - Not changed (it would need the realignment split at the block's first
+       phase). The specification states where the count is exact.
+     - No run; listed open
+   * - V7
+     - The base's realignment of G wraps once ``GRID_STEP`` << 15 reaches
+       2^31, so a step of one cycle or more that is not a power of two
+       realigns off the grid.
+     - fault
+     - Inherited from the base, whose rule ``eco3`` keeps; the workload's
+       step is far below it.
+     - No run; listed open
+   * - V8
+     - The resume count could read as firing at every stream start, whose
+       walk starts at the lock sample's offset.
+     - ambiguity
+     - Stated: only a resume of the trail rule counts, never the start at
+       the lock sample.
+     - Every unstalled run checks ``OVERRUN_COUNT`` of 0
+   * - V9
+     - "Not counted again" needs a memory of the counted block, and the
+       count's time was given two ways.
+     - ambiguity
+     - Stated: the selector's existing key of the last counted block, one
+       time (the marker slot at the resume), and markers need no credit.
+     - ``stall_long`` and ``stall_recover`` (exact count)
+   * - V10
+     - Blocks blanked by ECO 2 and "loses points".
+     - ambiguity
+     - Stated: the count does not depend on blanking, as in ``eco2``.
+     - No run
+   * - V11
+     - A stall across a stream end that holds the walk in block K-2.
+     - confirmed
+     -
+     - ``stall_short`` (560-cycle stall across a stream end, nothing lost)
+   * - V12
+     - The last pass and the read port at a stream end.
+     - ambiguity
+     - Base behaviour: the last pass waits for ``half_busy``, which counts
+       every slot up to the read-port test (*Wimereux-RSMP testbench*,
+       section "Read-port guard").
+     - ``stall_short``
+   * - V13
+     - A new stream's first sample while the old stream is still walked:
+       the resume rule seemed to apply and would point into the new stream.
+     - fault (text)
+     - Stated: a stream start ends the old stream as in the base, without
+       a resume, and counts its rest as one block.
+     - No run of a stall past the hold-off; listed open
+   * - V14
+     - A core reset during the realignment after an abandon.
+     - confirmed
+     -
+     - No run of a reset during a recovery; ``resets`` has resets in
+       traffic
+   * - V15
+     - ``out_ready`` toggling every cycle for ten block periods: every
+       block loses points, each is counted once, and nothing is lost after.
+     - confirmed
+     -
+     - ``backpressure`` (random bursts); no run of steady half rate
+   * - V16
+     - The resume offset is 29 or 30 depending on how samples fall against
+       the core clock.
+     - ambiguity
+     - Stated. The bench runs at one clock phase, so the model's expected
+       loss is for that phase.
+     - ``stall_long``
+   * - V17
+     - A phase that falls back by a grid step within the skipped intervals
+       would realign G below the unstalled grid.
+     - ambiguity
+     - Stated as a limit, shared with the base at a block's start.
+     - No run
+   * - V18
+     - The table of losses against stall length was missing.
+     - fault (text)
+     - Filled in from the model's study.
+     - Model study (*Wimereux-RSMP reference model*)
+   * - V19
+     - The Overload section's margins (60 samples, 67 cycles) differ from
+       the ECO 3 table's (49 samples to the stop, 34 cycles to the abandon).
+     - ambiguity
+     - The ECO 3 section gives the figures that set the survivable stall;
+       the cell count of the ECO is given from its layout.
+     - Text

@@ -2,11 +2,12 @@ Wimereux-RSMP integration notes
 ===============================
 
 ``rsmp`` is one flat sky130hd block with eleven SRAM macros. It comes in
-three revisions: ``base``, ``eco1`` (the stored back-substitution term
-rounded half to even) and ``eco2`` (``eco1`` with mode-hop blanking). The
-ECO revisions are scripts on the routed layout of the revision before them,
-and keep its outline, pins, grid and clock tree, so the chip places all three
-in the same way. These notes are for the chip team that places the block.
+four revisions: ``base``, ``eco1`` (the stored back-substitution term
+rounded half to even), ``eco2`` (``eco1`` with mode-hop blanking) and
+``eco3`` (``eco2`` with the selector's recovery after an overload). The ECO
+revisions are scripts on the routed layout of the revision before them, and
+keep its outline, pins, grid and clock tree, so the chip places all four in
+the same way. These notes are for the chip team that places the block.
 
 Each figure names the run that made it. The base layout is run r46, which is
 r29's floorplan rebuilt with the SRAM antenna stage, and its views were built
@@ -350,7 +351,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of the base layout into ``build/rsmp/views``,
-and ``make eco-views ECO=eco1`` (or ``eco2``) those of an ECO layout into
+and ``make eco-views ECO=eco1`` (or ``eco2``, ``eco3``) those of an ECO layout into
 ``build/eco1/views``. Each Liberty view comes from a session of its own, on
 parasitics extracted with the kit's rules for that corner, and the SPEF of
 that extraction is handed over with it. The run record *r40: hand-off views
@@ -426,10 +427,17 @@ Revisions
        writing 1
      - as ``eco1``, and every point of a block in which a locked residual
        exceeded the threshold is dropped
+   * - ``eco3``
+     - same
+     - as ``eco2``; ``OVERRUN_COUNT`` counts the blocks that lost points,
+       also a block resumed into past its start
+     - as ``eco2`` with ``out_ready`` high; after an overload the selector
+       resumes where it keeps pace with the ADC, so a stall costs the blocks
+       that it overlaps and later blocks come out whole
 
-The rules are in *Wimereux-RSMP specification*, sections "ECO 1 revision"
-and "ECO 2 revision", and in *Wimereux-RSMP interface*, section "Mode-hop
-blanking". The ports are the same by name, direction and place in every
+The rules are in *Wimereux-RSMP specification*, sections "ECO 1 revision",
+"ECO 2 revision" and "ECO 3 revision", and in *Wimereux-RSMP interface*,
+sections "Mode-hop blanking" and "Overload recovery". The ports are the same by name, direction and place in every
 revision, and sign-off's ``frozen`` check holds each ECO layout to the pins,
 pin order, outline and clock tree of its start.
 

@@ -216,7 +216,8 @@ writes to them are ignored. RO fields ignore writes.
      - ``OVERRUN_COUNT``
      - RO, write clears
      - 0
-     - abandoned blocks, 16 bits, saturating at 0xFFFF
+     - abandoned blocks (``eco3``: blocks that lost points), 16 bits,
+       saturating at 0xFFFF
    * - 0x05
      - ``POINT_COUNT``
      - RO
@@ -324,3 +325,28 @@ lane at once. The specification gives the exact rule. For verification:
   write leaves it set. Writes that clear other sticky bits leave it alone.
 - ``POINT_COUNT`` counts only the points given. ``OVERRUN`` and
   ``OVERRUN_COUNT`` are independent of blanking.
+
+Overload recovery (``eco3`` revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base, ``eco1`` and ``eco2`` revisions, a stall of ``out_ready`` that
+costs a block at the workload's point density costs every later block of the
+stream its last points, and ``OVERRUN_COUNT`` counts each abandoned block.
+They keep this behaviour. The ``eco3`` revision resumes the walk where it can
+keep pace with the ADC again (the specification gives the rule), so that:
+
+- A stall costs the block being walked when the walk falls behind and at
+  most the first part of the next one. Later blocks come out whole, and every
+  block whose back-substitution pass ends more than 582 core cycles (two
+  block periods) after ``out_ready`` returns high is whole in every lane.
+- A stall that lasts several block periods costs every block that the walk
+  was held in or resumed into during it, one after the other.
+- Every point that comes out is still one that the unstalled stream gives,
+  in the same order, with the same value. The gap is the same in every lane.
+- ``OVERRUN_COUNT`` counts each block that lost points once, whether it lost
+  its end, its start or all of it. ``OVERRUN`` (``STATUS`` bit 2) is set at
+  the first such block and stays set until cleared.
+- ``POINT_COUNT`` counts only the points given, as before.
+
+With ``out_ready`` high the ``eco3`` revision gives the same points as
+``eco2``. The ports, the register map and the reset values do not change.

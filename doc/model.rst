@@ -27,9 +27,10 @@ its files, reruns it and compares the result with the expected files. The
 generator is deterministic, so the files change only when the model or a case
 changes.
 
-Overload is not modelled. Stalls move the selector against the writers cycle
-by cycle, and the model gives the unstalled output only. The testbench checks
-a stalled run as an ordered subsequence of the expected points, and finds the
+The unit model gives the unstalled output only. Stalls move the selector
+against the writers cycle by cycle, which the overload timeline of the
+``eco3`` copy follows (see *Overload timeline*). The testbench checks a
+stalled run as an ordered subsequence of the expected points, and finds the
 block of every missing point from the case's trace.
 
 Unit functions
@@ -661,3 +662,339 @@ range a threshold of 27 or more kept every quiet stream unmarked in these
 trials. A higher one misses more of the small hops and leaves a larger tag
 error behind. T = 24 suits only fringes well inside the range, such as the
 cases' fringe at 9.6 MHz (quiet size 17).
+
+Overload timeline
+-----------------
+
+The model of the ``eco3`` copy (``make eco-source ECO=eco3``, then
+``build/eco3/src/model/overload.py``) adds a cycle-level timeline of one
+stream under stalls of ``out_ready``. The unit model says which points a
+stream has. The timeline says which of them reach the output FIFO when the
+selector falls behind the writers, and what ``OVERRUN_COUNT`` then reads. It
+follows the specification's *Overload* and *ECO 3 revision*, with either
+resume rule: ``"base"`` (the base, ``eco1`` and ``eco2``) or ``"eco3"``.
+``RESUME_RULE`` is ``"eco3"`` in this copy.
+
+The timeline steps one core cycle at a time. Cycle 0 is the cycle in which
+the tag of sample 0 is written. It holds:
+
+- the tag write of every sample, at the ADC rate of the stimulus
+- the scheduler's normal passes and last pass, with ``half_started``,
+  ``half_written`` and ``blocks_done`` as the selector sees them
+- the selector's reader, phase queue and walk, register by register, with
+  the realignment of G after a resume, the knot reads into the lane pair
+  and the spare register, the FIFO credit, the half test, the phase-buffer
+  stop and the resume point
+- the slots from the selector to the read-port test, which drop points and
+  count ``OVERRUN_COUNT``
+- the output FIFO with its prefetch queue, and ``out_ready`` as the
+  testbench drives it from the points that it has received
+
+The grid points come from ``select`` of the unit model. The timeline stops
+with an error if the walk emits a point that ``select`` does not give, so a
+resume can move G only onto the unstalled grid.
+
+.. code-block:: sh
+
+   python3 model/overload.py --stall 270             # eco3, after 1,500 points
+   python3 model/overload.py --rule base --events    # with its events
+   python3 model/overload.py --stall 270 --gap 291   # and a second stall
+   python3 model/studies.py overload                 # the study below, 4 s
+
+``run(stream, stalls, rule)`` returns the events, the points given and
+``OVERRUN_COUNT``, and ``summary(result)`` the lost blocks and points.
+``case_stream(name)`` builds the stream of a case, and ``Stall(cycles,
+after_points=N)`` or ``Stall(cycles, gap=G)`` describes a stall that starts
+after the testbench has received N points, or G cycles after the stall
+before it has ended.
+
+Timing
+~~~~~~
+
+Outside the selector and the FIFO the timeline takes fixed latencies, fitted
+to traces of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - tag cycle of sample n
+     - (12,500 n + phase) div 9,620
+     - both periods in ps. The phase sets where the stream falls against
+       ``clk``. It is 6,707 ps for ``workload``, the first run of the
+       bench's ``stall_long`` test with seed 0, and 5,227 ps for
+       ``overload``, the run after it. Other cases take half a period
+   * - ``PASS_AFTER_TAG``
+     - 1
+     - pass k starts in the cycle after the tag of sample 224k+256 is
+       written, with 224k+257 tags written
+   * - ``END_AFTER_TAG``
+     - 1
+     - the break's solve write, which the last pass waits for, comes one
+       cycle after the tag cycle that sample N would have had
+   * - ``DONE_AFTER_STEPS``
+     - 8
+     - ``blocks_done`` counts a pass 8 cycles after its last step, so 264
+       cycles after a normal pass starts
+   * - first kept step
+     - 32
+     - ``half_written`` shows pass k 33 cycles after it starts, and a last
+       pass 2 cycles after
+   * - ``PORT_DELAY``
+     - 21
+     - slot register to the read-port test (divider and weights)
+   * - ``POINT_DELAY``
+     - 33
+     - emit to the point's write into the FIFO
+   * - ``FIFO_CAPACITY``, ``PREFETCH``
+     - 256, 4
+     - points that ``free_slots`` counts, and the flop queue in front of
+       ``out_data``
+
+The walk stops when ``free_slots`` is no longer above the points in flight
+plus one, so it keeps running for about 255 points into a stall. A resume
+takes 26 cycles from the abandon to the first emit at the workload's grid: 5
+until the first phase of the new position is at the head of the queue, 18
+for the realignment of G (one pass of sixteen steps with its two tests), 1
+to form G + ``GRID_STEP``, and 2 to take the interval's right phase and its
+left knot.
+
+Stall expectations for the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copy's generator writes ``tests/cases/workload.stalls`` beside the
+workload case, with the losses that the timeline gives for the bench's stall
+runs under ``RESUME_RULE``. After the generator's comment line, lines that
+begin with ``#`` are comments, and each other line holds eight fields
+separated by spaces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - run
+     - the bench's name of the run
+   * - first_at_points
+     - ``out_ready`` falls at the first clk edge after the testbench has
+       received this many points
+   * - first_cycles
+     - clk edges with ``out_ready`` low
+   * - second_gap_cycles
+     - clk edges with ``out_ready`` high between the two stalls (0 for no
+       second stall)
+   * - second_cycles
+     - clk edges of the second stall (0 for none)
+   * - lost_blocks
+     - blocks that lose points, separated by commas, or ``-``
+   * - lost_points
+     - points of the case not given
+   * - overrun_count
+     - ``OVERRUN_COUNT`` at the end
+
+The runs are ``stall_long`` (270 cycles), ``stall_1200`` (1,200 cycles) and
+``stall_twice`` (270 cycles twice, 291 apart), each after 1,500 points. All
+three are computed with the workload's phase of the first run after
+power-up (seed 0). The bench runs the other two after the ``overload``
+case, where the stream falls at other phases (2.29 and 0.91 ns). Over
+phases of 0 to 9.6 ns in steps of 0.48 ns the lost blocks and
+``OVERRUN_COUNT`` of all three runs stay the same, and so do the lost points
+of ``stall_1200`` and ``stall_twice``. Those of ``stall_long`` move between
+50 and 52.
+
+Calibration against the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the main bench's ``stall_long`` run (seed 0) on the ``eco2`` RTL,
+which has the base rule, and on the ``eco3`` RTL, with a display of the
+selector's events added to a copy of ``rsmp_knot_select``. The first stall
+was set with ``+stall`` to each length of the study, and a second stall
+after a gap of ``out_ready`` high was added to a copy of the bench for the
+twice run. Each run also holds the ``overload`` case with its two stalls of
+2,500 cycles. The timeline was then compared with every displayed event:
+pass start, ``blocks_done``, walk start and resume with the position and
+lag, block crossing, abandon with the walk's and the reader's positions and
+the lag, the lost head of a resumed block and each ``OVERRUN_COUNT``
+increment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - Base: events, lost points
+     - ``eco3``: events, lost points
+   * - 250
+     - 105 of 105, 0
+     - 105 of 105, 0
+   * - 270
+     - 276 of 276, 544 and 113
+     - 260 of 260, 50 and 113
+   * - 300
+     - 276 of 276, 575 and 113
+     - 260 of 260, 82 and 113
+   * - 600
+     - 252 of 252, 378 and 113
+     - 261 of 261, 377 and 113
+   * - 1,200
+     - 254 of 254, 944 and 113
+     - 267 of 267, 944 and 113
+   * - 270 twice
+     - 253 of 253, 370 and 113
+     - 264 of 264, 370 and 113
+
+Events count those of both cases that fall on the same cycle with the same
+fields in the RTL and the timeline, leaving out the clearing of
+``blocks_done`` at the start of the ``overload`` stream. Lost points are
+those of ``workload`` and ``overload`` as the bench finds them, and the
+timeline gives the same number in every block. The bench ends a run whose
+stall loses nothing after the workload, so the 250-cycle runs hold no
+``overload`` case. ``OVERRUN_COUNT``
+agrees in every run. With the SRAM models' messages on, every FIFO write of
+the base run at 270 cycles (9,166 and 1,531 points) falls on the same cycle
+in the timeline, and every tag write of both cases lies on the tag-cycle
+rule above. Stalls of 256 and 257 cycles give the same totals as the RTL
+too (see below).
+
+The ``eco3`` bench's own ``stall_long`` test reads ``workload.stalls`` and
+runs ``stall_1200`` and ``stall_twice`` after the ``overload`` case. On the
+``eco3`` RTL it passes with the generated file, and every event of its four
+runs falls on the same cycle in the timeline, with each run's tag phase
+fitted from its tag writes (6.71, 5.23, 2.29 and 0.91 ns).
+
+In these runs every last pass waits for the walk to leave its half, so the
+stream end was checked on the bench's ``short`` run with ``out_ready`` high.
+Its streams of 300 and 479 samples start their last pass at the break's
+solve write. With each stream's tag phase fitted from its tag writes, every
+event of the streams of 300, 479, 480 and 700 samples falls on the same
+cycle, apart from the clearing of ``blocks_done`` and the half registers at
+a stream start, which a timeline of one stream does not have. The timeline
+has no known difference from these traces.
+
+Study of stalls at the workload's grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One stall of ``out_ready`` after the bench has received 1,500 points of
+``workload``, which falls in block 6, and two stalls of 270 cycles with 291
+cycles of ``out_ready`` high between them (``python3 model/studies.py
+overload``). "Whole from" is the block from which on every block is given
+whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall (cycles)
+     - Rule
+     - Lost blocks
+     - Points lost
+     - ``OVERRUN_COUNT``
+     - Whole from
+   * - 250
+     - base
+     - none
+     - 0
+     - 0
+     - every block
+   * - 250
+     - eco3
+     - none
+     - 0
+     - 0
+     - every block
+   * - 270
+     - base
+     - 6 to 31
+     - 544
+     - 26
+     - 32
+   * - 270
+     - eco3
+     - 6, 7
+     - 50
+     - 2
+     - 8
+   * - 300
+     - base
+     - 6 to 31
+     - 575
+     - 26
+     - 32
+   * - 300
+     - eco3
+     - 6, 7
+     - 82
+     - 2
+     - 8
+   * - 600
+     - base
+     - 6, 7
+     - 378
+     - 2
+     - 8
+   * - 600
+     - eco3
+     - 6, 7
+     - 377
+     - 2
+     - 8
+   * - 1,200
+     - base
+     - 6 to 9
+     - 944
+     - 4
+     - 10
+   * - 1,200
+     - eco3
+     - 6 to 9
+     - 944
+     - 4
+     - 10
+   * - 270 twice
+     - base
+     - 6, 7, 8
+     - 370
+     - 3
+     - 9
+   * - 270 twice
+     - eco3
+     - 6, 7, 8
+     - 370
+     - 3
+     - 9
+
+Up to 256 cycles nothing is lost with either rule. At 257 cycles the base
+loses 532 points in 26 blocks and ``eco3`` 38 points in 2, the same as the
+RTL. This falls in the specification's range of 243 to 257 cycles.
+
+With the base rule a stall of 270 or 300 cycles costs every later block up
+to block 31 the tail of its walk, 13 to 25 points a block. The last pass
+waits for the walk to leave the half that it rewrites, and block 33 has no
+pass k+2, so blocks 32 to 34 are walked to the end. With ``eco3`` the same
+stalls cost blocks 6 and 7 only, and the walk keeps pace from block 8 on.
+
+A longer stall holds the walk until the reader reaches its stop at a lag of
+509. The abandon from the stop then comes while the point 452 tags back
+lies in the abandoned block or before offset 16 of the next one, so both
+rules resume at the start of the next block, at a lag of 459, from which
+the walk keeps pace. At 600 and 1,200 cycles and in the twice run both rules
+therefore lose the same blocks. At 1,200 cycles the abandon from the stop
+comes at tag 224 x 12 + 13, where the point 452 back is offset 9 of block
+10. Without the limit of offset 16 the walk would resume there and lose the
+first 9 intervals of block 10 (11 points) as well.
+
+In every ``eco3`` run the first whole block is the first or the second block
+whose pass ends after ``out_ready`` rises again, inside the specification's
+bound of two block periods.
+
+Limits
+~~~~~~
+
+- Mode-hop blanking is not modelled. A blanked point still waits for a
+  credit but takes none, so a case with marked blocks would lose fewer
+  points in the RTL than in the timeline.
+- One stream is run at a time, from the selector's reset state. A stall
+  that holds a stream into the next stream's start is not covered.
+- The tag phase is fitted for ``workload`` and ``overload`` in the bench's
+  ``stall_long`` run. Other cases take half a period, and the lost points
+  may then differ from the RTL by a few.

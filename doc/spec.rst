@@ -454,6 +454,10 @@ while G + GRID_STEP is still below phase(s)). The grid is not moved, so every
 point output after an overrun is one that the unstalled stream would also
 have output.
 
+This resume rule is that of the base, ``eco1`` and ``eco2``. The ``eco3``
+revision resumes where it can keep pace with the writers again (*ECO 3
+revision*).
+
 With ``out_ready`` high and the workload's grid (0.98 points a cycle), the
 margins are: the phase buffer 60 samples at the start of a block, and the knot
 buffer about 67 cycles at a block's last interval. On the RTL the workload
@@ -753,12 +757,18 @@ residual's phase-buffer index, the scheduler holds the block start, and the
 selector holds the block it walks, so the ECO adds a comparator, four block
 flags, the drop gate and the sticky bit, about 70 cells with five flops.
 
-Both ECOs are scripts on the routed base database. Macros, pins, grid and
+ECO 3 changes the selector's resume point after an overrun, so that a stall
+costs only the blocks that it overlaps (*ECO 3 revision*). It adds a resume
+point taken from the selector's tag count and one marker condition, with no
+flop.
+
+Each ECO is a script on the routed database of the revision before it. Macros, pins, grid and
 clock tree stay frozen, new flops take an existing clock leaf and join the
 nearest chain, and each ECO adds at most 150 cells and moves at most 1,000.
 
-Each revision is the base tree with its patches applied: ``eco/eco1.patch``
-for ``eco1``, and that patch then ``eco/eco2.patch`` for ``eco2``. ``make
+Each revision is the base tree with its patches applied in order:
+``eco/eco1.patch`` for ``eco1``, then ``eco/eco2.patch`` for ``eco2``, then
+``eco/eco3.patch`` for ``eco3``. ``make
 eco-source ECO=eco1`` builds the patched copy in ``build/eco1/src``, whose
 ``design.json`` points into the copy, and sign-off takes it with ``-D
 variant=eco1``. The base files stay unchanged, so make still rebuilds the
@@ -1034,7 +1044,7 @@ gate, and their differences are the response of synthesis to the changed
 source, as for ECO 1. Here it is larger: the estimate of the layout misses
 the clock by 1.82 ns (the base by 0.76 ns), over the 15% at which synthesis
 aims at what is in reach instead, and that moves the tracker and
-the selector. The ECO itself is made on the routed base database, where
+the selector. The ECO itself is made on the routed ``eco1`` database, where
 nothing else moves. On the synthesized netlist (OpenSTA, ideal clocks, no
 wires, the function constraints) the flags have 1.66 ns of slack, the
 selector's credit count 2.64 ns, ``slot_point`` 4.73 ns and ``MODE_HOP``
@@ -1081,3 +1091,188 @@ lines and 98.6% of branches. With the bench's overload case, the whole
 release runs of both revisions give 26 of 30 and 17 of 20 by the main bench
 alone, the release bars. The default draw puts no mutant into the ECO logic,
 so the fault tables above remain the evidence for it.
+
+ECO 3 revision
+~~~~~~~~~~~~~~
+
+The ``eco3`` revision is ECO 2 with a new resume rule for the selector after
+an overrun. In the base, ``eco1`` and ``eco2`` a stall that costs one block
+at the workload's density costs every later block of the stream its tail
+(*Overload*). In ``eco3`` a stall costs the blocks that the walk was held in
+or resumed into, and the stream is whole again once output flows. With
+``out_ready`` high the revision gives exactly the points of ``eco2``.
+
+Walk against the writers
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The selector's lag is the number of tags written past the next phase that it
+reads. With ``out_ready`` high and the workload's grid (about 1.27 points an
+interval, 0.98 points a cycle) the RTL gives these times, in tags written,
+as the ``stall_long`` run shows them in the selector:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Tags written
+   * - pass k starts
+     - 224k + 257
+   * - pass k ends, the walk of block k starts
+     - 224k + 460
+   * - the walk of block k ends
+     - 224k + 679
+   * - pass k+2 starts, block k is abandoned if still walked
+     - 224k + 705
+
+The walk of a block takes about 286 cycles against a block period of 291, so
+the unstalled walk starts each block at a lag of 460 and leaves it about 26
+tags (34 cycles) before pass k+2 starts. These 34 cycles set the stall that
+the workload survives from an empty FIFO (243 to 257 cycles, *Overload*).
+The phase buffer stops the reader at a lag of 509.
+
+The base rule resumes at the first interval of block k+1 when pass k+2
+starts, at a lag of 482. Resuming costs about 25 cycles (the start, the
+realignment of G and the first phase reads), so the walk reaches interval
+about 210 of block k+1 when pass k+3 starts, and the same happens to every
+later block. The walk gains only about 5 cycles a block, which never makes
+up 22 samples and the restart.
+
+Resume rule
+^^^^^^^^^^^
+
+After an abandon the ``eco3`` selector resumes at the phase 452 tags behind
+the next tag, where that phase lies at offset 16 or more of a block after the
+abandoned one. With the next tag at 224b + o, that phase is offset o - 4 of
+block b - 2, so the rule applies when o is 20 or more and block b - 2 is
+after the abandoned block. Otherwise the walk resumes at the first interval
+of the block after the abandoned one, as the base does. The walk then moves
+G forward without emitting, as in the base.
+
+At the abandon of block k at the start of pass k+2 (next tag 224k + 705 or
+706, depending on how the samples fall against the core clock) the walk
+resumes at offset 29 or 30 of block k+1. It has about 194 intervals to walk,
+which with the restart takes about 273 cycles, so it leaves block k+1 about
+18 cycles before pass k+3 starts and starts block k+2 about 10 cycles after
+its pass has ended. Each later block gains about 5 cycles, and the walk is
+back at its unstalled lag within two blocks.
+
+When o is below 20 and block b - 2 is the block after the abandoned one, its
+start lies at a lag of 448 to 467, no more than 7 tags behind the unstalled
+walk, and that block is walked whole. Where block b - 2 is the abandoned
+block itself, the next block's start lies at a lag below 448 and is walked
+whole too. This is the case of a phase-buffer stop in
+the second half of a block, and of the second abandon of each stall in the
+``overload`` case.
+
+The rule keeps these properties:
+
+- The resume point always lies past the abandoned block, so no point is
+  given twice, and G is never moved back. Every point given is one that the
+  unstalled stream would also give, in the same order, as long as the phase
+  does not fall back by a grid step within the skipped intervals (the base
+  has the same limit at a block's start).
+- The resume point's phases are intact (its lag is below the reader's stop
+  at 509). Where its block's pass has not yet ended, the reader waits for it
+  as usual.
+- A single abandon cuts the abandoned block and at most the first 30 or so
+  intervals of the next one.
+
+With ``out_ready`` high again from cycle R, every block whose pass ends more
+than two block periods (582 cycles) after R is given whole in every lane.
+The resume point is taken at the abandon. Where output is still stalled
+then and returns 40 to 75 cycles later, the resumed block can no longer be
+finished, and the walk loses the end of that block and the start of the
+next as well. A stall of 300 to 600 cycles can therefore cost three or four
+blocks instead of two, depending on where it falls, but never a block whose
+pass ends later than the bound. On a coarse grid the walk could have walked
+the next block whole from its start, so there the rule gives up the first 30
+or so intervals of that block where the base loses nothing of it (at 0.5
+points an interval, about 14 points more for the same stall).
+
+A new stream's first sample still ends the old stream at once. Its walk
+starts at the lock sample with G = phase(s0), and the resume rule does not
+apply there.
+
+Overrun count
+^^^^^^^^^^^^^
+
+``OVERRUN_COUNT`` counts each block that loses points once. An abandon
+counts the abandoned block. A resume of the trail rule past the first
+interval of a block counts that block when the walk takes the resume
+point's phase and leaves its start state. The stream's first start at the
+lock sample is not a resume and counts nothing. Both counts travel as marker
+slots, which need no output credit, so they reach the register file within
+about 25 cycles also while ``out_ready`` is low. The selector's existing key
+of the last counted block (stream and block number) keeps a block that is
+resumed into and then abandoned from being counted twice.
+
+The count is exact wherever the cut part of a block holds a grid point,
+which at the workload's grid it always does (the skipped start holds about
+38 points). On a very sparse grid a cut part can hold none, and the block is
+still counted. A block blanked by ECO 2 counts like any other, since
+``OVERRUN`` and ``OVERRUN_COUNT`` do not depend on blanking. The rest of an
+old stream that a new stream ends is counted as one block, as in the base.
+
+Stalls at the workload's grid
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The model's overload timeline (*Wimereux-RSMP reference model*, section
+"Overload timeline") follows the selector cycle by cycle and gives the same
+events as the RTL in every run compared. For one stall of ``out_ready``
+after 1,500 points of the ``workload`` case (``python3 model/studies.py
+overload``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall (cycles)
+     - Base rule: blocks, points, count
+     - ``eco3``: blocks, points, count
+     - ``eco3``: whole again from block
+   * - 250
+     - none
+     - none
+     - every block
+   * - 270
+     - 6 to 31, 544, 26
+     - 6 and 7, 50, 2
+     - 8
+   * - 300
+     - 6 to 31, 575, 26
+     - 6 and 7, 82, 2
+     - 8
+   * - 600
+     - 6 and 7, 378, 2
+     - 6 and 7, 377, 2
+     - 8
+   * - 1,200
+     - 6 to 9, 944, 4
+     - 6 to 9, 944, 4
+     - 10
+   * - 270, twice, 291 cycles apart
+     - 6 to 8, 370, 3
+     - 6 to 8, 370, 3
+     - 9
+
+The longest stall without loss is 256 cycles at this place. From 600 cycles
+on, both rules resume after a phase-buffer stop at a block's start, and they
+lose the same blocks. The loss of ``stall_long`` moves between 50 and 52
+points with the phase of ``clk`` against ``adc_clk``; the lost blocks and the
+count do not.
+
+Implementation
+^^^^^^^^^^^^^^
+
+The resume point comes from the selector's own tag count (``tag_block``,
+``tag_offset``): a decrement of the block by 2, an offset less 4, a test of
+the offset against 20, and a compare with the abandoned block. The abandoned
+block is taken from registers alone (``walk_block`` for an abandon at a pass
+start, else ``stop_block``), so that the compare is ready early and only the
+abandon itself comes late. The reader's next block, offset and lag by the
+other rules are formed as before, and a small module, ``rsmp_walk_resume``,
+takes the resume point in their place when the rule applies. It is kept as a
+module of its own so that those next-state nets stay whole in the
+synthesized netlist, where the ECO on the routed layout finds them equal to
+the ``eco2`` nets and reuses them. The count of a resumed block is one more
+marker slot, whose valid, marker and block pass through the same module.
+No flop is added.

@@ -7,6 +7,7 @@
 ECO ?= eco1
 ECO_PATCHES.eco1 = eco/eco1.patch
 ECO_PATCHES.eco2 = eco/eco1.patch eco/eco2.patch
+ECO_PATCHES.eco3 = eco/eco1.patch eco/eco2.patch eco/eco3.patch
 ECO_BASE = rtl tb model tests design.json
 ECO_SOURCE = build/$(ECO)/src
 ECO_STAGING = build/$(ECO)/src.staging
@@ -17,7 +18,7 @@ eco-source: $(ECO_SOURCE)/design.json
 
 ifneq ($(filter eco-source,$(MAKECMDGOALS)),)
 ifeq ($(ECO_PATCHES.$(ECO)),)
-$(error ECO=$(ECO) is not a revision; the revisions are eco1 and eco2)
+$(error ECO=$(ECO) is not a revision; the revisions are eco1, eco2 and eco3)
 endif
 ECO_FILES = $(shell find $(ECO_BASE) -type f -not -path '*/__pycache__/*')
 ECO_INPUTS := $(call stamp,source-$(ECO),$(ECO_FILES) $(ECO_PATCHES.$(ECO)) eco/eco.mk eco/relocate.py)

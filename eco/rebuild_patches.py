@@ -14,6 +14,7 @@ BASE = ("rtl", "tb", "model", "tests", "design.json")
 REVISIONS = (
     ("eco1", "ECO 1 revision: the stored M' term rounded half to even."),
     ("eco2", "ECO 2 revision, on top of ECO 1: mode-hop blanking with SPARE[7:0] as the threshold."),
+    ("eco3", "ECO 3 revision, on top of ECO 2: the selector resumes at the writers' pace after an overrun."),
 )
 
 GENERATED = "tests/cases/"
