@@ -257,3 +257,55 @@ We checked this with a probe bound to the selector in a scratch build of the
 RTL, over all twelve runs. The test never fired. The least margin from a
 block's last slot at the test to its half being marked was 10 cycles for a
 normal pass (``stall_long``, ``backpressure``) and 4 cycles for a last pass.
+
+Overload recovery (``eco3`` revision)
+-------------------------------------
+
+The ``eco3`` copy of the bench reads the model's losses for its stall runs
+from ``tests/cases/workload.stalls``, which the case generator writes with
+the model's overload timeline (*Wimereux-RSMP reference model*, section
+"Overload timeline"). A line gives the run, the stall (points received
+before it and its length in clk cycles, and the gap to a second stall and its
+length), and the model's lost blocks, lost points and ``OVERRUN_COUNT``. The
+stall settings come from the same line, so that bench and model cannot
+differ on them.
+
+``stall_long`` runs three plans on ``workload``, then ``overload`` as in the
+other revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Stall
+     - Model's loss
+   * - ``stall_long``
+     - 270 cycles after 1,500 points
+     - blocks 6 and 7, 50 points, count 2
+   * - ``stall_1200``
+     - 1,200 cycles after 1,500 points, past the FIFO's and the phase
+       buffer's margins
+     - blocks 6 to 9, 944 points, count 4
+   * - ``stall_twice``
+     - 270 cycles after 1,500 points, then 270 cycles from 291 cycles after
+       the first ends
+     - blocks 6 to 8, 370 points, count 3
+
+For each plan the bench checks every point against the model as an ordered
+subsequence, and then that the blocks that lost points, the number of points
+lost and ``OVERRUN_COUNT`` equal the model's. It also checks the recovery
+bound. Pass k is taken to end 256 clk cycles after the ``adc_clk`` edge that
+takes sample 224k + 256, a few cycles before the core writes it, so that the
+estimate is early and the bound never holds a block that the specification
+does not. Every block whose pass ends more than 582 cycles after
+``out_ready`` is high again must have lost nothing. The same check runs on
+``overload`` after its second stall.
+
+Each check was seen to fail once, on a bench build of the ``eco3`` RTL with a
+changed ``workload.stalls``: block 8 in place of 7 (``points lost in blocks
+6,7, the model loses blocks 6,8``), 51 points in place of 50 (``50 points
+lost, the model loses 51``) and a count of 5 for ``stall_1200``
+(``OVERRUN_COUNT 4, the model counts 5``). The same bench on the ``eco2``
+RTL fails at the bound, since the base rule loses the tail of every block
+after the stall (``block 9 lost points, but its pass ends more than 582
+cycles after out_ready rose at cycle 4004``).
