@@ -8,6 +8,6 @@ proc extract {} {
 }
 
 proc repair_timing_eco {} {
-    repair_timing -setup -skip_pin_swap -skip_last_gasp -skip_cell_moves
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_last_gasp -skip_cell_moves
     repair_timing -hold -hold_margin 0.05 -hold_missed_only -skip_pin_swap -skip_last_gasp -skip_cell_moves
 }
