@@ -57,7 +57,7 @@ proc extract {} {
 }
 
 proc repair_timing_eco {} {
-    repair_timing -setup -skip_pin_swap -skip_last_gasp
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_last_gasp
     repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_last_gasp
 }
 

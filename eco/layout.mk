@@ -97,12 +97,16 @@ else
 endif
 
 # PLACEMENT, ROUTING AND REPAIR
+# Sign-off times with 5% OCV, which the layout's timer does not. On eco3 it found 0.12 ns less than the
+# flow on the new path into slot_valid, and 0.21 ns after a repair with 0.15 ns in hand, so eco3's
+# repair keeps 0.35 ns of setup in hand.
+ECO_SETUP_MARGIN.eco3 = 0.35
 # The flow's settings need the outline and the run-time SRAM views of the start.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tsv eco/eco_layout.tcl $(ECO_LAYOUT_HOOKS) $(ECO_START_DEF)
 	rm -rf $(ECO_BUILD)/floorplan $(ECO_BUILD)/platform
 	cp -r $(ECO_START_BUILD)/floorplan $(ECO_START_BUILD)/platform $(ECO_BUILD)/
 	ECO_START_DEF=$(ECO_START_DEF) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH=$< ECO_LOG=$(ECO_BUILD)/eco_layout.txt \
-		ECO_HOOKS=$(ECO_LAYOUT_HOOKS) \
+		ECO_HOOKS=$(ECO_LAYOUT_HOOKS) ECO_SETUP_MARGIN=$(or $(ECO_SETUP_MARGIN.$(ECO)),0) \
 		$(ECO_FLOW) run RUN_SCRIPT=eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout > $(ECO_BUILD)/eco_layout.log 2>&1 \
 		|| { tail -30 $(ECO_BUILD)/eco_layout.log; exit 1; }
 	cat $(ECO_BUILD)/eco_layout.txt
