@@ -187,6 +187,10 @@ base's:
      - 3.305 to 3.621 ns
      - 1.835 to 1.958 ns
      - 1.222 to 1.327 ns
+   * - ``eco3``
+     - 3.305 to 3.622 ns
+     - 1.835 to 1.958 ns
+     - 1.222 to 1.327 ns
 
 The port budgets are in ``constraints/rsmp_func.sdc``:
 
@@ -341,6 +345,13 @@ whole sign-off under the release bars*, section "Third run: release 1.0"):
      - 6.8%
      - 8.9%
      - 11.6%
+   * - ``eco3`` (r52)
+     - 16.4%
+     - 22.3%
+     - 13.8%
+     - 6.8%
+     - 8.9%
+     - 11.6%
 
 The ECOs move the figures by less than 0.1 point: their 140 or so cells and
 few hundred rerouted nets are a small share of the block's wiring.
@@ -453,7 +464,9 @@ bars, after the base's, in one ``make signoff`` on a clean clone of commit
      - ``base``
      - ``eco1``
      - ``eco2``
+     - ``eco3`` (r52)
    * - Verdict
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -461,11 +474,14 @@ bars, after the base's, in one ``make signoff`` on a clean clone of commit
      - 0.65%, 0.69%
      - 0.65%, 0.69%
      - 0.65%, 0.69%
+     - 0.65%, 0.69%
    * - Port skew of ``clk`` at ss
      - 0.162 ns
      - 0.162 ns
      - 0.158 ns
+     - 0.157 ns
    * - Antenna, DRC, LVS
+     - pass, clean, pass
      - pass, clean, pass
      - pass, clean, pass
      - pass, clean, pass
@@ -473,3 +489,9 @@ bars, after the base's, in one ``make signoff`` on a clean clone of commit
      - 220.0 mW
      - 220.2 mW
      - 220.4 mW
+     - 220.5 mW
+
+``eco3`` was judged by a whole sign-off of its own under the release bars,
+on the ``eco2`` layout of that run, with every own check passing (record
+*r52: ECO 3 on the routed eco2 layout*). It has not yet been through one
+``make signoff`` with the other three revisions.

@@ -54,6 +54,16 @@ Cause and fix
   reused (commit ``97f232c``). The first patch had 71 pairs with one
   failing, the second 70 pairs, all proved.
 
+- First whole sign-off of that layout (``make signoff-eco ECO=eco3``,
+  stopped after its slack check): setup missed by 0.080 ns at ss on
+  ``select_start`` to ``u_knot_select.slot_valid``, through three slow
+  ``or3`` gates of the old logic and the new ``or2``, where the layout's
+  timer had +0.038 ns. Sign-off times with 5% OCV and the layout's timer
+  does not. A repair with 0.15 ns in hand left -0.059 ns (the timer then
+  showed +0.151 ns). With 0.35 ns in hand (``ECO_SETUP_MARGIN.eco3``, commit
+  ``2fdea0e``) the repair upsized the path, and sign-off's slack check
+  passed (45 of 45). eco1 and eco2 keep a margin of 0.
+
 Report lines
 ------------
 
@@ -64,14 +74,14 @@ From the layout step (``build/eco3/eco_layout.txt`` and
     check_pairs: 70 pairs, 70 proved, 0 not
     patch: 114 cells added
     start     slow setup   0.264 ns  tns    0.000 ns  hold   0.368 ns
-    repaired  slow setup   0.040 ns  tns    0.000 ns  hold   0.367 ns
-    final     slow setup   0.038 ns  tns    0.000 ns  hold   0.368 ns
+    repaired  slow setup   0.351 ns  tns    0.000 ns  hold   0.367 ns
+    final     slow setup   0.348 ns  tns    0.000 ns  hold   0.368 ns
     cells        logic  fill and taps
-    added          125            134
-    removed         13            249
-    resized         17             42
-    moved            6              0
-    nets rerouted   222
+    added          125            159
+    removed         13            275
+    resized         27             43
+    moved            7              0
+    nets rerouted   238
 
 From sign-off on that layout (``--only equiv,rtl``)::
 
@@ -82,6 +92,63 @@ From the project's equivalence step (``make eco-equivalence ECO=eco3``)::
 
     equivalence layout: ... 27 renamed
     equivalence layout: exit 0 in 84 s: Verdict: EQUIVALENT (exit 0)
+
+Whole sign-off
+--------------
+
+``make signoff-eco ECO=eco3`` on that layout (commit ``2fdea0e``, views
+rebuilt and committed first) took 78 minutes, with CI of commit ``b779945``
+on the machine at the same time::
+
+    PASS  slack        45 of 45 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed   (26 of 30, 17 of 20)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS rsmp-eco3: 32 passed; not applicable: levels, faults
+    ci: 5 passed, 0 failed    (frozen, equivalence, scan, reset, density)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco2`` (1.0 release run)
+     - ``eco3``
+   * - Cells added, removed, resized, moved (goals 150, 1,000)
+     - 149, 23, 62, 37
+     - 125, 13, 27, 7
+   * - Nets rerouted
+     - 613
+     - 375
+   * - Setup at ss, hold at ff (ns)
+     - +0.442, +0.107
+     - +0.186, +0.108
+   * - Power at the workload, IR drop VDD and VSS
+     - 220.4 mW, 0.65%, 0.69%
+     - 220.5 mW, 0.65%, 0.69%
+   * - Port skew, clock-pin slew
+     - 0.158 ns, 104 ps
+     - 0.157 ns, 104 ps
+   * - Lines, branches covered
+     - 98.8%, 98.6%
+     - 98.7%, 98.1%
+   * - Metal share li1 to met5
+     - 16.4, 22.3, 13.8, 6.8, 8.9, 11.6%
+     - 16.4, 22.3, 13.8, 6.8, 8.9, 11.6%
+
+The project's equivalence step proved the synthesized and routed netlists
+(exit 0). Its damaged copy ended with no answer (exit 2) and the damaged
+cell named as the suspect, which the script counts as caught, as on eco1 and
+eco2. ``runs/signoff.csv`` holds eco3's figures from ``make eco-record
+ECO=eco3`` on this layout.
+
+Not run: ``make signoff`` of all four revisions from a clean checkout
+(release 1.1). The mutant draw of eco3 put no mutant into the new logic, so
+the fault runs of the bench (*Wimereux-RSMP testbench*, "Overload recovery")
+are the evidence for it.
 
 Patches without generated cases
 -------------------------------

@@ -55,3 +55,4 @@ eco2-r46,2026-12-23,f70c770+eco2,ECO layout on eco1 and whole release sign-off (
 r51-eco1,2026-12-23,f70c770+eco1,ECO layout on rebuilt r50 and sign-off slack frozen (trial),0.281,0.00,0.140,,0,,r51_eco_on_r50.rst
 r51-eco2,2026-12-23,f70c770+eco2,ECO layout on r51-eco1 and sign-off slack frozen (trial),0.159,0.00,0.071,,0,,r51_eco_on_r50.rst
 r51-base,2026-12-24,f70c770,whole sign-off of rebuilt r50 under the release bars in a work tree (SIGNOFF PASS),0.358,0.00,0.140,47,0,458100,r51_eco_on_r50.rst
+r52-eco3,2026-12-24,2fdea0e+eco3,ECO layout on eco2 and whole release sign-off (SIGNOFF PASS),0.186,0.00,0.108,,0,,r52_eco3.rst

@@ -44,3 +44,18 @@ rsmp-eco2,setup_slack_ns,0.442499
 rsmp-eco2,synth_cells,44677
 rsmp-eco2,timed_endpoints,39005
 rsmp-eco2,wire_length_um,3.62353e+06
+rsmp-eco3,bench_lane_msps,80
+rsmp-eco3,bench_points_per_cycle,0.998
+rsmp-eco3,cell_area_um2,615754
+rsmp-eco3,core_area_um2,5.8612e+06
+rsmp-eco3,die_area_um2,6.05224e+06
+rsmp-eco3,excepted_endpoints,2908
+rsmp-eco3,exceptions,24
+rsmp-eco3,hold_slack_ns,0.107577
+rsmp-eco3,max_delays_ns,65.62
+rsmp-eco3,period_ns,9.62
+rsmp-eco3,power_mw,220.458
+rsmp-eco3,setup_slack_ns,0.186437
+rsmp-eco3,synth_cells,44783
+rsmp-eco3,timed_endpoints,39005
+rsmp-eco3,wire_length_um,3.63373e+06
