@@ -93,6 +93,15 @@ From the project's equivalence step (``make eco-equivalence ECO=eco3``)::
     equivalence layout: ... 27 renamed
     equivalence layout: exit 0 in 84 s: Verdict: EQUIVALENT (exit 0)
 
+The WNS column of the runs table for these layouts is the layout step's
+own slow-corner figure after repair; sign-off's figure, with 5% OCV, is given
+where one was run.
+
+.. image:: r52_layout.png
+   :width: 320
+
+The picture is the routed eco3 layout of the last run.
+
 Whole sign-off
 --------------
 

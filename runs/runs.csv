@@ -55,4 +55,11 @@ eco2-r46,2026-12-23,f70c770+eco2,ECO layout on eco1 and whole release sign-off (
 r51-eco1,2026-12-23,f70c770+eco1,ECO layout on rebuilt r50 and sign-off slack frozen (trial),0.281,0.00,0.140,,0,,r51_eco_on_r50.rst
 r51-eco2,2026-12-23,f70c770+eco2,ECO layout on r51-eco1 and sign-off slack frozen (trial),0.159,0.00,0.071,,0,,r51_eco_on_r50.rst
 r51-base,2026-12-24,f70c770,whole sign-off of rebuilt r50 under the release bars in a work tree (SIGNOFF PASS),0.358,0.00,0.140,47,0,458100,r51_eco_on_r50.rst
+r52a,2026-12-24,eco3 draft,ECO layout on eco2: 285 cells against the goal of 150 (dropped),0.063,0.00,0.368,,,,r52_eco3.rst
+r52b,2026-12-24,eco3 kept module,ECO patch stopped: register flop kind changed,,,,,,,r52_eco3.rst
+r52c,2026-12-24,eco3 kept module,ECO layout 131 cells; sign-off equiv failed on 10 bits (sign-off setup 0.110),0.074,0.00,0.368,,0,,r52_eco3.rst
+r52d,2026-12-24,eco3 early compare,ECO layout 140 cells; setup missed after repair,-0.227,-0.53,0.368,,0,,r52_eco3.rst
+r52e,2026-12-24,5dc2373,ECO layout 125 cells; sign-off equiv failed on read_offset[0],0.007,0.00,0.368,,0,,r52_eco3.rst
+r52f,2026-12-24,5dc2373,ECO layout with every reused pair proved; sign-off setup -0.080 (run stopped),0.038,0.00,0.368,,0,,r52_eco3.rst
+r52g,2026-12-24,5dc2373,ECO layout with 0.15 ns setup margin; sign-off setup -0.059,0.151,0.00,0.368,,0,,r52_eco3.rst
 r52-eco3,2026-12-24,2fdea0e+eco3,ECO layout on eco2 and whole release sign-off (SIGNOFF PASS),0.186,0.00,0.108,,0,,r52_eco3.rst
