@@ -493,5 +493,8 @@ bars, after the base's, in one ``make signoff`` on a clean clone of commit
 
 ``eco3`` was judged by a whole sign-off of its own under the release bars,
 on the ``eco2`` layout of that run, with every own check passing (record
-*r52: ECO 3 on the routed eco2 layout*). It has not yet been through one
-``make signoff`` with the other three revisions.
+*r52: ECO 3 on the routed eco2 layout*). In the first part of the release
+1.1 run, a clean checkout rebuilt all four layouts with final DEFs equal to
+the signed-off ones, and the base and ``eco1`` passed their sign-off again,
+but the sign-off of ``eco2`` and ``eco3`` in that run was not reached (record
+*r53: release 1.1 run, first part*).

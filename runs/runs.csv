@@ -63,3 +63,7 @@ r52e,2026-12-24,5dc2373,ECO layout 125 cells; sign-off equiv failed on read_offs
 r52f,2026-12-24,5dc2373,ECO layout with every reused pair proved; sign-off setup -0.080 (run stopped),0.038,0.00,0.368,,0,,r52_eco3.rst
 r52g,2026-12-24,5dc2373,ECO layout with 0.15 ns setup margin; sign-off setup -0.059,0.151,0.00,0.368,,0,,r52_eco3.rst
 r52-eco3,2026-12-24,2fdea0e+eco3,ECO layout on eco2 and whole release sign-off (SIGNOFF PASS),0.186,0.00,0.108,,0,,r52_eco3.rst
+r53-base,2026-12-24,18fcec0,release 1.1 run: base rebuilt (DEF equal to r46) and whole release sign-off (SIGNOFF PASS),0.551,0.00,0.111,218,0,458100,r53_release11.rst
+r53-eco1,2026-12-24,18fcec0+eco1,release 1.1 run: eco1 rebuilt (DEF equal to 1.0) and whole release sign-off (SIGNOFF PASS),0.463,0.00,0.111,,0,,r53_release11.rst
+r53-eco2,2026-12-24,18fcec0+eco2,release 1.1 run: eco2 layout rebuilt (DEF equal to 1.0); sign-off not reached,,,,,,,r53_release11.rst
+r53-eco3,2026-12-24,18fcec0+eco3,release 1.1 run: eco3 layout rebuilt (DEF equal to r52); sign-off not reached,,,,,,,r53_release11.rst
