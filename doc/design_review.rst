@@ -374,3 +374,12 @@ too, with the run that covers them.
      - The ECO 3 section gives the figures that set the survivable stall;
        the cell count of the ECO is given from its layout.
      - Text
+   * - V20
+     - Output that returns 140 to 240 cycles before the next stream's first
+       sample, while the old stream is still walked: one point is output
+       that the unstalled stream does not give, with a write and a read of
+       one SRAM address in the same cycle. The ``eco2`` RTL does the same.
+     - fault
+     - Not fixed; its cause is not found. Found after the review by a trial
+       bench (record *r53: release 1.1 run, first part*).
+     - No committed run; listed open
