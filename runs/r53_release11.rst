@@ -149,7 +149,8 @@ every point is one the unstalled stream gives. When ``out_ready`` returns
 stream is still walked, one point (``ee00f738fe5cf954``) is not in the
 model's sequence, and the memory model warns of a write and a read of one
 address in the same cycle (addresses 177 to 179, the new stream's samples
-177 to 179). Stalls of 1,200 and 1,550 to 1,700 cycles gave no such point.
+177 to 179). Stalls of 1,200, 1,550, 1,600, 1,640 and 1,700 cycles gave no
+such point.
 The ``eco2`` RTL gives the same point, so the fault is inherited. Its cause
 was not found, and no RTL was changed.
 
