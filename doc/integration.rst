@@ -310,9 +310,8 @@ GDS (``build/rsmp/views/rsmp.gds``, or ``build/eco1/views/rsmp.gds`` through
 ``make eco-density ECO=eco1``) and writes each layer's share of metal
 (``scripts/metal_density.py``, about five minutes). The deck checks only that
 at least 40% of each layer's area is clear over the whole die, and it gave
-no marker on any revision. The figures below come from that script run on
-the hand-off GDS of the release run on commit ``394b502`` (record *r46:
-whole sign-off under the release bars*, section "Third run: release 1.0"):
+no marker on any revision. The figures below come from that script in the
+release 1.1 run (record *r54: release 1.1*):
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +344,7 @@ whole sign-off under the release bars*, section "Third run: release 1.0"):
      - 6.8%
      - 8.9%
      - 11.6%
-   * - ``eco3`` (r52)
+   * - ``eco3``
      - 16.4%
      - 22.3%
      - 13.8%
@@ -452,10 +451,9 @@ sections "Mode-hop blanking" and "Overload recovery". The ports are the same by 
 revision, and sign-off's ``frozen`` check holds each ECO layout to the pins,
 pin order, outline and clock tree of its start.
 
-Both ECO layouts were judged by their own whole sign-off under the release
-bars, after the base's, in one ``make signoff`` on a clean clone of commit
-``394b502`` (record *r46: whole sign-off under the release bars*, section
-"ECO revisions"):
+Every revision was judged by its own whole sign-off under the release bars
+in the release 1.1 run, one ``make signoff`` on a clean clone of commit
+``289119b`` (record *r54: release 1.1*):
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +462,7 @@ bars, after the base's, in one ``make signoff`` on a clean clone of commit
      - ``base``
      - ``eco1``
      - ``eco2``
-     - ``eco3`` (r52)
+     - ``eco3``
    * - Verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -491,10 +489,20 @@ bars, after the base's, in one ``make signoff`` on a clean clone of commit
      - 220.4 mW
      - 220.5 mW
 
-``eco3`` was judged by a whole sign-off of its own under the release bars,
-on the ``eco2`` layout of that run, with every own check passing (record
-*r52: ECO 3 on the routed eco2 layout*). In the first part of the release
-1.1 run, a clean checkout rebuilt all four layouts with final DEFs equal to
-the signed-off ones, and the base and ``eco1`` passed their sign-off again,
-but the sign-off of ``eco2`` and ``eco3`` in that run was not reached (record
-*r53: release 1.1 run, first part*).
+Every own check passed on each revision. The final DEFs of base, ``eco1``
+and ``eco2`` are those of release 1.0 (commit ``394b502``), so their views
+are unchanged.
+
+Every revision has one known functional fault (review item V20). If the old
+stream's last back-substitution pass is still running when the next stream's
+first sample arrives, the new stream's output is wrong from its first point.
+It needs an overload of the selector at the end of a stream: ``out_ready``
+held low long enough to keep the walk in the stream's block before last and
+released a few hundred cycles before the next stream, or a ``GRID_STEP``
+that asks for several points a sample. When it happens, the rest of the old
+stream is abandoned at the new stream's first sample and counted in
+``OVERRUN_COUNT``. Until a revision fixes the fault, the host can therefore
+discard a stream that starts while ``OVERRUN_COUNT`` rises. This rule
+follows from the specification and has not been run. With ``out_ready`` high
+at the workload's grid the old stream ends well inside the hold-off, so the
+fault does not arise there.

@@ -67,3 +67,7 @@ r53-base,2026-12-24,18fcec0,release 1.1 run: base rebuilt (DEF equal to r46) and
 r53-eco1,2026-12-24,18fcec0+eco1,release 1.1 run: eco1 rebuilt (DEF equal to 1.0) and whole release sign-off (SIGNOFF PASS),0.463,0.00,0.111,,0,,r53_release11.rst
 r53-eco2,2026-12-24,18fcec0+eco2,release 1.1 run: eco2 layout rebuilt (DEF equal to 1.0); sign-off not reached,,,,,,,r53_release11.rst
 r53-eco3,2026-12-24,18fcec0+eco3,release 1.1 run: eco3 layout rebuilt (DEF equal to r52); sign-off not reached,,,,,,,r53_release11.rst
+r54-base,2026-12-24,289119b,release 1.1 run: base rebuilt (DEF equal to r46) and whole release sign-off (SIGNOFF PASS),0.551,0.00,0.111,218,0,458100,r54_release11.rst
+r54-eco1,2026-12-24,289119b+eco1,release 1.1 run: eco1 rebuilt (DEF equal to 1.0) and whole release sign-off (SIGNOFF PASS),0.463,0.00,0.111,,0,,r54_release11.rst
+r54-eco2,2026-12-24,289119b+eco2,release 1.1 run: eco2 rebuilt (DEF equal to 1.0) and whole release sign-off (SIGNOFF PASS),0.442,0.00,0.107,,0,,r54_release11.rst
+r54-eco3,2026-12-24,289119b+eco3,release 1.1 run: eco3 rebuilt (DEF equal to r52) and whole release sign-off (SIGNOFF PASS),0.186,0.00,0.108,,0,,r54_release11.rst
