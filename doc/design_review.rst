@@ -375,11 +375,26 @@ too, with the run that covers them.
        the cell count of the ECO is given from its layout.
      - Text
    * - V20
-     - Output that returns 140 to 240 cycles before the next stream's first
-       sample, while the old stream is still walked: one point is output
-       that the unstalled stream does not give, with a write and a read of
-       one SRAM address in the same cycle. The ``eco2`` RTL does the same.
-     - fault
-     - Not fixed; its cause is not found. Found after the review by a trial
-       bench (record *r53: release 1.1 run, first part*).
-     - No committed run; listed open
+     - The old stream's last back-substitution pass is still running when
+       the next stream's first sample arrives. This happens when output
+       returns 94 to 256 cycles before that sample after a stall that held
+       the walk in the block before last (first stream of 1,500 samples,
+       stalls of 1,386 to 1,548 cycles), and with ``out_ready`` high on a
+       grid that overloads the selector (1,396 samples, ``GRID_STEP`` of
+       1,125 to 1,155). The pass's last knot write then counts as the new
+       stream's block 0, so the selector walks block 0 before its pass has
+       run, reads stale knots and reads phase tags before they are written
+       (one address is written and read in the same cycle). Every later
+       point of the new stream is wrong: 1,015 of 2,105 points in the
+       trial run. Base, ``eco2`` and ``eco3`` do the same.
+     - serious
+     - Not fixed in any revision. Proposed for the next revision: in the
+       block scheduler, a pass still outstanding at a new stream's first
+       sample does not count toward the new stream's completed blocks, and
+       a last pass does not start in the cycle of a first sample (two
+       flops). On trial copies of the ``eco3`` and base RTL this cleared
+       every stall and grid above (record *r54: release 1.1*, section
+       "Cause of review item V20").
+     - No committed run. A stall of 1,450 cycles in the trial bench's
+       recovery case and the dense case with ``out_ready`` high fail
+       without the fix; listed open
