@@ -227,8 +227,8 @@ Cause of review item V20
 ------------------------
 
 The trial bench of record *r53: release 1.1 run, first part* found a point
-that the unstalled stream does not give. Its cause was traced
-in a work tree on a copy of that bench, with signal probes and a bench that keeps going
+that the unstalled stream does not give. Its cause was traced in a work tree
+on a copy of that bench, with signal probes and a bench that keeps going
 after a wrong point. No project file was changed by it.
 
 After a stall that held the walk in block 4 (knot half 0) of the first
