@@ -386,7 +386,8 @@ too, with the run that covers them.
        run, reads stale knots and reads phase tags before they are written
        (one address is written and read in the same cycle). Every later
        point of the new stream is wrong: 1,015 of 2,105 points in the
-       trial run. Base, ``eco2`` and ``eco3`` do the same.
+       trial run. Base, ``eco2`` and ``eco3`` do the same, and ``eco1``
+       keeps the base's scheduler and selector.
      - serious
      - Not fixed in any revision. Proposed for the next revision: in the
        block scheduler, a pass still outstanding at a new stream's first

@@ -452,8 +452,8 @@ revision, and sign-off's ``frozen`` check holds each ECO layout to the pins,
 pin order, outline and clock tree of its start.
 
 Every revision was judged by its own whole sign-off under the release bars
-in the release 1.1 run, one ``make signoff`` on a clean clone of commit
-``289119b`` (record *r54: release 1.1*):
+in the release 1.1 run, the parts of ``make signoff`` on a clean clone of
+commit ``289119b`` (record *r54: release 1.1*):
 
 .. list-table::
    :header-rows: 1
