@@ -399,3 +399,80 @@ too, with the run that covers them.
      - No committed run. A stall of 1,450 cycles in the trial bench's
        recovery case and the dense case with ``out_ready`` high fail
        without the fix; listed open
+
+Review of the stream-start change
+---------------------------------
+
+The change of *Wimereux-RSMP specification*, sections "Pass at a stream's
+start", "Buffer reads and writes" and "ECO 4 and ECO 5 revisions", was
+reviewed before the RTL was settled, from the specification and the changed
+block scheduler alone. The cases were run cycle by cycle on the scheduler
+with a stand-in for the selector, before and after the change: the old last
+knot written one cycle before, in and after the cycle of the first sample;
+the old last pass ready to start in those cycles; a core reset at three
+points of the outstanding pass; new streams of 1, 2, 3, 100 and 300
+samples; two streams back to back; and 34 old stream lengths on the dense
+grid. None showed a fault in the scheduler. The change reviewed still gated
+the last pass's start with the first sample. The gate was then taken out,
+since the count of earlier passes already covers a pass that starts in that
+cycle and the gate made the ECO rebuild the whole pass engine (176 cells
+against 39). W6 covers that step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The text limited a same-cycle write and read of the solve buffer to
+       the old pass's lowest addresses. The pass's addresses wrap at 512, so
+       it can happen at any step: address 81 at offset 145 of 253 for a
+       stream of 702 samples.
+     - minor
+     - Text: any step can meet a new write, and the read feeds only knots
+       of the abandoned stream.
+     - Text
+   * - W2
+     - The first condition read as a stream that ends 100 to 260 cycles
+       before the next first sample, which the hold-off rules out. The
+       window belongs to the end of the stall, and its width is the last
+       pass's length plus about 7 cycles.
+     - minor
+     - Text gives the window as L + 7 cycles with the test case's figures.
+     - Text; bench stalls at the window's edges
+   * - W3
+     - "A pass takes a knot buffer half only once the selector has left it"
+       holds only for the last pass. A normal pass never looks at
+       ``half_busy``.
+     - minor
+     - Text: a normal pass k+2 writes about 38 cycles after the abandon of
+       block k.
+     - Text
+   * - W4
+     - "With no pass outstanding the revisions give the points of their
+       start" fails where the last pass becomes ready in the cycle of the
+       first sample. The base starts it and counts its knot in the new
+       stream.
+     - minor
+     - Text names that cycle too.
+     - Text
+   * - W5
+     - In the base, a new stream without a normal pass never sets
+       ``final_done`` once the old knot has been counted, so it gives no
+       point, rather than coming out early.
+     - minor
+     - Text in "Pass at a stream's start".
+     - Text
+   * - W6
+     - Without the gate, a last pass ready in the cycle of the first sample
+       starts, is counted in ``earlier_passes``, leaves ``half_written`` at
+       its old block until the new stream first writes that half, and
+       delays a short new stream's last pass by up to one pass.
+     - minor
+     - Specification states it. No point changes, because the new stream
+       reads a half only after its own pass has written it.
+     - Text

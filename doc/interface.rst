@@ -350,3 +350,26 @@ keep pace with the ADC again (the specification gives the rule), so that:
 
 With ``out_ready`` high the ``eco3`` revision gives the same points as
 ``eco2``. The ports, the register map and the reset values do not change.
+
+Stream start behind a stall (``eco4`` and ``eco5`` revisions)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream whose output is still held back when the next stream's first sample
+arrives loses the rest of its points in every revision. ``OVERRUN`` is set,
+``OVERRUN_COUNT`` counts that rest as one block, and the next stream starts
+at its own first point.
+
+In the ``eco4`` and ``eco5`` revisions the next stream then gives exactly the
+points that it gives on its own, whatever the old stream's back-substitution
+was doing. In the base, ``eco1``, ``eco2`` and ``eco3`` revisions this holds
+except in a window of about 160 to 260 core cycles: where ``out_ready``
+returns high shortly before the next stream's first sample, so that the old
+stream's last pass is still running then, or where a grid that the selector
+cannot keep up with has the same effect with ``out_ready`` high, the whole
+next stream can come out wrong in every lane. Nothing at the ports or in the
+registers marks those points. The specification gives the window
+(*Pass at a stream's start*).
+
+``eco4`` is ``eco3`` with this change, and ``eco5`` is the base with it.
+Their ports, register map and reset values are those of the revision that
+they start from.

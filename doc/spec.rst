@@ -255,6 +255,63 @@ while the selector still walks block K-2 in the same half, so this wait moves
 only its start and not its result. A stream of fewer than two samples has no interval,
 and no pass is run for it.
 
+Pass at a stream's start
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass of the old stream can still be running when the next stream's first
+sample arrives. With ``out_ready`` high and a grid that the selector keeps up
+with this never happens, because the old stream is finished about 920 cycles
+after the break, well inside the hold-off of 1,331 cycles. It happens when the
+selector stays in block K-2 so long that the last pass, which waits for the
+selector to leave its half, starts less than one pass length before the first
+sample. Two conditions lead there:
+
+- a stall of ``out_ready`` across the end of a stream, which ends so that
+  the walk leaves block K-2 less than L + 7 core cycles before the next
+  stream's first sample, where L is the number of knots of the last pass
+  (in the test case of 1,500 and 600 samples, L is 156 and a stall of 1,386
+  to 1,548 cycles ends 256 to 94 cycles before that sample);
+- a grid that the selector cannot keep up with, such as ``GRID_STEP`` 1,125
+  to 1,155 after a stream of 1,396 samples at the workload's sweep (about 5.8
+  points a sample), with ``out_ready`` high and the next stream right after
+  the hold-off.
+
+In the ``eco4`` and ``eco5`` revisions such a pass belongs to the old stream:
+
+- it runs to its end and writes its knots into its own half, which the new
+  stream's passes rewrite before the new stream reads them;
+- its last knot counts toward no block of the new stream, also where the
+  pass starts in the cycle of the first sample;
+- a last pass that has not started by then is dropped, as in every revision;
+- the rest of the old stream is abandoned as one overrun (*Overload*).
+
+So the new stream gives exactly the points of a stream that starts with no
+pass outstanding. A running old pass can only delay the new stream's first
+pass, and never changes a point. In the base, ``eco1``, ``eco2`` and ``eco3``
+revisions the last knot of such a pass counts as block 0 of the new stream.
+The selector then walks block 0 before the new stream's pass 0 has written
+it, with stale knots and phases that are not yet written, and the whole new
+stream can be wrong (review item V20). A new stream without a normal pass
+instead never finds its last block complete, and gives no point.
+
+Buffer reads and writes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No address of the phase or knot buffers is written and read in the same
+cycle, because the macros give undefined read data for such a read. The
+selector reads the phases of a block only once its pass has ended and
+abandons a block four samples before its phases are rewritten. The last pass
+takes a knot buffer half only once the selector has left it, and a normal
+pass k+2 first writes its half about 38 cycles after the selector has
+abandoned block k. The solve buffer can see such a read only in the case
+above, where a step of the old stream's last pass reads an address that the
+new stream writes in the same cycle. Since the pass's addresses wrap at 512,
+this can happen at any step. That read feeds only knots of the abandoned
+stream, which the new stream rewrites before it reads them. The
+base, ``eco1``, ``eco2`` and ``eco3`` revisions break the rule in the case
+above, since their selector reads the new stream's phases as they are
+written.
+
 Reference tracker
 -----------------
 
@@ -762,13 +819,21 @@ costs only the blocks that it overlaps (*ECO 3 revision*). It adds a resume
 point taken from the selector's tag count and one marker condition, with no
 flop.
 
-Each ECO is a script on the routed database of the revision before it. Macros, pins, grid and
+ECO 4 and ECO 5 keep a pass of the old stream that is still running at a
+stream's first sample out of the new stream's block count (*Pass at a
+stream's start*). ECO 4 makes this change on ``eco3``, ECO 5 on the base,
+which keeps truncation until rounding is approved. Each adds two flops and a
+few gates to the block scheduler (*ECO 4 and ECO 5 revisions*).
+
+Each ECO is a script on the routed database of the revision before it. ECO 5
+starts from the base. Macros, pins, grid and
 clock tree stay frozen, new flops take an existing clock leaf and join the
 nearest chain, and each ECO adds at most 150 cells and moves at most 1,000.
 
 Each revision is the base tree with its patches applied in order:
 ``eco/eco1.patch`` for ``eco1``, then ``eco/eco2.patch`` for ``eco2``, then
-``eco/eco3.patch`` for ``eco3``. ``make
+``eco/eco3.patch`` for ``eco3``, then ``eco/eco4.patch`` for ``eco4``.
+``eco5`` is the base with ``eco/eco5.patch`` alone. ``make
 eco-source ECO=eco1`` builds the patched copy in ``build/eco1/src``, whose
 ``design.json`` points into the copy, and sign-off takes it with ``-D
 variant=eco1``. The base files stay unchanged, so make still rebuilds the
@@ -1276,3 +1341,29 @@ synthesized netlist, where the ECO on the routed layout finds them equal to
 the ``eco2`` nets and reuses them. The count of a resumed block is one more
 marker slot, whose valid, marker and block pass through the same module.
 No flop is added.
+
+ECO 4 and ECO 5 revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``eco4`` revision is ``eco3`` and the ``eco5`` revision is the base, each
+with the same change to ``rsmp_block_sched``. Where no pass is outstanding
+at a stream's first sample and none starts in that cycle, they give exactly
+the points of the revision that they start from.
+
+- ``earlier_passes`` (two bits) is loaded at the first sample with the passes
+  then outstanding, counted as ``outstanding`` would count them at the end of
+  that cycle. While it is not zero, a last-knot write (``pass_written``)
+  decrements it and leaves ``blocks_done`` and ``final_done`` alone.
+- A last pass that starts in the cycle of the first sample is counted into
+  ``earlier_passes`` too. It writes its half from the next cycle on and sets
+  that half's ``half_written`` to its old block number, which the new
+  stream's first pass of that half replaces before the selector reads it.
+  In ``eco4`` that first write also clears the ECO 2 flag of its block,
+  which the first sample has already cleared.
+- ``outstanding`` and ``pass_busy`` count every pass as before, so the clock
+  gates stay open until the old pass has written its last knot.
+
+At a first sample at most one pass can be outstanding, the old stream's last
+pass, because its normal passes never wait for the selector and end within
+about 270 cycles of its last sample. The count has two bits so that it takes
+the same values as ``outstanding``.
