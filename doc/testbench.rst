@@ -309,3 +309,116 @@ lost, the model loses 51``) and a count of 5 for ``stall_1200``
 RTL fails at the bound, since the base rule loses the tail of every block
 after the stall (``block 9 lost points, but its pass ends more than 582
 cycles after out_ready rose at cycle 4004``).
+
+Stream start with a pass outstanding (``eco4`` and ``eco5`` revisions)
+---------------------------------------------------------------------
+
+Two cases start a stream while the last pass of the stream before is still
+outstanding (*Wimereux-RSMP specification*, section "Pass at a stream's
+start"). Both have two streams of the ``gains`` signal, the second right
+after the hold-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Streams (samples)
+     - ``GRID_STEP``
+     - ``out_ready``
+   * - ``restart``
+     - 1,500 and 600
+     - as in ``gains``
+     - a stall from 230 ``adc_clk`` cycles before the first stream's last
+       sample
+   * - ``dense``
+     - 1,396 and 600
+     - 1,140 (about 5.8 points a sample)
+     - high
+
+In each run the first stream is checked as an ordered subsequence that may
+lose its tail only, and every point of the second stream must match the
+model exactly from its first point on. Only blocks of the first stream may
+lose points. ``STATUS`` must show ``OVERRUN``, and in ``restart``
+``OVERRUN_COUNT`` must be 1, since the rest of the first stream counts as
+one block.
+
+The case generator writes the stalls of ``restart`` to
+``tests/cases/restart.stalls``. They are the lowest, the middle and the
+highest stall at which the RTL before the scheduler change let the old last
+pass count toward the new stream. We found them with single-cycle steps on
+both the base and the ``eco3`` RTL, which give the same window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stall (``clk`` cycles)
+     - ``out_ready`` high again before the second stream's first sample
+       (``clk`` cycles)
+   * - ``window_low``
+     - 1,386
+     - 256
+   * - ``window_middle``
+     - 1,467
+     - 175
+   * - ``window_high``
+     - 1,548
+     - 94
+
+Stalls of 1,385 and 1,549 cycles gave no wrong point on that RTL. The bench
+also checks that ``out_ready`` is high again before the second stream's
+first sample, so that a shift of the window shows as a failure and not as a
+silent pass.
+
+The main bench runs ``dense`` after the ``gains`` case in ``+test=gains``.
+It adds about 1 s, and it is there so that the main bench exercises the
+scheduler's count of earlier passes. The three ``restart`` runs take about
+three times as long and are left to the white-box bench below.
+
+SRAM access bench
+~~~~~~~~~~~~~~~~~
+
+``rsmp_sram_tb`` contains the main bench unchanged and binds a probe to
+every SRAM macro (``tb/rsmp_sram_probe.sv``). At each rising edge the probe
+compares port 0 (``csb0``, ``web0``, ``addr0``) with the read port 1
+(``csb1``, ``addr1``). A write and a read of one address in one cycle fails
+the run with the macro's path, the address and the word written. The bench
+also fails unless exactly 11 probes are bound (the phase buffer, the solve
+and knot buffers of the four lanes and the two FIFO macros).
+``+sram_report_cycles=N`` lists the accesses of a further N cycles before
+the failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=restart``
+     - the three stalls of ``restart.stalls``
+   * - ``+test=dense``
+     - ``dense``
+   * - ``+test=recovery`` (``eco4`` only)
+     - a core reset in the realignment after an abandon, then ``restart``
+       in full; ``restart`` with a stall of 1,800 cycles that outlasts the
+       second stream's first sample; ``workload`` with ``out_ready``
+       toggling every cycle for 2,911 cycles after 1,500 points, with
+       ``OVERRUN_COUNT`` equal to the number of blocks that lost points and
+       the recovery bound
+
+On the RTL before the scheduler change every ``restart`` and ``dense`` run
+fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Same-cycle phase buffer accesses
+     - First wrong point
+   * - ``restart``, each of the three stalls
+     - addresses 178 to 181
+     - point 1,308 (the second stream's first), ``ee00f738fe5cf954`` for
+       ``0e08fb0409940d7c`` (``039eed9e03ac07cf`` at 1,548 cycles)
+   * - ``dense``
+     - addresses 179 to 181
+     - point 7,036 (the second stream's first), ``0018fdd80214f154`` for
+       ``13500d180710fae4``

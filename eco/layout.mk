@@ -1,10 +1,12 @@
 # ECO LAYOUT
 # An ECO starts from the routed layout of the revision before it: eco1 from the base, eco2 from eco1,
-# eco3 from eco2.
+# eco3 from eco2 and eco4 from eco3. eco5 starts from the base, since it carries ECO 4's scheduler fix
+# on the base's truncation.
 ECO ?= eco1
 ECO_BUILD = build/$(ECO)
 ECO_START_BUILD_eco2 = build/eco1
 ECO_START_BUILD_eco3 = build/eco2
+ECO_START_BUILD_eco4 = build/eco3
 ECO_START_BUILD ?= $(or $(ECO_START_BUILD_$(ECO)),build/rsmp)
 ECO_START_DEF = $(ECO_START_BUILD)/final/rsmp.def
 ECO_START_SPEF = $(ECO_START_BUILD)/orfs/results/sky130hd/rsmp/base/6_final.spef

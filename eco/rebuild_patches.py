@@ -11,10 +11,15 @@ ROOT = Path(__file__).resolve().parent.parent
 # Same tree as eco.mk copies for a revision.
 BASE = ("rtl", "tb", "model", "tests", "design.json")
 
+# name, the revision whose tree the patch applies to, title
 REVISIONS = (
-    ("eco1", "ECO 1 revision: the stored M' term rounded half to even."),
-    ("eco2", "ECO 2 revision, on top of ECO 1: mode-hop blanking with SPARE[7:0] as the threshold."),
-    ("eco3", "ECO 3 revision, on top of ECO 2: the selector resumes at the writers' pace after an overrun."),
+    ("eco1", "base", "ECO 1 revision: the stored M' term rounded half to even."),
+    ("eco2", "eco1", "ECO 2 revision, on top of ECO 1: mode-hop blanking with SPARE[7:0] as the threshold."),
+    ("eco3", "eco2", "ECO 3 revision, on top of ECO 2: the selector resumes at the writers' pace after an overrun."),
+    ("eco4", "eco3", "ECO 4 revision, on top of ECO 3: a pass still running at a stream's first sample counts toward "
+                     "no block of the new stream."),
+    ("eco5", "base", "ECO 5 revision, on the base: a pass still running at a stream's first sample counts toward "
+                     "no block of the new stream."),
 )
 
 GENERATED = "tests/cases/"
@@ -98,11 +103,11 @@ def main(arguments):
         shutil.rmtree(work)
     work.mkdir(parents=True, exist_ok=True)
 
-    before = work / "base"
-    copy_tree(ROOT, before)
+    trees = {"base": work / "base"}
+    copy_tree(ROOT, trees["base"])
     stale = []
-    for name, title in REVISIONS:
-        text, before = rebuild(name, title, before, work)
+    for name, start, title in REVISIONS:
+        text, trees[name] = rebuild(name, title, trees[start], work)
         target = ROOT / "eco" / f"{name}.patch"
         if options.check:
             if target.read_text() != text:

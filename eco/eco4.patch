@@ -1,0 +1,639 @@
+ECO 4 revision, on top of ECO 3: a pass still running at a stream's first sample counts toward no block of the new stream.
+Apply with patch -p1 at the repository root, after the patches of the revisions before it.
+Holds the hand-written changes alone (RTL, model, bench and case settings). The copy's tests/cases/
+is written by its own model/gen_cases.py when make eco-source builds it, and is never in a patch.
+It is rebuilt by eco/rebuild_patches.py, and only the hunks below are edited by hand.
+
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 120fb35..6899be6 100644
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -475,6 +475,42 @@ def stall_expectations(result):
+     return rows
+ 
+ 
++# STREAM START WITH A PASS OUTSTANDING
++# Two streams of the gains signal, the second right after the hold-off. In restart a stall from
++# RESTART_LEAD samples before the first stream's last sample outlasts the hold-off, and out_ready comes
++# back while the first stream's last pass is still to run or running. The stalls are the lowest, middle
++# and highest of the window in which that pass is still outstanding at the second stream's first
++# sample, from a sweep of the stall on the RTL before the scheduler fix.
++RESTART_LENGTHS = (1500, 600)
++RESTART_LEAD = 230
++RESTART_STALLS = (("window_low", 1386), ("window_middle", 1467), ("window_high", 1548))
++
++# In dense the first stream's grid is finer than the selector can walk, so with out_ready high its
++# last pass is still outstanding when the second stream starts.
++DENSE_LENGTHS = (1396, 600)
++DENSE_GRID_STEP = 1140
++
++
++def two_streams(lengths, grid_step):
++    generator = signals.make_generator(606)
++    stimulus = Stimulus()
++    stimulus.power_on()
++    for number, count in enumerate(lengths):
++        aux = fringe_signal(count, generator, 0.095, 0.105)
++        lanes = lane_signals(count, generator)
++        stimulus.samples(aux, lanes)
++        stimulus.idle(GAP_IDLE if number == 0 else TAIL_IDLE)
++    return stimulus, [(model.ADDR_LOOP_GAIN, GAINS_LOOP_GAIN), (model.ADDR_GRID_STEP, grid_step)]
++
++
++def restart_case():
++    return two_streams(RESTART_LENGTHS, GAINS_GRID_STEP)
++
++
++def dense_case():
++    return two_streams(DENSE_LENGTHS, DENSE_GRID_STEP)
++
++
+ CASES = {
+     "workload": workload_case,
+     "breaks": breaks_case,
+@@ -487,9 +523,43 @@ CASES = {
+     "rounding": rounding_case,
+     "hops": hops_case,
+     "hops_under": hops_under_case,
++    "restart": restart_case,
++    "dense": dense_case,
+ }
+ 
+ 
++# RESET IN THE REALIGNMENT
++# The stall_long plan on workload, with a core reset while the walk realigns after the first abandon.
++# Cycles count from the adc_clk edge that takes the stream's first sample, as the bench counts them,
++# and that sample's tag is written TAG_AFTER_SAMPLE clk edges later.
++REALIGN_RUN = ("reset_in_realignment", 1500, 270)
++TAG_AFTER_SAMPLE = 7
++
++
++def realign_window(result):
++    stream = result.streams[0]
++    timeline_stream = overload.Stream(stream.tracker.tags, stream.tracker.lock_sample, result.registers.grid_step,
++                                      overload.BENCH_TAG_PHASE_PS["workload"], "workload")
++    _, after, cycles = REALIGN_RUN
++    timeline = overload.Timeline(timeline_stream, [overload.Stall(cycles, after_points=after)], overload.RESUME_RULE)
++    abandon = None
++    aligning = []
++    cycle = 0
++    while cycle < timeline.tag_cycles[-1]:
++        timeline.cycle(cycle)
++        cycle += 1
++        if abandon is None:
++            abandons = [event.cycle for event in timeline.log if event.kind == "abandon"]
++            abandon = abandons[0] if abandons else None
++        elif timeline.walk_state == overload.ALIGN:
++            aligning.append(cycle)
++        elif aligning:
++            break
++    if abandon is None or not aligning:
++        raise AssertionError(f"workload: the run {REALIGN_RUN[0]} has no abandon and realignment")
++    return [TAG_AFTER_SAMPLE + value for value in (abandon, aligning[0], aligning[-1])]
++
++
+ # CHECKS
+ 
+ def check_hops(name, result):
+@@ -555,6 +625,12 @@ def check_case(name, result):
+         every = [value for stream in streams for point in stream.points for value in point["values"]]
+         if max(every) >= 32767 or min(every) <= -32768:
+             raise AssertionError("saturate: an output is clipped at the Q14.2 limit")
++    if name in ("restart", "dense"):
++        lengths = tuple(len(stream.aux) for stream in streams)
++        if lengths != (RESTART_LENGTHS if name == "restart" else DENSE_LENGTHS):
++            raise AssertionError(f"{name}: stream lengths {lengths}")
++        if not streams[1].points:
++            raise AssertionError(f"{name}: the second stream gives no point")
+     if name == "short":
+         lengths = tuple(len(stream.aux) for stream in streams)
+         if lengths != SHORT_LENGTHS:
+@@ -625,6 +701,12 @@ def write_case(directory, name, stimulus, cfg_writes, result):
+     write_counted(Path(prefix + ".streams"), stream_words, 40)
+     write_counted(Path(prefix + ".trace"), trace_words, 10)
+ 
++    if name == "restart":
++        write_lines(Path(prefix + ".stalls"), [
++            "# run lead_samples stall_cycles",
++            "# the stall starts lead_samples adc_clk cycles before the first stream's last sample",
++        ] + [f"{run_name} {RESTART_LEAD} {cycles}" for run_name, cycles in RESTART_STALLS])
++
+     if name == "workload":
+         lines = ["# run first_at_points first_cycles second_gap_cycles second_cycles lost_blocks lost_points "
+                  "overrun_count",
+@@ -635,6 +717,14 @@ def write_case(directory, name, stimulus, cfg_writes, result):
+                          f"{row['overrun_count']}")
+         write_lines(Path(prefix + ".stalls"), lines)
+ 
++        run_name, after, cycles = REALIGN_RUN
++        abandon, first, last = realign_window(result)
++        write_lines(Path(prefix + ".realign"), [
++            "# run first_at_points first_cycles abandon_cycle align_first_cycle align_last_cycle",
++            "# clk cycles from the adc_clk edge that takes the first sample, with the testbench's clock phases of seed 0",
++            f"{run_name} {after} {cycles} {abandon} {first} {last}",
++        ])
++
+     if name in KNOT_CASES:
+         knot_words = [(lane << 52) | (flags << 44) | (address << 32) | word
+                       for lane, flags, address, word in case_knot_writes(result)]
+diff --git b/tb/rsmp_sram_pkg.sv b/tb/rsmp_sram_pkg.sv
+new file mode 100644
+index 0000000..7a782e1
+--- /dev/null
++++ b/tb/rsmp_sram_pkg.sv
+@@ -0,0 +1,24 @@
++`timescale 1ns/1ps
++
++// Each macro's probe enrols, and reports every cycle in which port 0
++// writes the address that port 1 reads, for which the macro gives undefined read data.
++package rsmp_sram_pkg;
++
++  int    count;
++  int    collisions;
++  string first_collision;
++
++  function automatic void enrol();
++    count++;
++  endfunction
++
++  function automatic void note(input string path, input logic [8:0] address, input logic [31:0] data);
++    string text;
++    text = $sformatf("%0.3f ns: ERROR %s: address %0d written (%08h) and read in the same cycle", $realtime, path, address,
++                     data);
++    $display("%s", text);
++    if (collisions == 0) first_collision = $sformatf("%s, address %0d at %0.3f ns", path, address, $realtime);
++    collisions++;
++  endfunction
++
++endpackage
+diff --git b/tb/rsmp_sram_probe.sv b/tb/rsmp_sram_probe.sv
+new file mode 100644
+index 0000000..6de55fb
+--- /dev/null
++++ b/tb/rsmp_sram_probe.sv
+@@ -0,0 +1,43 @@
++`timescale 1ns/1ps
++
++module rsmp_sram_probe #(
++  parameter int ADDRESS_BITS = 9
++) (
++  input logic                    clk,
++  input logic                    select_n,
++  input logic                    write_n,
++  input logic [ADDRESS_BITS-1:0] address,
++  input logic [31:0]             data,
++  input logic                    read_select_n,
++  input logic [ADDRESS_BITS-1:0] read_address
++);
++
++  initial rsmp_sram_pkg::enrol();
++
++  // Both ports take their inputs at the same rising edge, as the macro does.
++  always @(posedge clk) begin
++    if (select_n === 1'b0 && write_n === 1'b0 && read_select_n === 1'b0 && address === read_address)
++      rsmp_sram_pkg::note($sformatf("%m"), 9'(address), data);
++  end
++
++endmodule
++
++bind sky130_sram_2kbyte_1rw1r_32x512_8 rsmp_sram_probe #(.ADDRESS_BITS(9)) u_sram_probe (
++  .clk           (clk0),
++  .select_n      (csb0),
++  .write_n       (web0),
++  .address       (addr0),
++  .data          (din0),
++  .read_select_n (csb1),
++  .read_address  (addr1)
++);
++
++bind sky130_sram_1kbyte_1rw1r_32x256_8 rsmp_sram_probe #(.ADDRESS_BITS(8)) u_sram_probe (
++  .clk           (clk0),
++  .select_n      (csb0),
++  .write_n       (web0),
++  .address       (addr0),
++  .data          (din0),
++  .read_select_n (csb1),
++  .read_address  (addr1)
++);
+diff --git b/tb/rsmp_sram_tb.sv b/tb/rsmp_sram_tb.sv
+new file mode 100644
+index 0000000..e830259
+--- /dev/null
++++ b/tb/rsmp_sram_tb.sv
+@@ -0,0 +1,35 @@
++`timescale 1ns/1ps
++
++module rsmp_sram_tb;
++
++  import rsmp_tb_pkg::*;
++
++  // SETTINGS
++  localparam int MACROS = 11;               // phase buffer, four lanes' solve and knot buffers, two FIFO macros
++
++  // BENCH WITH PROBES ON THE MACROS
++  rsmp_tb bench ();
++
++  int report_cycles;
++  int after_first;
++
++  // The probes enrol in their own initial blocks, so they are counted once time has moved.
++  initial begin
++    if (!$value$plusargs("sram_report_cycles=%d", report_cycles)) report_cycles = 0;
++    after_first = 0;
++    #(1.0);
++    if (rsmp_sram_pkg::count != MACROS)
++      fail($sformatf("%0d SRAM macro probes bound, expected %0d", rsmp_sram_pkg::count, MACROS));
++  end
++
++  // A run fails at the first same-cycle access unless +sram_report_cycles asks to see the next ones.
++  always @(posedge bench.driver.clk) begin
++    if (rsmp_sram_pkg::collisions > 0) begin
++      if (after_first >= report_cycles)
++        fail($sformatf("%0d same-cycle writes and reads of an SRAM address, the first in %s", rsmp_sram_pkg::collisions,
++                       rsmp_sram_pkg::first_collision));
++      after_first++;
++    end
++  end
++
++endmodule
+diff --git a/tb/rsmp_tb.sv b/tb/rsmp_tb.sv
+index 792b077..02d62dc 100644
+--- a/tb/rsmp_tb.sv
++++ b/tb/rsmp_tb.sv
+@@ -29,6 +29,21 @@ module rsmp_tb;
+   localparam int END_STALL_LEAD = 230;      // adc_clk cycles from the stall to the last sample
+   localparam int END_STALL_LENGTH = 560;    // clk cycles
+ 
++  // Stalls across the end of the first stream of restart that outlast the hold-off, with out_ready
++  // high again while that stream's last pass is still outstanding at the second stream's first sample.
++  localparam string RESTART_PLANS = "restart.stalls";
++
++  // A stall across the end of the first stream of restart that lasts past the second stream's first sample.
++  localparam int RESTART_PAST = 1800;       // clk cycles
++
++  // out_ready toggling every clk cycle for about ten block periods. The length is odd, so that the
++  // toggling ends on a low cycle and the first cycle of steady high is marked as after a stall.
++  localparam int HALF_RATE_AT = 1500;
++  localparam int HALF_RATE_CYCLES = 2911;
++
++  // a core reset while the walk realigns after an abandon, with the model's cycles
++  localparam string REALIGN_PLAN = "workload.realign";
++
+   // Two stalls in overload. The first costs blocks 8 and 9, the second blocks 41 and 42, so that two
+   // abandoned blocks in a row differ only in bit 5 of their number.
+   localparam int OVERLOAD_STALL_AT = 30;
+@@ -36,8 +51,8 @@ module rsmp_tb;
+   localparam int OVERLOAD_STALL = 2500;
+ 
+   typedef enum int {CHECK_NONE, CHECK_EXACT, CHECK_ORDERED, CHECK_PREFIX} check_t;
+-  typedef enum int {READY_HIGH, READY_STALL, READY_RANDOM} ready_t;
+-  typedef enum int {OVERRUN_NEVER, OVERRUN_ALWAYS, OVERRUN_MAYBE, OVERRUN_EACH} overrun_t;
++  typedef enum int {READY_HIGH, READY_STALL, READY_RANDOM, READY_HALF} ready_t;
++  typedef enum int {OVERRUN_NEVER, OVERRUN_ALWAYS, OVERRUN_MAYBE, OVERRUN_EACH, OVERRUN_REST} overrun_t;
+   typedef enum int {DISRUPT_NONE, DISRUPT_CORE, DISRUPT_ADC, DISRUPT_CFG, DISRUPT_ALL, DISRUPT_FROZEN} disrupt_t;
+ 
+   // DESIGN AND ITS INPUTS
+@@ -60,6 +75,8 @@ module rsmp_tb;
+   int cursor;
+   bit diverged;
+   bit lost_blocks [int];                    // stream * 65536 + block of every expected point not given
++  int exact_stream;                         // points of this stream on are compared exactly, where not 0
++  int exact_from;                           // its first point, or -1
+   realtime strict_until;
+   int quiet;
+ 
+@@ -67,6 +84,7 @@ module rsmp_tb;
+   int stall_at;
+   int stall_line;                           // stall at this stimulus line instead, where not 0
+   int stall_lead;
++  bit lead_first;                           // stall_lead counts back from the first stream's last sample
+   int stall_length;
+   int stall_left;
+   bit stall_taken;
+@@ -80,6 +98,7 @@ module rsmp_tb;
+ 
+   disrupt_t disrupt_kind;
+   int disrupt_at;
++  int disrupt_cycle;                        // reset this many clk cycles after the first sample is taken, where not 0
+ 
+   int stim_line;
+   int stop_line;
+@@ -139,6 +158,7 @@ module rsmp_tb;
+   // OUTPUT STREAM
+   function automatic void take_point(input logic [63:0] data);
+     int index;
++    int limit;
+     case (check_mode)
+       CHECK_NONE: begin
+         fail($sformatf("case %s: point %016h given where none is expected", driver.case_name, data));
+@@ -152,8 +172,15 @@ module rsmp_tb;
+         cursor++;
+       end
+       CHECK_ORDERED: begin
++        if (exact_from >= 0 && cursor >= exact_from && cursor < driver.point_count && data !== driver.expected[cursor + 1])
++          fail($sformatf("case %s: mismatch at point %0d, expected %016h, got %016h", driver.case_name, cursor,
++                         driver.expected[cursor + 1], data));
++        limit = (exact_from >= 0 && cursor <= exact_from) ? exact_from + 1 : driver.point_count;
+         index = cursor;
+-        while (index < driver.point_count && driver.expected[index + 1] !== data) index++;
++        while (index < limit && driver.expected[index + 1] !== data) index++;
++        if (index >= limit && limit < driver.point_count)
++          fail($sformatf("case %s: mismatch at point %0d, the first of stream %0d, expected %016h, got %016h",
++                         driver.case_name, exact_from, exact_stream, driver.expected[exact_from + 1], data));
+         if (index >= driver.point_count)
+           fail($sformatf("case %s: point %0d (%016h) is not in the expected sequence after point %0d", driver.case_name,
+                          received, data, cursor));
+@@ -260,6 +287,22 @@ module rsmp_tb;
+           driver.out_ready = 1'b1;
+         end
+       end
++      READY_HALF: begin
++        if (stall_left > 0) begin
++          stall_left--;
++          driver.out_ready = !driver.out_ready;
++        end else if (!stall_taken && received >= stall_at) begin
++          stall_taken = 1'b1;
++          stall_left = stall_length - 1;
++          driver.out_ready = 1'b0;
++        end else begin
++          if (driver.out_ready === 1'b0) begin
++            ready_again = clk_count + 1;
++            stall_ends.push_back(ready_again);
++          end
++          driver.out_ready = 1'b1;
++        end
++      end
+       READY_RANDOM: begin
+         if (burst_left == 0) begin
+           driver.out_ready = !driver.out_ready;
+@@ -408,17 +451,37 @@ module rsmp_tb;
+     bit core;
+     bit adc;
+     bit configuration;
++    int first_line;
++    int target;
+ 
+     core = (disrupt_kind == DISRUPT_CORE || disrupt_kind == DISRUPT_ALL || disrupt_kind == DISRUPT_FROZEN);
+     adc = (disrupt_kind == DISRUPT_ADC || disrupt_kind == DISRUPT_ALL);
+     configuration = (disrupt_kind == DISRUPT_CFG || disrupt_kind == DISRUPT_ALL);
+     address = (disrupt_kind == DISRUPT_CFG) ? ADDR_GRID_STEP : ADDR_STATUS;
+ 
+-    wait (received >= disrupt_at || stim_line > driver.stim_count);
+-    if (received < disrupt_at)
+-      fail($sformatf("case %s: %0d points by the end of the stimulus, the reset in traffic waits for %0d", driver.case_name,
+-                     received, disrupt_at));
+-    #(0.7 + phase_of(4, CFG_PERIOD));
++    if (disrupt_cycle > 0) begin
++      // The reset falls just after a given clk edge, so the core state is the one set at that edge.
++      first_line = int'(driver.streams[1][159:128]) + 1;
++      while (taken_edge[first_line] == 0 && stim_line <= driver.stim_count) @(posedge driver.clk);
++      if (taken_edge[first_line] == 0) fail($sformatf("case %s: the first sample was never taken", driver.case_name));
++      target = taken_edge[first_line] + disrupt_cycle;
++      #(DRIVE_DELAY);
++      if (clk_count >= target) fail($sformatf("case %s: clk cycle %0d of the reset has passed", driver.case_name, target));
++      while (clk_count < target && stim_line <= driver.stim_count) begin
++        @(posedge driver.clk);
++        #(DRIVE_DELAY);
++      end
++      if (clk_count < target)
++        fail($sformatf("case %s: the stimulus ended before clk cycle %0d of the reset", driver.case_name, target));
++      $display("%0.3f ns: case %s: core reset after clk edge %0d, %0d cycles after the first sample at %0d", $realtime,
++               driver.case_name, clk_count, disrupt_cycle, taken_edge[first_line]);
++    end else begin
++      wait (received >= disrupt_at || stim_line > driver.stim_count);
++      if (received < disrupt_at)
++        fail($sformatf("case %s: %0d points by the end of the stimulus, the reset in traffic waits for %0d", driver.case_name,
++                       received, disrupt_at));
++      #(0.7 + phase_of(4, CFG_PERIOD));
++    end
+     fork
+       begin
+         if (disrupt_kind == DISRUPT_FROZEN) begin
+@@ -514,6 +577,9 @@ module rsmp_tb;
+     if (stall_lead > 0)
+       for (int line = 1; line <= driver.stim_count; line++)
+         if (driver.is_sample(driver.stim[line])) stall_line = line - stall_lead;
++    if (stall_lead > 0 && lead_first)
++      stall_line = int'(driver.streams[1][159:128]) + int'(driver.streams[1][127:96]) - stall_lead;
++    exact_from = (exact_stream > 0) ? int'(driver.streams[exact_stream + 1][63:32]) : -1;
+ 
+     // power-up: adc_rst_n low ahead of the case's own flagged cycles, rst_n and cfg_rst_n for the same time
+     @(posedge driver.adc_clk);
+@@ -566,7 +632,7 @@ module rsmp_tb;
+       if (mode == CHECK_ORDERED) begin
+         for (int lost = cursor; lost < driver.point_count; lost++) lost_blocks[driver.point_block(lost)] = 1'b1;
+         $display("%0.3f ns: case %s: points lost in %0d blocks", $realtime, name, lost_blocks.num());
+-        if (overruns < 32'(lost_blocks.num()))
++        if (overrun_rule != OVERRUN_REST && overruns < 32'(lost_blocks.num()))
+           fail($sformatf("case %s: OVERRUN_COUNT %0d, but points were lost in %0d blocks", name, overruns, lost_blocks.num()));
+         if (overrun_rule == OVERRUN_EACH && overruns != 32'(lost_blocks.num()))
+           fail($sformatf("case %s: OVERRUN_COUNT %0d, expected one for each of the %0d blocks that lost points", name,
+@@ -1141,6 +1207,166 @@ module rsmp_tb;
+     end
+   endtask
+ 
++  // STREAM START WITH A PASS OUTSTANDING
++  // Every point of the second stream must match the model, so only the first stream may lose points.
++  task automatic check_second_stream(input string run);
++    int second_line;
++    foreach (lost_blocks[block])
++      if (block >= 65536) fail($sformatf("%s: the second stream lost points in block %0d", run, block % 65536));
++    if (exact_from < 0 || cursor <= exact_from)
++      fail($sformatf("%s: the second stream gave no point", run));
++    second_line = int'(driver.streams[2][159:128]) + 1;
++    $display("%0.3f ns: %s: second stream's first sample at clk cycle %0d, %0d points of its %0d matched exactly", $realtime,
++             run, taken_edge[second_line], cursor - exact_from, driver.point_count - exact_from);
++  endtask
++
++  task automatic test_restart();
++    string path;
++    string line;
++    string first;
++    string run;
++    int file;
++    int number;
++    int fields;
++    int lead;
++    int cycles;
++    int second_line;
++    int runs;
++    logic [31:0] overruns;
++
++    path = {CASE_FOLDER, RESTART_PLANS};
++    file = $fopen(path, "r");
++    if (file == 0) fail($sformatf("cannot read %s, which holds the stalls of the restart runs", path));
++    number = 0;
++    runs = 0;
++    while ($fgets(line, file) > 0) begin
++      number++;
++      if ($sscanf(line, "%s", first) < 1) continue;
++      if (first.substr(0, 0) == "#" || (first.len() > 1 && first.substr(0, 1) == "//")) continue;
++      fields = $sscanf(line, "%s %d %d", run, lead, cycles);
++      if (fields != 3 || lead < 1 || cycles < 1) fail($sformatf("%s line %0d: bad run \"%s\"", RESTART_PLANS, number, line));
++
++      ready_mode = READY_STALL;
++      stall_lead = lead;
++      stall_length = cycles;
++      lead_first = 1'b1;
++      exact_stream = 1;
++      run_case("restart", 1'b1, CHECK_ORDERED, OVERRUN_REST);
++      stall_lead = 0;
++      lead_first = 1'b0;
++      exact_stream = 0;
++
++      // out_ready must come back before the second stream, or the run misses the window
++      second_line = int'(driver.streams[2][159:128]) + 1;
++      $display("%0.3f ns: restart %s: stall of %0d cycles from %0d adc_clk cycles before the first stream's last sample, %s",
++               $realtime, run, cycles, lead, $sformatf("out_ready high again %0d cycles before the second stream's first sample",
++                                                       taken_edge[second_line] - ready_again));
++      if (ready_again == 0 || taken_edge[second_line] == 0 || ready_again >= taken_edge[second_line])
++        fail($sformatf("restart %s: out_ready is not high again before the second stream's first sample", run));
++      check_second_stream({"restart ", run});
++      driver.read_register(ADDR_OVERRUN_COUNT, overruns);
++      if (overruns !== 32'h1)
++        fail($sformatf("restart %s: OVERRUN_COUNT %0d, expected 1 for the rest of the first stream", run, overruns));
++      runs++;
++    end
++    $fclose(file);
++    if (runs == 0) fail($sformatf("%s holds no run", RESTART_PLANS));
++    ready_mode = READY_HIGH;
++  endtask
++
++  task automatic test_dense();
++    ready_mode = READY_HIGH;
++    exact_stream = 1;
++    run_case("dense", 1'b1, CHECK_ORDERED, OVERRUN_REST);
++    exact_stream = 0;
++    check_second_stream("dense");
++  endtask
++
++  // OVERLOAD RECOVERY
++  task automatic read_realign_plan(output string run, output int first_at, output int first_cycles, output int align_first,
++                                   output int align_last);
++    string path;
++    string line;
++    string first;
++    int file;
++    int fields;
++    int number;
++    int found;
++    int abandon;
++
++    path = {CASE_FOLDER, REALIGN_PLAN};
++    file = $fopen(path, "r");
++    if (file == 0) fail($sformatf("cannot read %s, which holds the model's cycles of the realignment", path));
++    number = 0;
++    found = 0;
++    while ($fgets(line, file) > 0) begin
++      number++;
++      if ($sscanf(line, "%s", first) < 1) continue;
++      if (first.substr(0, 0) == "#" || (first.len() > 1 && first.substr(0, 1) == "//")) continue;
++      fields = $sscanf(line, "%s %d %d %d %d %d", run, first_at, first_cycles, abandon, align_first, align_last);
++      if (fields != 6) fail($sformatf("%s line %0d: %0d fields of 6", REALIGN_PLAN, number, fields));
++      if (first_at < 0 || first_cycles < 1 || abandon < 1 || align_first <= abandon || align_last < align_first)
++        fail($sformatf("%s line %0d: bad stall or cycles in \"%s\"", REALIGN_PLAN, number, line));
++      found++;
++    end
++    $fclose(file);
++    if (found != 1) fail($sformatf("%s: %0d runs, expected 1", REALIGN_PLAN, found));
++  endtask
++
++  task automatic test_recovery();
++    string run;
++    int first_at;
++    int align_first;
++    int align_last;
++    int second_line;
++    logic [31:0] data;
++
++    // core reset in the realignment after an abandon, then a case compared in full
++    read_realign_plan(run, first_at, stall_length, align_first, align_last);
++    ready_mode = READY_STALL;
++    stall_at = first_at;
++    disrupt_kind = DISRUPT_CORE;
++    if (!$value$plusargs("realign_reset=%d", disrupt_cycle)) disrupt_cycle = (align_first + align_last) / 2;
++    run_case("workload", 1'b1, CHECK_EXACT, OVERRUN_NEVER);
++    $display("%0.3f ns: %s: stall of %0d cycles after %0d points, the model realigns from cycle %0d to %0d", $realtime, run,
++             stall_length, first_at, align_first, align_last);
++    disrupt_cycle = 0;
++    if (!stall_taken || ready_again == 0) fail($sformatf("%s: the stall did not end before the reset", run));
++    expect_reset_values("after a core reset in the realignment");
++    ready_mode = READY_HIGH;
++    run_case("restart", 1'b0, CHECK_EXACT, OVERRUN_NEVER);
++
++    // stall across the end of the first stream, past the second stream's first sample
++    ready_mode = READY_STALL;
++    stall_lead = END_STALL_LEAD;
++    if (!$value$plusargs("restart_stall=%d", stall_length)) stall_length = RESTART_PAST;
++    lead_first = 1'b1;
++    exact_stream = 1;
++    run_case("restart", 1'b0, CHECK_ORDERED, OVERRUN_REST);
++    stall_lead = 0;
++    lead_first = 1'b0;
++    exact_stream = 0;
++    second_line = int'(driver.streams[2][159:128]) + 1;
++    $display("%0.3f ns: restart: stall of %0d cycles, out_ready high again %0d cycles after the second stream's first sample",
++             $realtime, stall_length, ready_again - taken_edge[second_line]);
++    if (taken_edge[second_line] == 0 || ready_again <= taken_edge[second_line])
++      fail("restart: out_ready was high again before the second stream's first sample");
++    check_second_stream("restart past the first sample");
++    driver.read_register(ADDR_OVERRUN_COUNT, data);
++    if (data !== 32'h1) fail($sformatf("restart: OVERRUN_COUNT %0d, expected 1 for the rest of the first stream", data));
++
++    // out_ready at half rate, then high
++    ready_mode = READY_HALF;
++    stall_at = HALF_RATE_AT;
++    if (!$value$plusargs("half_rate=%d", stall_length)) stall_length = HALF_RATE_CYCLES;
++    run_case("workload", 1'b0, CHECK_ORDERED, OVERRUN_EACH);
++    driver.read_register(ADDR_OVERRUN_COUNT, data);
++    $display("%0.3f ns: out_ready at half rate for %0d cycles after %0d points: %0d points lost in blocks %s, OVERRUN_COUNT %0d",
++             $realtime, stall_length, HALF_RATE_AT, driver.point_count - received, block_list(lost_blocks), data);
++    check_recovery();
++    ready_mode = READY_HIGH;
++  endtask
++
+   // MAIN
+   initial begin
+     if (!$value$plusargs("seed=%d", seed)) seed = 0;
+@@ -1155,6 +1381,9 @@ module rsmp_tb;
+     stall_taken = 1'b0;
+     stall_left = 0;
+     stall_lead = 0;
++    lead_first = 1'b0;
++    exact_stream = 0;
++    exact_from = -1;
+     stall_line = 0;
+     again_at = 0;
+     again_gap = 0;
+@@ -1162,6 +1391,7 @@ module rsmp_tb;
+     ready_again = 0;
+     burst_left = 0;
+     disrupt_kind = DISRUPT_NONE;
++    disrupt_cycle = 0;
+     window_on = 1'b0;
+     window_index = 0;
+     window_sum = 0;
+@@ -1197,8 +1427,12 @@ module rsmp_tb;
+         run_case(test, 1'b1, CHECK_EXACT, OVERRUN_NEVER);
+         test_adc_reset();
+       end
+-      "short", "wrap", "gains", "rounding": begin
++      "short", "wrap", "rounding": begin
++        run_case(test, 1'b1, CHECK_EXACT, OVERRUN_NEVER);
++      end
++      "gains": begin
+         run_case(test, 1'b1, CHECK_EXACT, OVERRUN_NEVER);
++        test_dense();
+       end
+       // the largest outputs, then the stored terms that rounding decides: exact halves, terms just
+       // below zero and the largest M'
+@@ -1207,6 +1441,9 @@ module rsmp_tb;
+         run_case("rounding", 1'b1, CHECK_EXACT, OVERRUN_NEVER);
+       end
+       "stall_short": test_stall(1'b0);
++      "restart": test_restart();
++      "dense": test_dense();
++      "recovery": test_recovery();
+       "stall_long": test_stall(1'b1);
+       "backpressure": begin
+         ready_mode = READY_RANDOM;
