@@ -136,6 +136,48 @@ index 120fb35..6899be6 100644
      if name in KNOT_CASES:
          knot_words = [(lane << 52) | (flags << 44) | (address << 32) | word
                        for lane, flags, address, word in case_knot_writes(result)]
+diff --git a/rtl/rsmp_block_sched.sv b/rtl/rsmp_block_sched.sv
+index 3ddc268..d6908ce 100644
+--- a/rtl/rsmp_block_sched.sv
++++ b/rtl/rsmp_block_sched.sv
+@@ -242,7 +242,11 @@ module rsmp_block_sched #(
+   end
+ 
+   // COMPLETION
++  // A last pass held back by an output stall can still be running when the
++  // next stream's first sample arrives. Its last knot is then written in the
++  // new stream and must not count toward the new stream's blocks.
+   logic [1:0] outstanding;      // passes started whose last knot is not yet written
++  logic [1:0] earlier_passes;   // of those, the passes of the stream before
+   logic       final_started;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -253,6 +257,16 @@ module rsmp_block_sched #(
+     end
+   end
+ 
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      earlier_passes <= '0;
++    end else if (sample_first) begin
++      earlier_passes <= outstanding + {1'b0, start_any} - {1'b0, pass_written};
++    end else if (pass_written && earlier_passes != 2'd0) begin
++      earlier_passes <= earlier_passes - 2'd1;
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       blocks_done <= '0;
+@@ -270,7 +284,7 @@ module rsmp_block_sched #(
+         final_block <= next_block;
+         final_end <= written[7:0] - 8'd1;
+       end
+-      if (pass_written) begin
++      if (pass_written && earlier_passes == 2'd0) begin
+         blocks_done <= blocks_done + 8'd1;
+         if (final_started && blocks_done == final_block) begin
+           final_done <= 1'b1;
 diff --git b/tb/rsmp_sram_pkg.sv b/tb/rsmp_sram_pkg.sv
 new file mode 100644
 index 0000000..7a782e1
