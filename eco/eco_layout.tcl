@@ -65,10 +65,28 @@ if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
     source $::env(ECO_HOOKS)
 }
 
+# SIGN-OFF PARASITICS
+# Where the revision asks for sign-off's extraction, it replaces the one above and that of the hooks.
+# OpenROAD's extractor reads the layout as DEF, and each corner gets its own file.
+set signoff_parasitics [expr {[info exists ::env(ECO_EXTRACT_COMMAND)] && $::env(ECO_EXTRACT_COMMAND) ne ""}]
+if {$signoff_parasitics} {
+    proc extract {} {
+        write_def $::env(RESULTS_DIR)/eco_extract.def
+        exec {*}$::env(ECO_EXTRACT_COMMAND) >& $::env(LOG_DIR)/eco_extract.log
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+        }
+    }
+}
+
 # START TIMING
 # The start is timed on its own extracted parasitics, which gives the figures before the change.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_START_SPEF)
+if {$signoff_parasitics} {
+    extract
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_START_SPEF)
+    }
 }
 slacks start
 

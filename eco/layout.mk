@@ -99,16 +99,39 @@ else
 endif
 
 # PLACEMENT, ROUTING AND REPAIR
-# Sign-off times with 5% OCV, which the layout's timer does not. On eco3 it found 0.12 ns less than the
-# flow on the new path into slot_valid, and 0.21 ns after a repair with 0.15 ns in hand, so eco3's
-# repair keeps 0.35 ns of setup in hand.
+# The layout's timer applies the SDC's 5% OCV as sign-off does, but by default it times both corners on
+# the flow's extraction, with the platform's rules. These make the long wires of the clock tree faster
+# than sign-off's extraction does, which uses the kit's rules for each corner. On the released eco3
+# layout the timer gave the path into slot_valid 0.22 ns more setup slack than sign-off. eco3's repair
+# keeps 0.35 ns of setup in hand for this, and eco1 to eco3 keep the flow's extraction, so that their
+# layouts stay as released.
 ECO_SETUP_MARGIN.eco3 = 0.35
+
+# SIGN-OFF PARASITICS
+# A revision with ECO_SIGNOFF_PARASITICS is timed, from its start on, on the extraction that sign-off
+# makes. OpenROAD's extractor reads a DEF of the layout at hand, with the kit's maximum rules for the
+# slow corner and its minimum rules for the fast one. The platform's technology LEF gives the cuts no
+# resistance, so they take the kit's nominal values (ohms a cut). On the released base and eco3 layouts
+# this timer came within 4 ps of sign-off on the worst setup and hold paths. The repair still lands a
+# few ps short of its aim once the changed nets are routed (eco3 with no margin ended at -0.004 ns),
+# so 0.02 ns is kept in hand. Each extraction takes about two and a half minutes.
+ECO_SIGNOFF_PARASITICS.eco4 = yes
+ECO_SIGNOFF_PARASITICS.eco5 = yes
+ECO_SETUP_MARGIN.eco4 = 0.02
+ECO_SETUP_MARGIN.eco5 = 0.02
+ECO_EXTRACT_CORNERS = slow $(RCX_DIR)/rules.openrcx.sky130A.max.calibre fast $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+ECO_EXTRACT_COMMAND = openroad -no_splash -no_init -exit -threads $(ECO_THREADS) eco/extract_corners.tcl
+
 # The flow's settings need the outline and the run-time SRAM views of the start.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tsv eco/eco_layout.tcl $(ECO_LAYOUT_HOOKS) $(ECO_START_DEF)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tsv eco/eco_layout.tcl eco/extract_corners.tcl $(ECO_LAYOUT_HOOKS) \
+		$(ECO_START_DEF)
 	rm -rf $(ECO_BUILD)/floorplan $(ECO_BUILD)/platform
 	cp -r $(ECO_START_BUILD)/floorplan $(ECO_START_BUILD)/platform $(ECO_BUILD)/
 	ECO_START_DEF=$(ECO_START_DEF) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH=$< ECO_LOG=$(ECO_BUILD)/eco_layout.txt \
 		ECO_HOOKS=$(ECO_LAYOUT_HOOKS) ECO_SETUP_MARGIN=$(or $(ECO_SETUP_MARGIN.$(ECO)),0) \
+		ECO_EXTRACT_COMMAND="$(if $(filter yes,$(ECO_SIGNOFF_PARASITICS.$(ECO))),$(ECO_EXTRACT_COMMAND))" \
+		ECO_EXTRACT_CORNERS="$(ECO_EXTRACT_CORNERS)" ECO_CUT_RESISTANCE="$(ECO_CUT_RESISTANCE)" \
 		$(ECO_FLOW) run RUN_SCRIPT=eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout > $(ECO_BUILD)/eco_layout.log 2>&1 \
 		|| { tail -30 $(ECO_BUILD)/eco_layout.log; exit 1; }
 	cat $(ECO_BUILD)/eco_layout.txt
@@ -146,7 +169,7 @@ eco-equivalence: $(ECO_BUILD)/final/rsmp.def
 		EQUIVALENCE_NAMES="--rename $(ECO_PATCH_DIR)/renamed.tsv"
 
 eco-scan-flush: $(ECO_BUILD)/final/rsmp.def
-	$(MAKE) --no-print-directory scan-flush BUILD=$(ECO_BUILD) LAYOUT_THREADS=$(ECO_THREADS)
+	$(MAKE) --no-print-directory scan-flush BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST) LAYOUT_THREADS=$(ECO_THREADS)
 
 eco-density:
 	$(MAKE) --no-print-directory density $(ECO_VIEW_ARGS)
@@ -156,7 +179,7 @@ eco-reset-xcheck: $(ECO_RTL_LIST)
 
 # SIGN-OFF OF THE REVISION
 # CI runs the function checks of each revision. The layout, its views, the whole sign-off and the
-# project's checks run in make signoff, after the revision before it.
+# project's checks run in make signoff, as soon as the layout that the revision starts from is routed.
 .PHONY: eco-function eco-record signoff-eco eco-density
 eco-function:
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-source
