@@ -277,25 +277,103 @@ equivalence: $(BUILD)/synth/rsmp.v $(LAYOUT_NETLIST)
 
 # SIGN-OFF
 # Every revision from the committed files to GDS, each followed by the whole sign-off under the release
-# bars and the project's own checks. eco1 starts from the base layout and eco2 from eco1's, so they run
-# in that order. A release compares its figures with runs/signoff.csv, which a run of its own writes
-# (signoff-record) over the checks that give them.
+# bars and the project's own checks. A revision is laid out as soon as the layout that it starts from is
+# routed (ECO LAYOUT), and signed off as soon as its views are written and a slot is free. A release
+# compares its figures with runs/signoff.csv, which a run of its own writes (signoff-record) over the
+# checks that give them.
 SIGNOFF_FLAGS ?= --release
 RECORDED_CHECKS = bench,size,placement,slack,power,routing,constrained,exceptions,parasitics
+SIGNOFF_REVISIONS = base $(ECO_REVISIONS)
+SIGNOFF_COMMAND = signoff
+SIGNOFF_MAKE = $(MAKE) -j1 -S --no-print-directory
+SIGNOFF_LOGS = build/signoff/logs
+SIGNOFF_PARTS = build/signoff/parts
+SIGNOFF_SLOT_DIR = build/signoff/slots
+
+# One sign-off was measured at 19 GB at most, so two fit in the machine's 47 GB beside one layout, view
+# or check step (under 2 GB), and three would not. Two sign-offs of 5 threads and an ECO layout or proof
+# of 4 make 14 of the 15 cores.
+SIGNOFF_SLOTS = 2
+SIGNOFF_THREADS = 5
+
+# The first free slot, locked on descriptor 9 until the shell ends
+signoff_slot = mkdir -p $(SIGNOFF_SLOT_DIR); while :; do for slot in $(shell seq $(SIGNOFF_SLOTS)); do \
+	exec 9> $(SIGNOFF_SLOT_DIR)/$$slot; flock -n 9 && break 2; done; sleep 5; done
+
+# Layouts, views and own checks hold this lock on descriptor 8, so that one make at a time works in the
+# checkout. Every make rewrites the content stamps as it starts, and two at once can leave a stamp newer
+# than its targets, which would start the flow again under a running sign-off.
+signoff_alone = mkdir -p $(SIGNOFF_SLOT_DIR); exec 8> $(SIGNOFF_SLOT_DIR)/make; flock 8
+
+# Own checks wait while a layout can run, so that no sign-off waits for its layout behind them.
+signoff_layout_pending = $(foreach revision,$(filter-out base,$(SIGNOFF_REVISIONS)),{ \
+	test -e $(SIGNOFF_PARTS)/$(call signoff_start,$(revision)).layout -a ! -e $(SIGNOFF_PARTS)/$(revision).layout \
+	-a ! -e $(SIGNOFF_PARTS)/$(revision).part; } ||) false
+signoff_after_layouts = mkdir -p $(SIGNOFF_SLOT_DIR); exec 8> $(SIGNOFF_SLOT_DIR)/make; \
+	until ! { $(signoff_layout_pending); } && flock -n 8; do sleep 5; done
+
+# STEPS OF A REVISION
+# Arguments: revision, goals of its layout and views
+define signoff_layout_step
+@mkdir -p $(SIGNOFF_PARTS) $(SIGNOFF_LOGS); date +%s > $(SIGNOFF_PARTS)/$(1).start
+@$(signoff_alone); echo "=== $(1) layout: start $$(date +%T)"; \
+	$(SIGNOFF_MAKE) $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 8>&- && touch $@ \
+	|| { tail -n 20 $(SIGNOFF_LOGS)/$(1).log; echo "=== $(1): FAIL in its layout or views" | tee $(SIGNOFF_PARTS)/$(1).part; exit 1; }
+@echo "=== $(1) layout: end $$(date +%T)"
+endef
+
+# Arguments: revision, sign-off command
+define signoff_run_step
+@$(signoff_slot); echo "=== $(1) sign-off: start $$(date +%T) in slot $$slot"; \
+	$(2) >> $(SIGNOFF_LOGS)/$(1).log 2>&1 9>&-; echo $$? > $@; \
+	echo "=== $(1) sign-off: exit $$(cat $@), end $$(date +%T)"
+endef
+
+# The own checks run beside the sign-off, and their output joins the part's log once both have ended.
+# Arguments: revision, folder of the check logs, own checks
+define signoff_checks_step
+@$(signoff_after_layouts); echo "=== $(1) own checks: start $$(date +%T)"; \
+	CHECK_LOG_DIR=$(2) $(3) > $(SIGNOFF_PARTS)/$(1).checks.log 2>&1 8>&-; echo $$? > $@; \
+	echo "=== $(1) own checks: exit $$(cat $@), end $$(date +%T)"
+endef
+
+$(SIGNOFF_PARTS)/%.part: $(SIGNOFF_PARTS)/%.signoff $(SIGNOFF_PARTS)/%.checks
+	@cat $(SIGNOFF_PARTS)/$*.checks.log >> $(SIGNOFF_LOGS)/$*.log
+	@signoff=$$(cat $(SIGNOFF_PARTS)/$*.signoff); checks=$$(cat $(SIGNOFF_PARTS)/$*.checks); \
+		verdict=$$(test "$$signoff$$checks" = 00 && echo PASS || echo FAIL); \
+		echo "=== $*: $$verdict in $$(( $$(date +%s) - $$(cat $(SIGNOFF_PARTS)/$*.start) )) s, sign-off exit $$signoff, own checks exit $$checks" \
+			| tee $@; test $$verdict = PASS
+
 .PHONY: signoff signoff-base signoff-eco signoff-record
 signoff-record: final
 	signoff run signoff/rsmp.toml --record --only $(RECORDED_CHECKS) --out build/signoff/record
 
+# A part that fails leaves the others running, and the summary fails the run at the end. The make of
+# each step runs without the -j and -k of the schedule (SIGNOFF_MAKE).
 signoff:
-	CHECK_LOG_DIR=build/signoff/logs scripts/run_checks.sh \
-		"base=$(MAKE) --no-print-directory signoff-base" \
-		"eco1=$(MAKE) --no-print-directory signoff-eco ECO=eco1" \
-		"eco2=$(MAKE) --no-print-directory signoff-eco ECO=eco2" \
-		"eco3=$(MAKE) --no-print-directory signoff-eco ECO=eco3"
+	rm -rf $(SIGNOFF_PARTS)
+	-$(MAKE) --no-print-directory -j -k $(SIGNOFF_REVISIONS:%=$(SIGNOFF_PARTS)/%.part)
+	@passed=0; failed=0; for revision in $(SIGNOFF_REVISIONS); do \
+		line=$$(cat $(SIGNOFF_PARTS)/$$revision.part 2>/dev/null) || line="=== $$revision: FAIL, not run"; \
+		echo "$$line"; case "$$line" in *": PASS "*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	done; echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# BASE
+signoff_base_run = $(SIGNOFF_COMMAND) run signoff/rsmp.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rsmp
+signoff_base_checks = $(SIGNOFF_MAKE) own-checks equivalence
 
 signoff-base: final views
-	signoff run signoff/rsmp.toml $(SIGNOFF_FLAGS) --out build/signoff/rsmp; status=$$?; \
-		$(MAKE) --no-print-directory own-checks equivalence && exit $$status
+	$(signoff_slot); $(signoff_base_run) 9>&-; status=$$?; exec 9>&-; \
+		$(signoff_base_checks) && exit $$status
+
+$(SIGNOFF_PARTS)/base.layout:
+	$(call signoff_layout_step,base,final views)
+
+$(SIGNOFF_PARTS)/base.signoff: $(SIGNOFF_PARTS)/base.layout
+	$(call signoff_run_step,base,$(signoff_base_run))
+
+$(SIGNOFF_PARTS)/base.checks: $(SIGNOFF_PARTS)/base.layout
+	$(call signoff_checks_step,base,$(SIGNOFF_LOGS),$(signoff_base_checks))
 
 early: $(BUILD)/place/rsmp.def
 	signoff run signoff/rsmp.toml --early $(BUILD)/place/rsmp.def
@@ -305,7 +383,9 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # The base's function checks run beside the flow: they read only the committed files and run no make, so
-# they share no content stamp with it. Every step that runs make runs alone.
+# they share no content stamp with it. The revisions' function checks also run beside it, one revision after
+# the other, each make with the revision's own build folder, so that its stamps are its own. Every other
+# step that runs make runs alone.
 # The function checks, the layout at full size to GDS, the early run on the placed DEF, the routed
 # layout's timing, routing, placement, grid and antenna checks (a miss passes only where signoff/pending lists
 # it), equivalence, and the project's own checks, each with its damaged copy.
@@ -314,10 +394,9 @@ ci:
 	@for tool in $(TEAM_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	scripts/run_checks.sh \
 		"&function=signoff run signoff/rsmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/function" \
+		"&revisions=CHECK_LOG_DIR=build/ci/revisions scripts/run_checks.sh $(foreach revision,$(ECO_REVISIONS),\
+			'$(revision)=$(MAKE) --no-print-directory eco-function ECO=$(revision) BUILD=build/$(revision)')" \
 		"flow=$(MAKE) --no-print-directory final" \
-		"eco1=$(MAKE) --no-print-directory eco-function ECO=eco1" \
-		"eco2=$(MAKE) --no-print-directory eco-function ECO=eco2" \
-		"eco3=$(MAKE) --no-print-directory eco-function ECO=eco3" \
 		"early=$(MAKE) --no-print-directory early" \
 		"routed=signoff run signoff/rsmp.toml --only timing,routing,placement,grid,antenna --out build/signoff/routed" \
 		"equivalence=$(MAKE) --no-print-directory equivalence" \

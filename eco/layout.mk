@@ -188,13 +188,32 @@ eco-function:
 eco-record:
 	signoff run signoff/rsmp.toml -D variant=$(ECO) --record --only $(RECORDED_CHECKS) --out build/signoff/$(ECO)-record
 
+signoff_eco_run = $(SIGNOFF_COMMAND) run signoff/rsmp.toml -D variant=$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	--out build/signoff/$(1)
+signoff_eco_checks = scripts/run_checks.sh \
+	"frozen=$(SIGNOFF_MAKE) ECO=$(1) eco-frozen" \
+	"equivalence=$(SIGNOFF_MAKE) ECO=$(1) eco-equivalence" \
+	"reset=$(SIGNOFF_MAKE) ECO=$(1) eco-reset-xcheck" \
+	"density=$(SIGNOFF_MAKE) ECO=$(1) eco-density" \
+	"scan=$(SIGNOFF_MAKE) ECO=$(1) eco-scan-flush"
+
 signoff-eco:
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-layout
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-views
-	signoff run signoff/rsmp.toml -D variant=$(ECO) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO); status=$$?; \
-		CHECK_LOG_DIR=build/signoff/logs/$(ECO) scripts/run_checks.sh \
-			"frozen=$(MAKE) --no-print-directory ECO=$(ECO) eco-frozen" \
-			"equivalence=$(MAKE) --no-print-directory ECO=$(ECO) eco-equivalence" \
-			"scan=$(MAKE) --no-print-directory ECO=$(ECO) eco-scan-flush" \
-			"reset=$(MAKE) --no-print-directory ECO=$(ECO) eco-reset-xcheck" \
-			"density=$(MAKE) --no-print-directory ECO=$(ECO) eco-density" && exit $$status
+	$(signoff_slot); $(call signoff_eco_run,$(ECO)) 9>&-; status=$$?; exec 9>&-; \
+		CHECK_LOG_DIR=$(SIGNOFF_LOGS)/$(ECO) $(call signoff_eco_checks,$(ECO)) && exit $$status
+
+# STEPS IN MAKE SIGNOFF
+signoff_start = $(patsubst rsmp,base,$(patsubst build/%,%,$(or $(ECO_START_BUILD_$(1)),build/rsmp)))
+$(foreach revision,$(filter-out base,$(SIGNOFF_REVISIONS)),\
+	$(eval $(SIGNOFF_PARTS)/$(revision).layout: $(SIGNOFF_PARTS)/$(call signoff_start,$(revision)).layout))
+.SECONDARY: $(foreach revision,$(SIGNOFF_REVISIONS),$(addprefix $(SIGNOFF_PARTS)/$(revision).,layout signoff checks))
+
+$(SIGNOFF_PARTS)/eco%.layout:
+	$(call signoff_layout_step,eco$*,ECO=eco$* eco-layout eco-views)
+
+$(SIGNOFF_PARTS)/eco%.signoff: $(SIGNOFF_PARTS)/eco%.layout
+	$(call signoff_run_step,eco$*,$(call signoff_eco_run,eco$*))
+
+$(SIGNOFF_PARTS)/eco%.checks: $(SIGNOFF_PARTS)/eco%.layout
+	$(call signoff_checks_step,eco$*,$(SIGNOFF_LOGS)/eco$*,$(call signoff_eco_checks,eco$*))
