@@ -395,7 +395,8 @@ ci:
 	scripts/run_checks.sh \
 		"&function=signoff run signoff/rsmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/function" \
 		"&revisions=CHECK_LOG_DIR=build/ci/revisions scripts/run_checks.sh $(foreach revision,$(ECO_REVISIONS),\
-			'$(revision)=$(MAKE) --no-print-directory eco-function ECO=$(revision) BUILD=build/$(revision)')" \
+			'$(revision)=$(MAKE) --no-print-directory eco-function ECO=$(revision) BUILD=build/$(revision) \
+			RTL_LIST=build/$(revision)/src/rtl/files.f')" \
 		"flow=$(MAKE) --no-print-directory final" \
 		"early=$(MAKE) --no-print-directory early" \
 		"routed=signoff run signoff/rsmp.toml --only timing,routing,placement,grid,antenna --out build/signoff/routed" \
