@@ -59,3 +59,33 @@ rsmp-eco3,setup_slack_ns,0.186437
 rsmp-eco3,synth_cells,44783
 rsmp-eco3,timed_endpoints,39005
 rsmp-eco3,wire_length_um,3.63373e+06
+rsmp-eco4,bench_lane_msps,80
+rsmp-eco4,bench_points_per_cycle,0.998
+rsmp-eco4,cell_area_um2,616012
+rsmp-eco4,core_area_um2,5.8612e+06
+rsmp-eco4,die_area_um2,6.05224e+06
+rsmp-eco4,excepted_endpoints,2912
+rsmp-eco4,exceptions,24
+rsmp-eco4,hold_slack_ns,0.0801
+rsmp-eco4,max_delays_ns,65.62
+rsmp-eco4,period_ns,9.62
+rsmp-eco4,power_mw,220.478
+rsmp-eco4,setup_slack_ns,0.009587
+rsmp-eco4,synth_cells,44939
+rsmp-eco4,timed_endpoints,39017
+rsmp-eco4,wire_length_um,3.63759e+06
+rsmp-eco5,bench_lane_msps,80
+rsmp-eco5,bench_points_per_cycle,0.998
+rsmp-eco5,cell_area_um2,611185
+rsmp-eco5,core_area_um2,5.8612e+06
+rsmp-eco5,die_area_um2,6.05224e+06
+rsmp-eco5,excepted_endpoints,2898
+rsmp-eco5,exceptions,24
+rsmp-eco5,hold_slack_ns,0.081553
+rsmp-eco5,max_delays_ns,65.62
+rsmp-eco5,period_ns,9.62
+rsmp-eco5,power_mw,220.023
+rsmp-eco5,setup_slack_ns,0.37554
+rsmp-eco5,synth_cells,44490
+rsmp-eco5,timed_endpoints,38955
+rsmp-eco5,wire_length_um,3.56877e+06
