@@ -336,19 +336,22 @@ too, with the run that covers them.
      - fault (text)
      - Stated: a stream start ends the old stream as in the base, without
        a resume, and counts its rest as one block.
-     - No run of a stall past the hold-off; listed open
+     - ``eco4``'s SRAM access bench, ``+test=recovery``: a stall of 1,800
+       cycles past the second stream's first sample, ``OVERRUN_COUNT`` 1
+       (no run on ``eco3`` itself)
    * - V14
      - A core reset during the realignment after an abandon.
      - confirmed
      -
-     - No run of a reset during a recovery; ``resets`` has resets in
-       traffic
+     - ``eco4``'s SRAM access bench, ``+test=recovery``: a core reset in
+       the model's realignment window, then a case compared in full
    * - V15
      - ``out_ready`` toggling every cycle for ten block periods: every
        block loses points, each is counted once, and nothing is lost after.
      - confirmed
      -
-     - ``backpressure`` (random bursts); no run of steady half rate
+     - ``eco4``'s SRAM access bench, ``+test=recovery``: 2,911 cycles of
+       half rate, blocks 7 to 16 lost and counted 10
    * - V16
      - The resume offset is 29 or 30 depending on how samples fall against
        the core clock.
@@ -389,16 +392,15 @@ too, with the run that covers them.
        trial run. Base, ``eco2`` and ``eco3`` do the same, and ``eco1``
        keeps the base's scheduler and selector.
      - serious
-     - Not fixed in any revision. Proposed for the next revision: in the
-       block scheduler, a pass still outstanding at a new stream's first
-       sample does not count toward the new stream's completed blocks, and
-       a last pass does not start in the cycle of a first sample (two
-       flops). On trial copies of the ``eco3`` and base RTL this cleared
-       every stall and grid above (record *r54: release 1.1*, section
-       "Cause of review item V20").
-     - No committed run. A stall of 1,450 cycles in the trial bench's
-       recovery case and the dense case with ``out_ready`` high fail
-       without the fix; listed open
+     - Fixed in ``eco4`` and ``eco5``: a pass still outstanding at a new
+       stream's first sample counts toward no block of the new stream (two
+       flops, *Pass at a stream's start*). Base, ``eco1``, ``eco2`` and
+       ``eco3`` keep the fault (record *r54: release 1.1*, section "Cause
+       of review item V20").
+     - ``restart`` (stalls of 1,386, 1,467 and 1,548 cycles) and ``dense``
+       in the SRAM access bench of ``eco4`` and ``eco5``, and ``dense`` in
+       their main bench. All fail on the released scheduler and pass with
+       the fix (record *r55: ECO 4 and ECO 5*)
 
 Review of the stream-start change
 ---------------------------------
@@ -443,7 +445,7 @@ against 39). W6 covers that step.
        pass's length plus about 7 cycles.
      - minor
      - Text gives the window as L + 7 cycles with the test case's figures.
-     - Text; bench stalls at the window's edges
+     - ``restart`` at the window's edges and middle
    * - W3
      - "A pass takes a knot buffer half only once the selector has left it"
        holds only for the last pass. A normal pass never looks at
@@ -475,4 +477,5 @@ against 39). W6 covers that step.
      - minor
      - Specification states it. No point changes, because the new stream
        reads a half only after its own pass has written it.
-     - Text
+     - ``restart`` with a stall of 1,548 cycles, in which the last pass
+       starts in the first sample's cycle

@@ -361,7 +361,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of the base layout into ``build/rsmp/views``,
-and ``make eco-views ECO=eco1`` (or ``eco2``, ``eco3``) those of an ECO layout into
+and ``make eco-views ECO=eco1`` (or ``eco2`` to ``eco5``) those of an ECO layout into
 ``build/eco1/views``. Each Liberty view comes from a session of its own, on
 parasitics extracted with the kit's rules for that corner, and the SPEF of
 that extraction is handed over with it. The run record *r40: hand-off views
@@ -414,6 +414,13 @@ are those of r46, and the ECO views those of the ECO layouts made on r46.
 Revisions
 ---------
 
+We recommend ``eco4`` for a chip that takes the rounding of ECO 1, the
+blanking of ECO 2 and the resume rule of ECO 3, and ``eco5`` for one that
+keeps the base's truncation until the accuracy qualification approves
+rounding. Both fix review item V20 and have the ports, register map and
+reset values of the revision that they start from. Their LEF and Liberty
+views are committed under ``views/eco4`` and ``views/eco5``.
+
 .. list-table::
    :header-rows: 1
 
@@ -444,6 +451,16 @@ Revisions
      - as ``eco2`` with ``out_ready`` high; after an overload the selector
        resumes where it keeps pace with the ADC, so a stall costs the blocks
        that it overlaps and later blocks come out whole
+   * - ``eco4``
+     - same
+     - as ``eco3``
+     - as ``eco3``, and a back-substitution pass of the old stream that is
+       still running at a stream's first sample no longer corrupts the new
+       stream (review item V20)
+   * - ``eco5``
+     - same
+     - as ``base``
+     - as the base, with the fix of ``eco4``
 
 The rules are in *Wimereux-RSMP specification*, sections "ECO 1 revision",
 "ECO 2 revision" and "ECO 3 revision", and in *Wimereux-RSMP interface*,
@@ -451,9 +468,11 @@ sections "Mode-hop blanking" and "Overload recovery". The ports are the same by 
 revision, and sign-off's ``frozen`` check holds each ECO layout to the pins,
 pin order, outline and clock tree of its start.
 
-Every revision was judged by its own whole sign-off under the release bars
-in the release 1.1 run, the parts of ``make signoff`` on a clean clone of
-commit ``289119b`` (record *r54: release 1.1*):
+Every revision was judged by its own whole sign-off under the release bars:
+base and ``eco1`` to ``eco3`` in the release 1.1 run, the parts of ``make
+signoff`` on a clean clone of commit ``289119b`` (record *r54: release
+1.1*), and ``eco4`` and ``eco5`` in runs of their own (record *r55: ECO 4
+and ECO 5*):
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +482,11 @@ commit ``289119b`` (record *r54: release 1.1*):
      - ``eco1``
      - ``eco2``
      - ``eco3``
+     - ``eco4``
+     - ``eco5``
    * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -473,12 +496,18 @@ commit ``289119b`` (record *r54: release 1.1*):
      - 0.65%, 0.69%
      - 0.65%, 0.69%
      - 0.65%, 0.69%
+     - 0.65%, 0.69%
+     - 0.65%, 0.69%
    * - Port skew of ``clk`` at ss
      - 0.162 ns
      - 0.162 ns
      - 0.158 ns
      - 0.157 ns
+     - 0.155 ns
+     - 0.160 ns
    * - Antenna, DRC, LVS
+     - pass, clean, pass
+     - pass, clean, pass
      - pass, clean, pass
      - pass, clean, pass
      - pass, clean, pass
@@ -488,21 +517,36 @@ commit ``289119b`` (record *r54: release 1.1*):
      - 220.2 mW
      - 220.4 mW
      - 220.5 mW
+     - 220.5 mW
+     - 220.0 mW
 
-Every own check passed on each revision. The final DEFs of base, ``eco1``
+Every own check passed on each revision. ``eco4`` meets setup with
++0.010 ns at ss, where ``eco3`` had +0.186 ns, because its repair was timed
+on sign-off's own extraction and asked for only 0.02 ns in hand. The final DEFs of base, ``eco1``
 and ``eco2`` are those of release 1.0 (commit ``394b502``), so their views
 are unchanged.
 
-Every revision has one known functional fault (review item V20). If the old
-stream's last back-substitution pass is still running when the next stream's
-first sample arrives, the new stream's output is wrong from its first point.
-It needs an overload of the selector at the end of a stream: ``out_ready``
-held low long enough to keep the walk in the stream's block before last and
-released a few hundred cycles before the next stream, or a ``GRID_STEP``
-that asks for several points a sample. When it happens, the rest of the old
-stream is abandoned at the new stream's first sample and counted in
-``OVERRUN_COUNT``. Until a revision fixes the fault, the host can therefore
-discard a stream that starts while ``OVERRUN_COUNT`` rises. This rule
-follows from the specification and has not been run. With ``out_ready`` high
+The released revisions, base, ``eco1``, ``eco2`` and ``eco3``, have one
+known functional fault (review item V20), which ``eco4`` and ``eco5`` fix. If
+the old stream's last back-substitution pass is still running when the next
+stream's first sample arrives, the new stream's output is wrong from its
+first point. It needs an overload of the selector at the end of a stream:
+``out_ready`` held low long enough to keep the walk in the stream's block
+before last and released a few hundred cycles before the next stream, or a
+``GRID_STEP`` that asks for several points a sample. With ``out_ready`` high
 at the workload's grid the old stream ends well inside the hold-off, so the
 fault does not arise there.
+
+A host that keeps a released revision can read ``OVERRUN_COUNT`` shortly
+before each stream's first sample and again at its first point, and discard
+the stream if the count rose. We ran this rule in a copy of the ``eco3``
+bench on the ``eco3`` RTL (record *r55: ECO 4 and ECO 5*, section "Host
+rule on eco3"). It discarded all five corrupted streams of the ``restart``
+and ``dense`` runs, and it kept 54 of the 56 good streams of those and the
+other cases. It also discards every good stream that starts while the old
+stream's last points are still held back, because the count rises for them
+in every revision. In ``restart`` it discarded the second stream for every
+stall from 1,180 to 2,000 cycles, while only 1,386 to 1,548 cycles
+corrupted it.
+The rule is therefore safe but costly, and ``eco4`` or ``eco5`` is the
+answer.

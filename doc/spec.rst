@@ -870,8 +870,8 @@ the increment sit between ``m_term`` and ``knot_word`` in
 ``rsmp_bwd_solver``. The increment is five groups of four bits. A group's
 carry-in is the decision ANDed with the all-ones terms of the groups below
 it, and within a group the carry ripples, so the longest path is the
-decision, four skips, three ripple steps and an XOR. |M'| <= 4,096 gives
-|Ms| <= 2^18, well inside the 20-bit word (2^19), so the increment never
+decision, four skips, three ripple steps and an XOR. The bound \|M'\| <= 4,096 gives
+\|Ms\| <= 2^18, well inside the 20-bit word (2^19), so the increment never
 carries out of bit 19 and that carry is dropped.
 
 Synthesis of the base revision removes ``m_term[1:0]``. The loop reads M'

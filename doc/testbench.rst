@@ -311,7 +311,7 @@ after the stall (``block 9 lost points, but its pass ends more than 582
 cycles after out_ready rose at cycle 4004``).
 
 Stream start with a pass outstanding (``eco4`` and ``eco5`` revisions)
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 Two cases start a stream while the last pass of the stream before is still
 outstanding (*Wimereux-RSMP specification*, section "Pass at a stream's
