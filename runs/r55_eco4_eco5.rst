@@ -295,7 +295,21 @@ real run of it has been made.
 
 ``eco4`` and ``eco5`` were signed off two at a time by hand, as the graph
 would run them, which also measures a sign-off with 5 threads beside
-another one.
+another one. The graph itself then ran for real for ``eco5`` alone (``make
+signoff SIGNOFF_REVISIONS=eco5``, 02:04 to 03:06): the base's layout step
+found its layout in place and rewrote its timing views, ``eco5``'s found
+everything in place, the own checks passed beside the sign-off in 12
+minutes, and the sign-off gave SIGNOFF PASS with the same figures as the
+first ``eco5`` run, in 62 minutes end to end::
+
+    === eco5: PASS in 3669 s, sign-off exit 0, own checks exit 0
+    signoff: 1 passed, 0 failed
+
+From these runs a six-revision ``make signoff`` from a clean checkout
+would take about 15 minutes for the base's flow and views, then three
+rounds of two sign-offs at 63 to 72 minutes each, with the ECO layouts
+(5 to 10 minutes each) inside the first round: about 3 h 40 min to 4 h.
+That is an estimate, not a run.
 
 Sign-off
 --------
@@ -374,11 +388,22 @@ patched RTL. On the damaged copy the checker gave NOT-EQUIVALENT on
 ``eco5``, as on the base, and INCONCLUSIVE after 819 s on ``eco4``, naming
 the damaged cell, the weakness listed for ``eco1`` to ``eco3``.
 
+Continuous integration
+----------------------
+
+CI now runs the five revisions' function checks beside the flow, each make
+with its own build folder and file list. ``.ci/run`` on a clean clone of
+commit ``6cb36a8``, with an empty build folder and an empty ``HOME``, passed
+all ten steps in 29 min 39 s: the flow 616 s, the early run 107 s, the
+routed checks 634 s, equivalence 353 s, and the revisions' checks 849 s
+beside the flow.
+
 Not done
 --------
 
 - Release 1.2 was not run. Neither revision was signed off from a clean
-  checkout, and the new ``make signoff`` graph has not run for real.
+  checkout, and the new ``make signoff`` graph has run for real only for
+  ``eco5`` alone.
 - The main bench of ``eco4`` is over 40 s under load (46 s in sign-off).
 - The base flow's stages keep the platform's extraction (see above).
 - The bench runs of the gated change, the sweep and the host rule were made
