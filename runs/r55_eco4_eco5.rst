@@ -215,7 +215,11 @@ routed repair work on the wrong paths. Fixing it there would change the
 base's layout and every revision built on it, so it stays a note.
 
 An ``eco4`` layout made before this fix, with 0.35 ns in hand on the flow's
-extraction, gave +0.172 ns in sign-off with the same 43 cells added. The
+extraction, gave +0.172 ns in sign-off's ``slack`` check (hold +0.079 ns),
+with 43 cells added, where its own timer had said +0.364 ns. The ``eco5``
+layout made the same way gave +0.376 ns. Both were replaced by the layouts
+above. The first ``eco4`` trial, with the gated change, added 176 cells and
+was stopped before its finish. The
 final ``eco4`` keeps +0.0096 ns, which meets the limit with little to
 spare.
 
