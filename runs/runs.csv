@@ -75,6 +75,6 @@ r55-eco4,2026-12-24,e4de088+eco4,eco4 layout on eco3 timed on sign-off's extract
 r55-eco5,2026-12-24,e4de088+eco5,eco5 layout on the base timed on sign-off's extraction and whole release sign-off (SIGNOFF PASS),0.376,0.00,0.082,,0,,r55_eco4_eco5.rst
 r55-measure,2026-12-24,289119b,base whole release sign-off measured for memory and threads (SIGNOFF PASS; 18.9 GB tree peak),0.551,0.00,0.111,,0,,r55_eco4_eco5.rst
 r55-graph,2026-12-25,6cb36a8+eco5,make signoff graph for eco5 alone: layout in place and whole release sign-off (SIGNOFF PASS; 62 min),0.376,0.00,0.082,,0,,r55_eco4_eco5.rst
-r55-eco4-gated,2026-12-24,e4de088~+eco4 (last pass gated),eco4 trial layout with the reviewed gated change: 176 cells added against 150; stopped before the finish; layout timer only,0.335,0.00,0.132,,,,r55_eco4_eco5.rst
+r55-eco4-gated,2026-12-24,uncommitted trial of eco4 (last pass gated),eco4 trial layout with the reviewed gated change: 176 cells added against 150; stopped before the finish; layout timer only,0.335,0.00,0.132,,,,r55_eco4_eco5.rst
 r55-eco4-flowrc,2026-12-24,e4de088+eco4,eco4 layout timed on the flow's extraction with 0.35 ns in hand; sign-off slack run only; superseded,0.172,0.00,0.079,,,,r55_eco4_eco5.rst
 r55-eco5-flowrc,2026-12-24,e4de088+eco5,eco5 layout timed on the flow's extraction; sign-off slack run only; superseded,0.376,0.00,0.082,,,,r55_eco4_eco5.rst
