@@ -71,8 +71,10 @@ set_max_delay 9.62 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # SCAN PORTS
-# The chains carry nothing in function and the scan ports have no budget there, so they keep a bound
-# of one core period and no hold check, like the asynchronous inputs.
+# In function the chains do not shift (scan_en is 0), but each scan_out[k] is driven by the last flop
+# of chain k in every mode, so it follows that flop's state, and scan_in reaches only the first
+# flop's scan input, which scan_en leaves unselected. The scan ports have no budget in function, so
+# they keep a bound of one core period and no hold check, like the asynchronous inputs.
 set_max_delay 9.62 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 9.62 -ignore_clock_latency -to [get_ports {scan_out[*]}]
