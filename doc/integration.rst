@@ -272,8 +272,11 @@ Scan
 
 Sixteen chains: chain 0 on ``cfg_clk`` (82 flops), chain 1 on ``adc_clk``
 (584), chains 2 to 15 on ``clk`` with 594 or 595 flops each. ``scan_in[k]``
-and ``scan_out[k]`` are the ends of chain k. Shift runs every clock at 40 ns
-with ``scan_mode`` and ``scan_en`` at 1 (``constraints/rsmp_shift.sdc``).
+and ``scan_out[k]`` are the ends of chain k. In function ``scan_out[k]`` still
+follows the last flop of chain k, and the timing views carry those arcs. A
+chip that needs quiet pins gates them with ``scan_mode``. Shift runs every
+clock at 40 ns with ``scan_mode`` and ``scan_en`` at 1
+(``constraints/rsmp_shift.sdc``).
 Each ECO's new flops join the nearest chain, so the chain lengths of the ECO
 revisions can differ by a few flops.
 

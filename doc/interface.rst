@@ -99,7 +99,8 @@ Ports
      - 16, 16
      - shift clocks
      - north
-     - scan chains; ``scan_out`` is 0 in function
+     - scan chains; ``scan_out[k]`` is the last flop of chain k, also in
+       function
 
 Timing budgets at the ports are in the constraints of each mode.
 
@@ -125,11 +126,13 @@ The outcome of each ADC cycle:
      - the samples are dropped and ``LANE_SKEW`` is set; a running stream
        ends and ``STREAM_BREAK`` is set
 
-Samples are dropped without any flag while ``adc_rst_n`` or ``rst_n`` is low,
-during the two ``adc_clk`` edges after either is released (the reset
-synchronizers), and during the hold-off of 1,024 ``adc_clk`` cycles that
-follows every break word and every release of the ADC side from reset. An ADC
-reset ends a running stream and sets ``STREAM_BREAK``.
+Samples are dropped without any flag while ``adc_rst_n`` is low or the core
+is in reset, which lasts until the third ``clk`` edge after ``rst_n`` rises.
+They are also dropped during the two ``adc_clk`` edges after ``adc_rst_n`` is
+released or the core leaves reset (the reset synchronizers), and during the
+hold-off of 1,024 ``adc_clk`` cycles that follows every break word and every
+release of the ADC side from reset. An ADC reset ends a running stream and
+sets ``STREAM_BREAK``.
 
 A stream's samples give output points only after the tracker has locked,
 which takes at least 84 samples from the stream's start. The tracker locks
@@ -168,10 +171,13 @@ Each access is a four-phase handshake on ``cfg_clk``:
    ``cfg_clk`` edge.
 
 ``cfg_ack`` changes only on ``cfg_clk``. The access takes effect in the core
-domain about two ``cfg_clk`` cycles after ``cfg_req`` rises. While either
-side is in reset no request is acknowledged: a request held across a reset of
+domain about two ``cfg_clk`` cycles after ``cfg_req`` rises. No new request
+is taken while either side is in reset. A request held across a reset of
 ``rst_n`` or ``cfg_rst_n`` waits, and is carried out once both sides are out
-of reset. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
+of reset. An access that the core made before ``rst_n`` fell can still raise
+``cfg_ack`` at the first ``cfg_clk`` edge after the fall. The next edge clears
+it, and the reset returns a written register to its reset value. ``cfg_rdata``
+is 0 while ``cfg_ack`` is low.
 
 A request raised in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is
 carried out normally; it is taken once the request side's reset synchronizer
@@ -206,7 +212,8 @@ writes to them are ignored. RO fields ignore writes.
      - ``GRID_STEP``
      - RW
      - 0x00002000
-     - grid step, unsigned Q16.16 cycles; 0 emits no point
+     - grid step, unsigned Q16.16 cycles, below 0x80000000; 0 emits no
+       point
    * - 0x03
      - ``LOOP_GAIN``
      - RW
@@ -284,7 +291,9 @@ core's own use of the same register in one core cycle:
   register one core cycle later. A write therefore reaches the selector in
   the second core cycle after it, and takes effect from the second point
   emitted from that cycle on, because the selector holds the next grid phase
-  ahead. A ``GRID_STEP`` of 0 stops points from that same cycle.
+  ahead. A ``GRID_STEP`` of 0 stops points from that same cycle to the
+  stream's end. After it, the step may be written again only between
+  streams.
 - A write of either register during a stream changes the following points or
   the loop from then on. The reference vectors write them only between
   streams.
@@ -336,7 +345,10 @@ They keep this behaviour. The ``eco3`` revision resumes the walk where it can
 keep pace with the ADC again (the specification gives the rule), so that:
 
 - A stall costs the block being walked when the walk falls behind and at
-  most the first part of the next one. Later blocks come out whole, and every
+  most the first part of the next one, unless ``out_ready`` returns 40 to 75
+  cycles after that abandon. The walk then also loses the end of the next
+  block and the start of the one after, so a stall of 300 to 600 cycles can
+  cost up to four blocks. Later blocks come out whole, and every
   block whose back-substitution pass ends more than 582 core cycles (two
   block periods) after ``out_ready`` returns high is whole in every lane.
 - A stall that lasts several block periods costs every block that the walk

@@ -168,10 +168,11 @@ no stream running has no other effect.
 
 The hold-off is the 1,024 edges after the edge that wrote the break word, so
 after a break at edge b the first sample of a new stream can come at edge
-b+1025. After an ADC reset, with u the first edge at which ``adc_rst_n`` is
-high, edges u and u+1 are still in reset (the synchronizer), edge u+2 writes
-the break word, edges u+3 to u+1026 are the hold-off, and the first sample can
-come at edge u+1027. Unequal valids during a hold-off raise no flag.
+b+1025. After a reset, with u the first edge at which ``adc_rst_n`` is high
+and the core has left reset, edges u and u+1 are still in reset (the
+synchronizers), edge u+2 writes the break word, edges u+3 to u+1026 are the
+hold-off, and the first sample can come at edge u+1027. Unequal valids during
+a hold-off raise no flag.
 
 The core reads one word a cycle whenever the FIFO is not empty. At 80 MS/s and
 104 MHz a sample reaches the core every 1.3 cycles on average, and two samples
@@ -555,7 +556,8 @@ clock edge:
        ``cfg_clk``: the register port's request side
    * - ``adc_rst_n``
      - the ADC crossing's write side
-     - ``clk``: the crossing's read side; the stream ends
+     - none (the FIFO's words still reach the core, and the reset's break
+       word ends the stream)
    * - ``cfg_rst_n``
      - the register port's request side
      - ``clk``: the register port's core side (an access under way is
@@ -585,7 +587,8 @@ for ``adc_clk``, and fourteen balanced core chains, so no chain crosses a
 clock domain and no lockup latch is needed. No chain ends on a synchronizer's
 first stage. Flops are replaced by scan flops after the floorplan and stitched
 by location after the first global placement. ``scan_out`` is tied low in the
-RTL.
+RTL, and the stitching drives each ``scan_out[k]`` from the last flop of chain
+k, in function as well.
 
 Clock gates (``rsmp_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``) are placed
 per unit: each lane's solvers and evaluator, the tracker, the selector with
@@ -644,10 +647,13 @@ Clocks and timing budgets
      - 40 ns
      - the register port's request side
 
-The three clocks are asynchronous to each other. In the ``shift`` mode every
-clock runs at 40 ns with ``scan_mode`` and ``scan_en`` at 1. Setup
-uncertainty is 0.30 ns and hold uncertainty 50 ps, with 5% derates on cells
-and nets and 10% on the SRAMs, whose views are typical only.
+The three clocks are asynchronous to each other. ``adc_clk`` may stop only
+while no stream runs, and not before the edge after the one that ends a
+stream, which writes the break word into the crossing. A stop in the hold-off
+lengthens it. ``cfg_clk`` may stop only while no access is under way. In the
+``shift`` mode every clock runs at 40 ns with ``scan_mode`` and ``scan_en``
+at 1. Setup uncertainty is 0.30 ns and hold uncertainty 50 ps, with 5%
+derates on cells and nets and 10% on the SRAMs, whose views are typical only.
 
 At ss a scan flop has a clock-to-Q of about 0.9 ns and a setup of about
 0.5 ns. With 5% OCV, the 0.30 ns uncertainty and about 0.3 ns of skew, a
