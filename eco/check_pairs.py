@@ -60,26 +60,12 @@ def wrapper(module, inner, ports, every, inverted=False):
     return "\n".join(lines)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--start", required=True)
-    parser.add_argument("--new", required=True)
-    parser.add_argument("--pairs", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--out", required=True, help="file of the new nets whose pair is not proved, one a line")
-    args = parser.parse_args()
-
-    masters = eco_patch.read_liberty(args.liberty)
-    renamed = eco_patch.register_renames(args.start, args.new)
-    old = eco_patch.Netlist(args.start, masters)
-    new = eco_patch.Netlist(args.new, masters, renamed)
-    pairs = [line.rstrip("\n").split("\t") for line in Path(args.pairs).open() if line.strip()]
-    work = Path(args.work)
+def prove(old, new, pairs, liberty, work):
+    """For each (new net, start net, inverted) pair, whether the two cones are proved equal."""
+    work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
-
     modules = []
-    script = [f"read_liberty -ignore_miss_func {args.liberty[0]}", "read_verilog cones.v", "hierarchy"]
+    script = [f"read_liberty -ignore_miss_func {liberty}", "read_verilog cones.v", "hierarchy"]
     for index, (net, found, inverted) in enumerate(pairs):
         gold, gold_ports = cone(new, net, f"new{index}")
         gate, gate_ports = cone(old, found, f"start{index}")
@@ -98,7 +84,26 @@ def main():
     if run.returncode != 0 or len(results) != len(pairs):
         sys.exit(f"check_pairs: yosys gave {len(results)} results for {len(pairs)} pairs (exit {run.returncode}); "
                  f"see {work / 'check.log'}")
-    bad = [pairs[index][0] for index, result in enumerate(results) if "FAIL" in result]
+    return ["SUCCESS" in result for result in results]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--pairs", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--out", required=True, help="file of the new nets whose pair is not proved, one a line")
+    args = parser.parse_args()
+
+    masters = eco_patch.read_liberty(args.liberty)
+    renamed = eco_patch.register_renames(args.start, args.new)
+    old = eco_patch.Netlist(args.start, masters)
+    new = eco_patch.Netlist(args.new, masters, renamed)
+    pairs = [line.rstrip("\n").split("\t") for line in Path(args.pairs).open() if line.strip()]
+    proved = prove(old, new, pairs, args.liberty[0], args.work)
+    bad = [pairs[index][0] for index, good in enumerate(proved) if not good]
     Path(args.out).write_text("".join(f"{net}\n" for net in bad))
     print(f"check_pairs: {len(pairs)} pairs, {len(pairs) - len(bad)} proved, {len(bad)} not")
     return 0
