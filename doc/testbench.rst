@@ -422,3 +422,130 @@ fails:
      - addresses 179 to 181
      - point 7,036 (the second stream's first), ``0018fdd80214f154`` for
        ``13500d180710fae4``
+
+Selector and status runs (``eco6`` and ``eco7`` revisions)
+------------------------------------------------------------
+
+Four runs of the SRAM access bench check the knot selector at a block's
+first interval, on sparse and on coarse grids, and ``STATUS.LOCKED`` at a
+stream's start. They run under ``rsmp_sram_tb`` and are not in the main
+bench's list. Each takes under 4 s in Verilator. The case generator writes
+their cases, and the stalls of ``block_stall`` to
+``tests/cases/block_stall.stalls``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Streams (samples)
+     - Fringe (cycles a sample)
+     - ``GRID_STEP``
+     - Points an interval
+   * - ``block_stall``
+     - 1,500
+     - 0.15 to 0.16
+     - 0x2111
+     - 1.2
+   * - ``block_restart``
+     - 1,500 and 600, at the least gap
+     - 0.15 to 0.16
+     - 0x2111
+     - 1.2
+   * - ``sparse``
+     - 2,000
+     - 0.145
+     - 0x6A37
+     - 0.35
+   * - ``sparse_half``
+     - 2,000
+     - 0.145
+     - 0x4A3D
+     - 0.50
+   * - ``coarse``
+     - 9,000
+     - 0.16
+     - 0x18000
+     - 0.11
+   * - ``locked``
+     - 16 of 160, at the least gap
+     - 0.12
+     - reset value
+     - 1.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=block_stall``
+     - the six stalls of ``block_stall.stalls``: every point is a point of
+       the case in order, and in ``block_restart`` every point of the
+       second stream matches exactly
+   * - ``+test=sparse``
+     - ``sparse`` and ``sparse_half`` with ``out_ready`` high: every point
+       exactly, ``OVERRUN`` never set and ``OVERRUN_COUNT`` 0
+   * - ``+test=coarse``
+     - a stall of 5,200 cycles after 20 points: every point in order,
+       ``OVERRUN_COUNT`` equal to the number of blocks that lost points,
+       and a first point after the gap
+   * - ``+test=locked``
+     - one ``STATUS`` read at each stream start after the first, which must
+       read 0x002 or 0x202, and at least one of them in the stream's first
+       core cycle
+
+Stall at a block's first interval
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stall starts 318 samples before the first stream's last sample. The
+FIFO then fills just as the walk reaches interval 896, the first of block 4,
+with knot 896 owed from the lanes' spare register, and the walk waits there
+while pass 5 ends and block 5's first knot becomes readable. We swept the
+start from 200 to 420 samples before the last sample on the RTL before the
+selector change, and only 318 gave a wrong point. The length sets the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Stall (``clk`` cycles)
+     - End after the break word's edge (``clk`` cycles)
+   * - ``one_short``, ``one_middle``, ``one_long``
+     - ``block_stall``
+     - 1,415, 1,460, 1,505
+     - 1,000, 1,045, 1,090
+   * - ``two_short``, ``two_middle``, ``two_long``
+     - ``block_restart``
+     - 1,386, 1,467, 1,548
+     - 971, 1,052, 1,133
+
+In ``block_restart`` the second stream's first sample follows the break
+word's edge by about 1,340 cycles, so ``out_ready`` is high again 208 to 370
+cycles before it. The bench measures each end and fails if it lies more
+than 2 cycles from the plan's, or in ``block_restart`` after the second
+stream's first sample. ``+block_stall=N +block_lead=N`` (and
+``+block_case=block_restart``) runs one stall in place of the plans.
+
+``STATUS`` at a stream's start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read can show the previous stream's lock only in the stream's first core
+cycle, so the read must land there. Each read is raised so that ``cfg_clk``
+takes it at its first edge after 5 ns from the ``adc_clk`` edge that takes
+the stream's first sample. Stream and gap together take 13 ``adc_clk`` cycles
+more than a multiple of 16, so from one start to the next that edge moves
+2.5 ns against ``cfg_clk``, and the 15 reads spread over 40 ns.
+
+The bench counts each read's cycle from the clock edges. The core access is
+the third ``clk`` cycle after the one in which ``cfg_clk`` takes the
+request, and the stream's first core cycle is the fourth after the one in
+which the crossing writes the first sample, at the ``adc_clk`` edge after
+the one that takes it. A read with a ``clk`` edge within 0.3 ns of either
+edge is left uncounted. The SRAM access bench also binds
+``tb/rsmp_status_probe.sv`` to the register file, which notes the cycle of
+every ``STATUS`` access and of every stream's first core cycle, and the
+bench fails where the probe and the count disagree. The probe only confirms
+the cycle. Without it (the main bench alone, or a flattened design) the
+count from the clock edges stands. With seed 0 the reads fall 2 cycles
+before to 2 cycles after the stream's first, 3 of them in it. The run fails
+if none does.

@@ -5,12 +5,14 @@
 # into it. The old copy is removed first and the new one is built in a staging folder and moved
 # into place, so that a patch that fails to apply or a case generation that fails leaves no copy.
 ECO ?= eco1
-ECO_REVISIONS = eco1 eco2 eco3 eco4 eco5
+ECO_REVISIONS = eco1 eco2 eco3 eco4 eco5 eco6 eco7
 ECO_PATCHES.eco1 = eco/eco1.patch
 ECO_PATCHES.eco2 = eco/eco1.patch eco/eco2.patch
 ECO_PATCHES.eco3 = eco/eco1.patch eco/eco2.patch eco/eco3.patch
 ECO_PATCHES.eco4 = eco/eco1.patch eco/eco2.patch eco/eco3.patch eco/eco4.patch
 ECO_PATCHES.eco5 = eco/eco5.patch
+ECO_PATCHES.eco6 = $(ECO_PATCHES.eco4) eco/eco6.patch
+ECO_PATCHES.eco7 = $(ECO_PATCHES.eco5) eco/eco7.patch
 ECO_BASE = rtl tb model tests design.json
 ECO_SOURCE = build/$(ECO)/src
 ECO_STAGING = build/$(ECO)/src.staging
@@ -21,7 +23,7 @@ eco-source: $(ECO_SOURCE)/design.json
 
 ifneq ($(filter eco-source,$(MAKECMDGOALS)),)
 ifeq ($(ECO_PATCHES.$(ECO)),)
-$(error ECO=$(ECO) is not a revision; the revisions are eco1 to eco5)
+$(error ECO=$(ECO) is not a revision; the revisions are eco1 to eco7)
 endif
 ECO_FILES = $(shell find $(ECO_BASE) -type f -not -path '*/__pycache__/*')
 ECO_INPUTS := $(call stamp,source-$(ECO),$(ECO_FILES) $(ECO_PATCHES.$(ECO)) eco/eco.mk eco/relocate.py)

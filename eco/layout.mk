@@ -2,8 +2,12 @@
 # An ECO starts from the routed layout of the revision before it: eco1 from the base, eco2 from eco1,
 # eco3 from eco2 and eco4 from eco3. eco5 starts from the base, since it carries ECO 4's scheduler fix
 # on the base's truncation.
+# eco6 and eco7 are laid out anew by the base's flow from their patched RTL. As ECOs on eco4 and eco5
+# their changes took 160 cells each against the limit of 150, and the patched select of the grid
+# register missed setup by up to 0.28 ns.
 ECO ?= eco1
 ECO_BUILD = build/$(ECO)
+ECO_NEW_LAYOUT = eco6 eco7
 ECO_START_BUILD_eco2 = build/eco1
 ECO_START_BUILD_eco3 = build/eco2
 ECO_START_BUILD_eco4 = build/eco3
@@ -29,7 +33,11 @@ ECO_TCL = $(ROUTER_EXE) -no_init -exit -threads $(ECO_THREADS)
 eco-layout:
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-source
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
+ifneq ($(filter $(ECO),$(ECO_NEW_LAYOUT)),)
+	$(MAKE) --no-print-directory final BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
+else
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-report eco-frozen
+endif
 
 eco-patch: $(ECO_PATCH_DIR)/patch.tsv
 
@@ -72,6 +80,10 @@ ECO_CONE_DELAY = 6.5
 # A pair that fails its proof is never taken again, and the patch is made anew, up to five times.
 ECO_PATCH_OPTIONS.eco3 = --whole-words
 ECO_PROVE_PAIRS.eco3 = yes
+
+# A sink can change only under a condition that none of the random values meets, as STATUS bit 8 did
+# in the ECO 6 trial. ECO_PATCH_OPTIONS.ecoN = --prove-sinks $(ECO_PATCH_DIR)/sinks proves every sink
+# whose cone gained a source.
 ECO_PATCH_COMMAND = python3 eco/eco_patch.py --start $(ECO_PATCH_DIR)/start.tsv --new $(ECO_PATCH_DIR)/new.tsv \
 	--structure $(ECO_PATCH_DIR)/structure.tsv --cone-delay $(ECO_CONE_DELAY) \
 	--cone-synthesis '$(CONE_SYNTHESIZE)' --work $(ECO_PATCH_DIR)/cones \
@@ -137,13 +149,16 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tsv eco/eco_layout.tcl eco/e
 	cat $(ECO_BUILD)/eco_layout.txt
 
 # FINISH
-# The GDS is written beside the DEF, from the same finish run.
+# The GDS is written beside the DEF, from the same finish run. A revision laid out anew gets its DEF
+# from the base's flow instead.
+ifeq ($(filter $(ECO),$(ECO_NEW_LAYOUT)),)
 $(ECO_BUILD)/final/rsmp.def: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds > $(ECO_BUILD)/eco_finish.log 2>&1 || { tail -30 $(ECO_BUILD)/eco_finish.log; exit 1; }
 	mkdir -p $(ECO_BUILD)/final
 	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final/rsmp.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/rsmp.gds
+endif
 
 # REPORT
 eco-report: $(ECO_BUILD)/eco_report.txt
@@ -190,12 +205,16 @@ eco-record:
 
 signoff_eco_run = $(SIGNOFF_COMMAND) run signoff/rsmp.toml -D variant=$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	--out build/signoff/$(1)
-signoff_eco_checks = scripts/run_checks.sh \
+signoff_eco_checks = $(if $(filter $(1),$(ECO_NEW_LAYOUT)),$(signoff_new_checks),scripts/run_checks.sh \
 	"frozen=$(SIGNOFF_MAKE) ECO=$(1) eco-frozen" \
 	"equivalence=$(SIGNOFF_MAKE) ECO=$(1) eco-equivalence" \
 	"reset=$(SIGNOFF_MAKE) ECO=$(1) eco-reset-xcheck" \
 	"density=$(SIGNOFF_MAKE) ECO=$(1) eco-density" \
-	"scan=$(SIGNOFF_MAKE) ECO=$(1) eco-scan-flush"
+	"scan=$(SIGNOFF_MAKE) ECO=$(1) eco-scan-flush")
+
+# A revision laid out anew takes the base's own checks in its build folder.
+signoff_new_checks = $(SIGNOFF_MAKE) own-checks equivalence BUILD=build/$(1) RTL_LIST=build/$(1)/src/rtl/files.f \
+	REVISION=$(1)
 
 signoff-eco:
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-layout
@@ -205,7 +224,8 @@ signoff-eco:
 
 # STEPS IN MAKE SIGNOFF
 signoff_start = $(patsubst rsmp,base,$(patsubst build/%,%,$(or $(ECO_START_BUILD_$(1)),build/rsmp)))
-$(foreach revision,$(filter-out base,$(SIGNOFF_REVISIONS)),\
+signoff_start_ready = $(if $(filter $(1),$(ECO_NEW_LAYOUT)),test 1,test -e $(SIGNOFF_PARTS)/$(call signoff_start,$(1)).layout)
+$(foreach revision,$(filter-out $(ECO_NEW_LAYOUT),$(ECO_REVISIONS)),\
 	$(eval $(SIGNOFF_PARTS)/$(revision).layout: $(SIGNOFF_PARTS)/$(call signoff_start,$(revision)).layout))
 .SECONDARY: $(foreach revision,$(SIGNOFF_REVISIONS),$(addprefix $(SIGNOFF_PARTS)/$(revision).,layout signoff checks))
 

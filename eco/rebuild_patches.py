@@ -20,6 +20,10 @@ REVISIONS = (
                      "no block of the new stream."),
     ("eco5", "base", "ECO 5 revision, on the base: a pass still running at a stream's first sample counts toward "
                      "no block of the new stream."),
+    ("eco6", "eco4", "ECO 6 revision, on top of ECO 4: the selector's spare knot, empty intervals, realignment "
+                     "step and LOCKED at a stream's start."),
+    ("eco7", "eco5", "ECO 7 revision, on top of ECO 5: the selector's spare knot, empty intervals, realignment "
+                     "step and LOCKED at a stream's start."),
 )
 
 GENERATED = "tests/cases/"
