@@ -296,9 +296,11 @@ too, with the run that covers them.
        2^31, so a step of one cycle or more that is not a power of two
        realigns off the grid.
      - fault
-     - Inherited from the base, whose rule ``eco3`` keeps; the workload's
-       step is far below it.
-     - No run; listed open
+     - Inherited from the base, whose rule ``eco3`` and ``eco4`` keep; the
+       workload's step is far below it. Fixed in ``eco6`` and ``eco7``: a
+       shifted step of 2^31 or more is not tried (*ECO 6 and ECO 7
+       revisions*).
+     - ``coarse`` in the SRAM access bench of ``eco6`` and ``eco7``
    * - V8
      - The resume count could read as firing at every stream start, whose
        walk starts at the lock sample's offset.
@@ -392,11 +394,12 @@ too, with the run that covers them.
        trial run. Base, ``eco2`` and ``eco3`` do the same, and ``eco1``
        keeps the base's scheduler and selector.
      - serious
-     - Fixed in ``eco4`` and ``eco5``: a pass still outstanding at a new
-       stream's first sample counts toward no block of the new stream (two
-       flops, *Pass at a stream's start*). Base, ``eco1``, ``eco2`` and
-       ``eco3`` keep the fault (record *r54: release 1.1*, section "Cause
-       of review item V20").
+     - Fixed in ``eco4`` and ``eco5``, and so in ``eco6`` and ``eco7``: a
+       pass still outstanding at a new stream's first sample counts toward
+       no block of the new stream (two flops, *Pass at a stream's start*).
+       Base, ``eco1``, ``eco2`` and ``eco3`` keep the fault (record *r54:
+       release 1.1*, section "Cause of review item V20"), and are no longer
+       offered for integration.
      - ``restart`` (stalls of 1,386, 1,467 and 1,548 cycles) and ``dense``
        in the SRAM access bench of ``eco4`` and ``eco5``, and ``dense`` in
        their main bench. All fail on the released scheduler and pass with
@@ -479,3 +482,52 @@ against 39). W6 covers that step.
        reads a half only after its own pass has written it.
      - ``restart`` with a stall of 1,548 cycles, in which the last pass
        starts in the first sample's cycle
+
+Selector and status faults
+--------------------------
+
+The base and ``eco4`` were simulated against the specification's bit-exact
+arithmetic with every point compared, on cases chosen at the selector's
+edges: stalls that end at a block's first interval, sparse grids, coarse
+steps after an overrun, and ``STATUS`` reads at a stream's first sample. The
+rows below are the faults found, besides V7 and V20 above. Every revision up
+to ``eco5`` has them, and ``eco6`` and ``eco7`` fix them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V21
+     - A stall holds the walk at a block's first interval, whose left knot
+       waits in the lanes' spare register, while the next block's pass ends.
+       The spare read then loads the next block's first knot over it, and
+       the interval's first point is no point of the stream (one stream of
+       1,500 samples at 0.15 to 0.16 cycles a sample, about 1.2 points an
+       interval, stalls of 1,415 to 1,505 cycles ending 1,000 to 1,090
+       cycles after the break word's edge; record *r56: eco6 and eco7*).
+     - serious
+     - The spare register is not loaded while the walk owes its knot.
+     - ``block_stall`` in the SRAM access bench of ``eco6`` and ``eco7``
+   * - V22
+     - On a grid of 0.35 to 0.65 points an interval with ``out_ready`` high,
+       each empty interval after one with a point costs a second cycle, so a
+       block's walk takes longer than the 291 cycles between passes and
+       block ends are lost (points 282 to 294 of the 0.35 case on ``eco4``;
+       record *r56: eco6 and eco7*).
+     - serious
+     - An empty interval walked with the next knot already in the pair
+       reads the knot after it in the same cycle. The spare read moves to
+       slots in which the pair holds both knots (V21).
+     - ``sparse`` in the SRAM access bench of ``eco6`` and ``eco7``
+   * - V23
+     - A ``STATUS`` read whose core access falls in the cycle after a new
+       stream's first sample word reaches the core shows the previous
+       stream's ``LOCKED`` (0x302 for 0x202).
+     - minor
+     - ``LOCKED`` is gated off in that cycle.
+     - ``locked`` in the SRAM access bench of ``eco6`` and ``eco7``

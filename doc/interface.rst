@@ -385,3 +385,27 @@ registers marks those points. The specification gives the window
 ``eco4`` is ``eco3`` with this change, and ``eco5`` is the base with it.
 Their ports, register map and reset values are those of the revision that
 they start from.
+
+Selector and status faults (``eco6`` and ``eco7`` revisions)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every revision up to ``eco5`` breaks the rules above in four cases, which
+``eco6`` and ``eco7`` mend:
+
+- A stall that holds the walk at a block's first interval while the next
+  block's back-substitution pass ends can give one or two points of that
+  interval that are no points of the stream, in every lane.
+- On a grid of about 0.35 to 0.65 points an interval the selector falls
+  behind with ``out_ready`` high, so the ends of some blocks are lost and
+  ``OVERRUN`` is set.
+- After an overrun, a ``GRID_STEP`` of one cycle (0x10000) or more that is
+  not a power of two can resume the walk off the grid, so the first point
+  after the resume is no point of the stream.
+- A ``STATUS`` read whose core access falls in the cycle after a stream's
+  first sample word reaches the core shows the previous stream's
+  ``LOCKED``.
+
+``eco6`` is ``eco4`` and ``eco7`` is ``eco5``, each with these mends. Their
+ports, register map and reset values are those of the revision that they
+start from, and with ``out_ready`` high on the workload's grid they give the
+same points. They are the revisions offered for integration.

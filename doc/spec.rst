@@ -831,15 +831,25 @@ stream's start*). ECO 4 makes this change on ``eco3``, ECO 5 on the base,
 which keeps truncation until rounding is approved. Each adds two flops and a
 few gates to the block scheduler (*ECO 4 and ECO 5 revisions*).
 
-Each ECO is a script on the routed database of the revision before it. ECO 5
-starts from the base. Macros, pins, grid and
+ECO 6 and ECO 7 mend four faults of the selector and the register file,
+ECO 6 on ``eco4`` and ECO 7 on ``eco5``: the spare knot at a block's first
+interval, the read slot of an empty interval, the realignment's shifted step,
+and ``LOCKED`` at a stream's first sample (*ECO 6 and ECO 7 revisions*). They
+add no flop. As scripts on the routed ``eco4`` and ``eco5`` databases they
+added 160 cells each, over the limit below, so ``eco6`` and ``eco7`` are laid
+out anew by the base's flow from their patched RTL, with the base's
+floorplan, pins, grid and scripts.
+
+Each ECO up to ECO 5 is a script on the routed database of the revision
+before it. ECO 5 starts from the base. Macros, pins, grid and
 clock tree stay frozen, new flops take an existing clock leaf and join the
 nearest chain, and each ECO adds at most 150 cells and moves at most 1,000.
 
 Each revision is the base tree with its patches applied in order:
 ``eco/eco1.patch`` for ``eco1``, then ``eco/eco2.patch`` for ``eco2``, then
-``eco/eco3.patch`` for ``eco3``, then ``eco/eco4.patch`` for ``eco4``.
-``eco5`` is the base with ``eco/eco5.patch`` alone. ``make
+``eco/eco3.patch`` for ``eco3``, then ``eco/eco4.patch`` for ``eco4``, then
+``eco/eco6.patch`` for ``eco6``. ``eco5`` is the base with ``eco/eco5.patch``
+alone, and ``eco7`` adds ``eco/eco7.patch`` to it. ``make
 eco-source ECO=eco1`` builds the patched copy in ``build/eco1/src``, whose
 ``design.json`` points into the copy, and sign-off takes it with ``-D
 variant=eco1``. The base files stay unchanged, so make still rebuilds the
@@ -1373,3 +1383,42 @@ At a first sample at most one pass can be outstanding, the old stream's last
 pass, because its normal passes never wait for the selector and end within
 about 270 cycles of its last sample. The count has two bits so that it takes
 the same values as ``outstanding``.
+
+ECO 6 and ECO 7 revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``eco6`` revision is ``eco4`` and the ``eco7`` revision is ``eco5``, each
+with the same four changes. With ``out_ready`` high on the workload's grid
+they give exactly the points of the revision that they start from.
+
+- The lanes' spare register holds knot 0 of the next block. Once the walk
+  has crossed into that block, the register holds the left knot of the
+  block's first interval until that interval's first point takes it. The
+  spare read takes only a slot in which the lanes already hold both
+  knots of the interval (its second or later point). Such a slot carries no
+  read of its own, and by then the walk owes no spare knot, so whatever holds
+  the walk at a block's first interval (a full output FIFO, say), its points
+  take their own left knot. On a grid with no interval of two points no such
+  slot comes, and each block change costs one slot for the read of the new
+  block's first knot.
+- An interval that holds no point and is walked with knot i+1 already the
+  right knot of the lanes' pair reads knot i+2 into the pair in the same
+  cycle, as a shift read. The next interval can then emit at once, so the
+  walk takes one cycle for every interval and every further point of an
+  interval, on sparse grids as on dense ones. On a grid of one point an
+  interval or fewer a block's walk then takes about 225 cycles, against the
+  291 between passes.
+- In the realignment after an overrun, a shifted step ``GRID_STEP`` << j of
+  2^31 or more is not tried. G lies less than 2^31 behind phase(s), so such a
+  step would overshoot it, and its 32-bit sum would wrap. The realignment
+  then moves G onto the first grid point at or after phase(s) for every
+  ``GRID_STEP`` below 0x80000000.
+- ``STATUS.LOCKED`` reads 0 in the cycle after a stream's first sample word
+  reaches the core. In that cycle ``stream_active`` is already set and the
+  tracker still holds the previous stream's lock, which it clears one edge
+  later.
+
+The selector's read rules are otherwise those of *Knot selector* and, in
+``eco6``, of *ECO 3 revision*. The reference model's cycle model of the
+selector (*Wimereux-RSMP reference model*) follows both read rules and the
+realignment, so the stall runs compare their lost blocks with it exactly.

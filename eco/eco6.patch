@@ -197,6 +197,151 @@ index 6899be6..3cca215 100644
      if name == "workload":
          lines = ["# run first_at_points first_cycles second_gap_cycles second_cycles lost_blocks lost_points "
                   "overrun_count",
+diff --git a/model/overload.py b/model/overload.py
+index efb92b6..8156c05 100644
+--- a/model/overload.py
++++ b/model/overload.py
+@@ -404,8 +404,8 @@ class Timeline:
+         emit_read = emit and pair in (PAIR_LEFT, PAIR_SPARE)
+         walking = walk_state == RUN and not abandon and not finish
+         read_left = walking and pair == PAIR_NONE and walk_complete
+-        read_spare = (walking and not self.spare_ready and not walk_final and next_complete and not read_left
+-                      and not emit_read)
++        read_spare = walking and not self.spare_ready and pair == PAIR_BOTH and not walk_final and next_complete
++        read_skip = advance and not emit and pair == PAIR_LEFT and not cross_block and walk_complete
+         pop_head = head_valid and (walk_state == START or fill or advance)
+         flush = abandon
+         issue = (self.read_state == READ_RUN and not read_beyond and self.tag_distance < DISTANCE_LIMIT
+@@ -492,7 +492,7 @@ class Timeline:
+         # SLOT REGISTER
+         slot_block = abandon_block if abandon else (self.start_block if head_lost else walk_block)
+         self.slot = None
+-        if abandon or head_lost or read_left or read_spare or emit:
++        if abandon or head_lost or read_left or read_spare or read_skip or emit:
+             number = None
+             if emit:
+                 index = model.BLOCK * walk_block + walk_offset
+@@ -503,7 +503,7 @@ class Timeline:
+             knot_block = None
+             if read_spare:
+                 knot_block = walk_block + 1
+-            elif read_left or emit_read:
++            elif read_left or emit_read or read_skip:
+                 knot_block = walk_block
+             self.slots.append((cycle + 1 + PORT_DELAY, slot_block, number, knot_block, abandon or head_lost))
+             self.slot = slot_block
+@@ -593,8 +593,9 @@ class Timeline:
+                 self.align_shift = step << 15
+             else:
+                 trial = (grid + (self.align_shift & MASK32)) & MASK32
++                fits = self.align_shift < 1 << 31
+                 self.align_shift >>= 1
+-                if negative(trial - self.phase_left):
++                if negative(trial - self.phase_left) and fits:
+                     self.grid = trial
+             if count == 17 and not negative(grid + step - self.phase_left):
+                 self.grid = (grid + step) & MASK32
+@@ -653,6 +654,8 @@ class Timeline:
+                 pair_after_emit = PAIR_BOTH
+             elif read_left:
+                 pair_after_emit = PAIR_LEFT
++            elif read_skip:
++                pair_after_emit = PAIR_BOTH
+             else:
+                 pair_after_emit = pair
+             if advance:
+diff --git a/rtl/rsmp.sv b/rtl/rsmp.sv
+index 9b3b209..407e778 100644
+--- a/rtl/rsmp.sv
++++ b/rtl/rsmp.sv
+@@ -221,7 +221,7 @@ module rsmp #(
+     .set_overrun      (set_overrun),
+     .set_mode_hop     (set_mode_hop),
+     .point_written    (point_written),
+-    .locked           (tracker_locked && stream_active),
++    .locked           (tracker_locked && stream_active && !tracker_first),
+     .stream_active    (stream_active)
+   );
+ 
+diff --git a/rtl/rsmp_knot_select.sv b/rtl/rsmp_knot_select.sv
+index e245935..aa5a831 100644
+--- a/rtl/rsmp_knot_select.sv
++++ b/rtl/rsmp_knot_select.sv
+@@ -387,6 +387,7 @@ module rsmp_knot_select (
+   logic        emit_read;
+   logic        read_left;
+   logic        read_spare;
++  logic        read_skip;
+   logic        spare_ready;
+   logic        advance;
+   logic        fill;
+@@ -451,8 +452,14 @@ module rsmp_knot_select (
+   assign blanked = blanked_blocks[walk_block[1:0]];
+   assign read_left = walk_state == WALK_RUN && !stream_start && !abandon && !finish
+                   && pair == PAIR_NONE && walk_complete;
++  // The spare read takes a slot in which the lanes hold both knots of the interval, so it never meets
++  // a knot read of the walk's own and never overwrites a spare knot that the walk still owes.
+   assign read_spare = walk_state == WALK_RUN && !stream_start && !abandon && !finish
+-                   && !spare_ready && !walk_final && next_complete && !read_left && !emit_read;
++                   && !spare_ready && pair == PAIR_BOTH && !walk_final && next_complete;
++
++  // An empty interval passed with knot i+1 as the pair's right knot shifts knot i+2 in, so that
++  // the next interval can emit at once.
++  assign read_skip = advance && !emit && pair == PAIR_LEFT && !cross_block && walk_complete;
+ 
+   assign pop = (walk_state == WALK_START && head_valid && !stream_start)
+             || ((fill || advance) && head_valid);
+@@ -463,6 +470,8 @@ module rsmp_knot_select (
+       pair_after_emit = PAIR_BOTH;
+     end else if (read_left) begin
+       pair_after_emit = PAIR_LEFT;
++    end else if (read_skip) begin
++      pair_after_emit = PAIR_BOTH;
+     end else begin
+       pair_after_emit = pair;
+     end
+@@ -475,12 +484,14 @@ module rsmp_knot_select (
+ 
+   // WALK STATE
+   logic [31:0] align_trial;
++  logic        align_fits;       // the shifted step is below 2^31
+   logic [31:0] align_test;
+   logic [31:0] grid_to_left;
+   logic [31:0] close_sum;
+   logic [31:0] close_test;
+ 
+   assign align_trial = grid + align_shift[31:0];
++  assign align_fits = align_shift[46:31] == '0;
+   assign align_test = align_trial - phase_left;
+   assign grid_to_left = grid - phase_left;
+   assign close_sum = grid + walk_step;
+@@ -594,7 +605,7 @@ module rsmp_knot_select (
+         align_shift <= {walk_step, 15'd0};
+       end else begin
+         align_shift <= align_shift >> 1;
+-        if (align_test[31]) begin
++        if (align_test[31] && align_fits) begin
+           grid <= align_trial;
+         end
+       end
+@@ -682,7 +693,7 @@ module rsmp_knot_select (
+   assign head_lost = walk_state == WALK_START && head_valid && resume && start_offset != '0;
+   assign held_slot_block = abandon ? abandon_block : walk_block;
+   assign abandon_half = walk_state == WALK_RUN && half_taken && half_taken_block == walk_block;
+-  assign held_slot_valid = stream_start || abandon || read_left || read_spare || emit;
++  assign held_slot_valid = stream_start || abandon || read_left || read_spare || read_skip || emit;
+   assign held_slot_marker = abandon || (stream_start && old_stream_open);
+ 
+   rsmp_walk_resume u_walk_resume (
+@@ -721,7 +732,7 @@ module rsmp_knot_select (
+     end else begin
+       slot_valid <= next_slot_valid;
+       slot_point <= emit && !blanked;
+-      slot_read <= read_left || read_spare || emit_read;
++      slot_read <= read_left || read_spare || emit_read || read_skip;
+       slot_marker <= next_slot_marker;
+       slot_boundary <= stream_start;
+     end
 diff --git b/tb/rsmp_status_probe.sv b/tb/rsmp_status_probe.sv
 new file mode 100644
 index 0000000..ebcd080

@@ -197,6 +197,92 @@ index e1c136b..f5eaeb2 100644
  
  def describe(name, stimulus, cfg_writes, result):
      lengths = ", ".join(str(len(stream.aux)) for stream in result.streams)
+diff --git a/rtl/rsmp.sv b/rtl/rsmp.sv
+index eb5b250..4d785fa 100644
+--- a/rtl/rsmp.sv
++++ b/rtl/rsmp.sv
+@@ -218,7 +218,7 @@ module rsmp #(
+     .set_stream_break (set_stream_break),
+     .set_overrun      (set_overrun),
+     .point_written    (point_written),
+-    .locked           (tracker_locked && stream_active),
++    .locked           (tracker_locked && stream_active && !tracker_first),
+     .stream_active    (stream_active)
+   );
+ 
+diff --git a/rtl/rsmp_knot_select.sv b/rtl/rsmp_knot_select.sv
+index 902ecb0..e3ac7a5 100644
+--- a/rtl/rsmp_knot_select.sv
++++ b/rtl/rsmp_knot_select.sv
+@@ -357,6 +357,7 @@ module rsmp_knot_select (
+   logic        emit_read;
+   logic        read_left;
+   logic        read_spare;
++  logic        read_skip;
+   logic        spare_ready;
+   logic        advance;
+   logic        fill;
+@@ -414,8 +415,14 @@ module rsmp_knot_select (
+   assign emit_read = emit && (pair == PAIR_LEFT || pair == PAIR_SPARE);
+   assign read_left = walk_state == WALK_RUN && !stream_start && !abandon && !finish
+                   && pair == PAIR_NONE && walk_complete;
++  // The spare read takes a slot in which the lanes hold both knots of the interval, so it never meets
++  // a knot read of the walk's own and never overwrites a spare knot that the walk still owes.
+   assign read_spare = walk_state == WALK_RUN && !stream_start && !abandon && !finish
+-                   && !spare_ready && !walk_final && next_complete && !read_left && !emit_read;
++                   && !spare_ready && pair == PAIR_BOTH && !walk_final && next_complete;
++
++  // An empty interval passed with knot i+1 as the pair's right knot shifts knot i+2 in, so that
++  // the next interval can emit at once.
++  assign read_skip = advance && !emit && pair == PAIR_LEFT && !cross_block && walk_complete;
+ 
+   assign pop = (walk_state == WALK_START && head_valid && !stream_start)
+             || ((fill || advance) && head_valid);
+@@ -426,6 +433,8 @@ module rsmp_knot_select (
+       pair_after_emit = PAIR_BOTH;
+     end else if (read_left) begin
+       pair_after_emit = PAIR_LEFT;
++    end else if (read_skip) begin
++      pair_after_emit = PAIR_BOTH;
+     end else begin
+       pair_after_emit = pair;
+     end
+@@ -438,12 +447,14 @@ module rsmp_knot_select (
+ 
+   // WALK STATE
+   logic [31:0] align_trial;
++  logic        align_fits;       // the shifted step is below 2^31
+   logic [31:0] align_test;
+   logic [31:0] grid_to_left;
+   logic [31:0] close_sum;
+   logic [31:0] close_test;
+ 
+   assign align_trial = grid + align_shift[31:0];
++  assign align_fits = align_shift[46:31] == '0;
+   assign align_test = align_trial - phase_left;
+   assign grid_to_left = grid - phase_left;
+   assign close_sum = grid + walk_step;
+@@ -557,7 +568,7 @@ module rsmp_knot_select (
+         align_shift <= {walk_step, 15'd0};
+       end else begin
+         align_shift <= align_shift >> 1;
+-        if (align_test[31]) begin
++        if (align_test[31] && align_fits) begin
+           grid <= align_trial;
+         end
+       end
+@@ -643,9 +654,9 @@ module rsmp_knot_select (
+       slot_marker <= 1'b0;
+       slot_boundary <= 1'b0;
+     end else begin
+-      slot_valid <= stream_start || abandon || read_left || read_spare || emit;
++      slot_valid <= stream_start || abandon || read_left || read_spare || read_skip || emit;
+       slot_point <= emit;
+-      slot_read <= read_left || read_spare || emit_read;
++      slot_read <= read_left || read_spare || emit_read || read_skip;
+       slot_marker <= abandon || (stream_start && old_stream_open);
+       slot_boundary <= stream_start;
+     end
 diff --git b/tb/rsmp_status_probe.sv b/tb/rsmp_status_probe.sv
 new file mode 100644
 index 0000000..ebcd080
