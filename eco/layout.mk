@@ -8,6 +8,12 @@
 ECO ?= eco1
 ECO_BUILD = build/$(ECO)
 ECO_NEW_LAYOUT = eco6 eco7
+
+# The timing-driven global placement left alone to edit the netlist inverted two inputs of lane 0's
+# evaluator in eco7 (an inverter put in front of an inverter that it should have replaced), so the
+# layout no longer matched its synthesized netlist. The layouts laid out anew keep the placement's
+# netlist as it is, and the repair after placement does the buffering and sizing.
+ECO_NEW_LAYOUT_SETTINGS = GPL_KEEP_OVERFLOW=0
 ECO_START_BUILD_eco2 = build/eco1
 ECO_START_BUILD_eco3 = build/eco2
 ECO_START_BUILD_eco4 = build/eco3
@@ -34,7 +40,7 @@ eco-layout:
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-source
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
 ifneq ($(filter $(ECO),$(ECO_NEW_LAYOUT)),)
-	$(MAKE) --no-print-directory final BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
+	$(MAKE) --no-print-directory final BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST) $(ECO_NEW_LAYOUT_SETTINGS)
 else
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-report eco-frozen
 endif
@@ -193,12 +199,14 @@ eco-reset-xcheck: $(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory reset-xcheck BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
 
 # SIGN-OFF OF THE REVISION
-# CI runs the function checks of each revision. The layout, its views, the whole sign-off and the
+# CI runs the function checks of each offered revision. The layout, its views, the whole sign-off and the
 # project's checks run in make signoff, as soon as the layout that the revision starts from is routed.
 .PHONY: eco-function eco-record signoff-eco eco-density
+# Sign-off runs a revision's extra benches only in coverage and mutants, and a release does not count
+# them, so coverage is the check that runs them here.
 eco-function:
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-source
-	signoff run signoff/rsmp.toml -D variant=$(ECO) --only lock,design,bench --out build/signoff/$(ECO)-function
+	signoff run signoff/rsmp.toml -D variant=$(ECO) --only lock,design,bench,coverage --out build/signoff/$(ECO)-function
 
 eco-record:
 	signoff run signoff/rsmp.toml -D variant=$(ECO) --record --only $(RECORDED_CHECKS) --out build/signoff/$(ECO)-record
