@@ -13,7 +13,10 @@ ECO_NEW_LAYOUT = eco6 eco7
 # evaluator in eco7 (an inverter put in front of an inverter that it should have replaced), so the
 # layout no longer matched its synthesized netlist. The layouts laid out anew keep the placement's
 # netlist as it is, and the repair after placement does the buffering and sizing.
-ECO_NEW_LAYOUT_SETTINGS = GPL_KEEP_OVERFLOW=0
+# Their trees, balanced on estimated wires, spread 0.40 and 0.41 ns over the clk pins once extracted,
+# against the 0.30 ns of the core's path budget, so the routed trees are evened out on extracted wires
+# to 0.25 ns before the routed repair.
+ECO_NEW_LAYOUT_SETTINGS = GPL_KEEP_OVERFLOW=0 ROUTED_CLOCK_SKEW=0.25
 ECO_START_BUILD_eco2 = build/eco1
 ECO_START_BUILD_eco3 = build/eco2
 ECO_START_BUILD_eco4 = build/eco3
