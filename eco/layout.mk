@@ -17,6 +17,10 @@ ECO_NEW_LAYOUT = eco6 eco7
 # against the 0.30 ns of the core's path budget, so the routed trees are evened out on extracted wires
 # to 0.25 ns before the routed repair.
 ECO_NEW_LAYOUT_SETTINGS = GPL_KEEP_OVERFLOW=0 ROUTED_CLOCK_SKEW=0.25
+
+# Sign-off reads the SRAMs' run-time LEFs from the base's build folder for every revision, so a revision
+# laid out anew writes them there too.
+ECO_BASE_PLATFORM = $(foreach name,$(SRAM_NAMES),build/rsmp/platform/$(name).lib build/rsmp/platform/$(name).lef)
 ECO_START_BUILD_eco2 = build/eco1
 ECO_START_BUILD_eco3 = build/eco2
 ECO_START_BUILD_eco4 = build/eco3
@@ -44,6 +48,7 @@ eco-layout:
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST)
 ifneq ($(filter $(ECO),$(ECO_NEW_LAYOUT)),)
 	$(MAKE) --no-print-directory final BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_RTL_LIST) $(ECO_NEW_LAYOUT_SETTINGS)
+	$(MAKE) --no-print-directory $(ECO_BASE_PLATFORM)
 else
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-report eco-frozen
 endif
@@ -223,9 +228,12 @@ signoff_eco_checks = $(if $(filter $(1),$(ECO_NEW_LAYOUT)),$(signoff_new_checks)
 	"density=$(SIGNOFF_MAKE) ECO=$(1) eco-density" \
 	"scan=$(SIGNOFF_MAKE) ECO=$(1) eco-scan-flush")
 
-# A revision laid out anew takes the base's own checks in its build folder.
-signoff_new_checks = $(SIGNOFF_MAKE) own-checks equivalence BUILD=build/$(1) RTL_LIST=build/$(1)/src/rtl/files.f \
-	REVISION=$(1)
+# A revision laid out anew takes the base's own checks in its build folder, and the equivalence proofs
+# run whatever those give.
+signoff_new_checks = scripts/run_checks.sh \
+	"own=$(SIGNOFF_MAKE) own-checks $(call signoff_new_args,$(1))" \
+	"equivalence=$(SIGNOFF_MAKE) equivalence $(call signoff_new_args,$(1))"
+signoff_new_args = BUILD=build/$(1) RTL_LIST=build/$(1)/src/rtl/files.f REVISION=$(1)
 
 signoff-eco:
 	$(MAKE) --no-print-directory ECO=$(ECO) eco-layout
