@@ -1,21 +1,20 @@
 Wimereux-RSMP integration notes
 ===============================
 
-``rsmp`` is one flat sky130hd block with eleven SRAM macros. It comes in
-four revisions: ``base``, ``eco1`` (the stored back-substitution term
-rounded half to even), ``eco2`` (``eco1`` with mode-hop blanking) and
-``eco3`` (``eco2`` with the selector's recovery after an overload). The ECO
-revisions are scripts on the routed layout of the revision before them, and
-keep its outline, pins, grid and clock tree, so the chip places all four in
-the same way. These notes are for the chip team that places the block.
+``rsmp`` is one flat sky130hd block with eleven SRAM macros. Two revisions
+are offered: ``eco6``, with the rounding, mode-hop blanking and overload
+recovery of ECO 1 to ECO 3, and ``eco7``, with the base's truncation (section
+"Revisions"). Both are laid out by the base's flow with the base's outline,
+pins, macros and power grid, so the chip places either in the same way.
+These notes are for the chip team that places the block.
 
-Each figure names the run that made it. The base layout is run r46, which is
-r29's floorplan rebuilt with the SRAM antenna stage, and its views were built
-by ``make views`` on r46. Its figures come from its whole sign-off under the
-release bars (record *r46: whole sign-off under the release bars*), in which
-every check but the mutation bar passed. The ECO layouts were made on r46 by
-``make eco-layout``. What has not been measured for them is said in each
-section.
+Each figure names the run that made it. Most of the sections below were
+measured on the base layout, run r46, which is r29's floorplan rebuilt with
+the SRAM antenna stage, in its whole sign-off under the release bars (record
+*r46: whole sign-off under the release bars*). ``eco6`` and ``eco7`` share
+its floorplan, pins and grid, and their own sign-off figures are in section
+"Revisions" (record *r56: eco6 and eco7*). What has not been measured for
+them is said in each section.
 
 Outline
 -------
@@ -168,9 +167,12 @@ r46 has r29's floorplan, and its ``clk`` figures at ss are close to r29's in
 the earlier notes (3.33 to 3.62 ns), which came from the flow's own
 extraction.
 
-The ECO revisions keep the tree. Their views (``make eco-views``) give the
-same ``adc_clk`` and ``cfg_clk`` figures, and ``clk`` within 5 ps of the
-base's:
+The ECO revisions ``eco1`` to ``eco3`` keep the tree, and their views
+(``make eco-views``) give the same ``adc_clk`` and ``cfg_clk`` figures and
+``clk`` within 5 ps of the base's. ``eco6`` and ``eco7`` are laid out anew and
+have trees of their own, whose ``clk`` figures their views give (record
+*r56: eco6 and eco7*); their ``adc_clk`` and ``cfg_clk`` figures were not
+tabulated:
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +193,14 @@ base's:
      - 3.305 to 3.622 ns
      - 1.835 to 1.958 ns
      - 1.222 to 1.327 ns
+   * - ``eco6``, laid out anew
+     - 4.005 to 4.379 ns
+     - 2.150 to 2.318 ns
+     - 1.415 to 1.514 ns
+   * - ``eco7``, laid out anew
+     - 2.992 to 3.165 ns
+     - 1.629 to 1.744 ns
+     - 1.077 to 1.187 ns
 
 The port budgets are in ``constraints/rsmp_func.sdc``:
 
@@ -364,8 +374,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of the base layout into ``build/rsmp/views``,
-and ``make eco-views ECO=eco1`` (or ``eco2`` to ``eco5``) those of an ECO layout into
-``build/eco1/views``. Each Liberty view comes from a session of its own, on
+and ``make eco-views ECO=eco6`` (or any other revision) those of a revision's
+layout into ``build/eco6/views``. Each Liberty view comes from a session of its own, on
 parasitics extracted with the kit's rules for that corner, and the SPEF of
 that extraction is handed over with it. The run record *r40: hand-off views
 at three corners* has the commands, the checks and a comparison with views
@@ -406,23 +416,28 @@ count each port budget from the mean clock arrival at the block's own
 registers. They serve the chip as the budgets behind the views rather than as
 constraints to read at the top.
 
-r46's GDS passes sign-off's ``drc`` (3 of 3) and ``lvs`` (11 of 11) in its
-whole run, with the SRAMs as the kit's black boxes.
+The GDS of every signed-off layout passes sign-off's ``drc`` (3 of 3) and
+``lvs`` (11 of 11) in its whole run, with the SRAMs as the kit's black boxes.
 
 The LEF and the three Liberty files of each revision are committed under
 ``views/``, each with a first line naming the command that made it, and
 sign-off's ``rebuilt`` check holds them to the ones just built. The base views
-are those of r46, and the ECO views those of the ECO layouts made on r46.
+are those of r46, the views of ``eco1`` to ``eco5`` those of their ECO
+layouts, and the views of ``eco6`` and ``eco7`` those of their new layouts
+(record *r56: eco6 and eco7*).
 
 Revisions
 ---------
 
-We recommend ``eco4`` for a chip that takes the rounding of ECO 1, the
-blanking of ECO 2 and the resume rule of ECO 3, and ``eco5`` for one that
-keeps the base's truncation until the accuracy qualification approves
-rounding. Both fix review item V20 and have the ports, register map and
-reset values of the revision that they start from. Their LEF and Liberty
-views are committed under ``views/eco4`` and ``views/eco5``.
+We offer two revisions. ``eco6`` is for a chip that takes the rounding of
+ECO 1, the blanking of ECO 2 and the resume rule of ECO 3, and ``eco7`` for
+one that keeps the base's truncation until the accuracy qualification
+approves rounding. Both carry the fix of review item V20 and the mends of V7
+and V21 to V23, and have the ports, register map and reset values of the
+revision that they start from. Both are laid out anew by the base's flow, so
+their pins, pin order, outline, macros and power grid are the base's, while
+their placement and clock tree are their own. Their LEF and Liberty views
+are committed under ``views/eco6`` and ``views/eco7``.
 
 .. list-table::
    :header-rows: 1
@@ -431,125 +446,63 @@ views are committed under ``views/eco4`` and ``views/eco5``.
      - Ports
      - Registers
      - Function
-   * - ``base``
+   * - ``eco6``
      - as in *Wimereux-RSMP interface*, section "Ports"
-     - ``SPARE`` stored only; ``STATUS`` bit 3 reads 0
-     -
-   * - ``eco1``
-     - same
-     - same
-     - the stored back-substitution term is rounded half to even, so points
-       differ from the base in their lowest bits
-   * - ``eco2``
-     - same
      - ``SPARE[7:0]`` is the mode-hop threshold (0, the reset value, turns it
        off); ``STATUS`` bit 3 is the sticky ``MODE_HOP`` bit, cleared by
-       writing 1
-     - as ``eco1``, and every point of a block in which a locked residual
-       exceeded the threshold is dropped
-   * - ``eco3``
+       writing 1; ``OVERRUN_COUNT`` counts the blocks that lost points
+     - the stored back-substitution term is rounded half to even; every
+       point of a block in which a locked residual exceeded the threshold is
+       dropped; after an overload the selector resumes where it keeps pace
+       with the ADC
+   * - ``eco7``
      - same
-     - as ``eco2``; ``OVERRUN_COUNT`` counts the blocks that lost points,
-       also a block resumed into past its start
-     - as ``eco2`` with ``out_ready`` high; after an overload the selector
-       resumes where it keeps pace with the ADC, so a stall costs the blocks
-       that it overlaps and later blocks come out whole
-   * - ``eco4``
-     - same
-     - as ``eco3``
-     - as ``eco3``, and a back-substitution pass of the old stream that is
-       still running at a stream's first sample no longer corrupts the new
-       stream (review item V20)
-   * - ``eco5``
-     - same
-     - as ``base``
-     - as the base, with the fix of ``eco4``
+     - ``SPARE`` stored only; ``STATUS`` bit 3 reads 0; ``OVERRUN_COUNT``
+       counts abandoned blocks
+     - the base's truncation and resume rule
 
-The rules are in *Wimereux-RSMP specification*, sections "ECO 1 revision",
-"ECO 2 revision" and "ECO 3 revision", and in *Wimereux-RSMP interface*,
-sections "Mode-hop blanking" and "Overload recovery". The ports are the same by name, direction and place in every
-revision, and sign-off's ``frozen`` check holds each ECO layout to the pins,
-pin order, outline and clock tree of its start.
+The rules are in *Wimereux-RSMP specification*, sections "ECO 1 revision"
+to "ECO 3 revision", "ECO 4 and ECO 5 revisions" and "ECO 6 and ECO 7
+revisions", and in *Wimereux-RSMP interface*, sections "Mode-hop blanking",
+"Overload recovery", "Stream start behind a stall" and "Selector and status
+faults".
 
-Every revision was judged by its own whole sign-off under the release bars:
-base and ``eco1`` to ``eco3`` in the release 1.1 run, the parts of ``make
-signoff`` on a clean clone of commit ``289119b`` (record *r54: release
-1.1*), and ``eco4`` and ``eco5`` in runs of their own (record *r55: ECO 4
-and ECO 5*):
+The base and ``eco1`` to ``eco5`` are no longer offered. Each of them has
+review items V7 and V21 to V23, and base to ``eco3`` also V20, so a stall or
+grid at the selector's edges can give points of no stream or lose blocks
+with ``out_ready`` high. A chip that holds one of their views should move to
+``eco6`` or ``eco7``. Their views stay under ``views/`` as they were signed
+off in release 1.1 (base to ``eco3``) and in record *r55: ECO 4 and ECO 5*.
+
+``eco6`` and ``eco7`` were judged by their own whole sign-off under the
+release bars, in one ``make signoff`` on a clean clone of commit ``a365e87``
+(record *r56: eco6 and eco7*):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``base``
-     - ``eco1``
-     - ``eco2``
-     - ``eco3``
-     - ``eco4``
-     - ``eco5``
+     - ``eco6``
+     - ``eco7``
    * - Verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - SIGNOFF PASS
-     - SIGNOFF PASS
-     - SIGNOFF PASS
-     - SIGNOFF PASS
+   * - Setup at ss, hold at ff
+     - +0.330 ns, +0.118 ns
+     - +0.298 ns, +0.077 ns
    * - IR drop, VDD and VSS
      - 0.65%, 0.69%
      - 0.65%, 0.69%
-     - 0.65%, 0.69%
-     - 0.65%, 0.69%
-     - 0.65%, 0.69%
-     - 0.65%, 0.69%
    * - Port skew of ``clk`` at ss
-     - 0.162 ns
-     - 0.162 ns
-     - 0.158 ns
-     - 0.157 ns
-     - 0.155 ns
-     - 0.160 ns
+     - 0.100 ns
+     - 0.135 ns
    * - Antenna, DRC, LVS
      - pass, clean, pass
      - pass, clean, pass
-     - pass, clean, pass
-     - pass, clean, pass
-     - pass, clean, pass
-     - pass, clean, pass
    * - Power at the workload
-     - 220.0 mW
-     - 220.2 mW
-     - 220.4 mW
-     - 220.5 mW
-     - 220.5 mW
-     - 220.0 mW
+     - 218.3 mW
+     - 216.1 mW
 
-Every own check passed on each revision. ``eco4`` meets setup with
-+0.010 ns at ss, where ``eco3`` had +0.186 ns, because its repair was timed
-on sign-off's own extraction and asked for only 0.02 ns in hand. The final DEFs of base, ``eco1``
-and ``eco2`` are those of release 1.0 (commit ``394b502``), so their views
-are unchanged.
-
-The released revisions, base, ``eco1``, ``eco2`` and ``eco3``, have one
-known functional fault (review item V20), which ``eco4`` and ``eco5`` fix. If
-the old stream's last back-substitution pass is still running when the next
-stream's first sample arrives, the new stream's output is wrong from its
-first point. It needs an overload of the selector at the end of a stream:
-``out_ready`` held low long enough to keep the walk in the stream's block
-before last and released a few hundred cycles before the next stream, or a
-``GRID_STEP`` that asks for several points a sample. With ``out_ready`` high
-at the workload's grid the old stream ends well inside the hold-off, so the
-fault does not arise there.
-
-A host that keeps a released revision can read ``OVERRUN_COUNT`` shortly
-before each stream's first sample and again at its first point, and discard
-the stream if the count rose. We ran this rule in a copy of the ``eco3``
-bench on the ``eco3`` RTL (record *r55: ECO 4 and ECO 5*, section "Host
-rule on eco3"). It discarded all five corrupted streams of the ``restart``
-and ``dense`` runs, and it kept 54 of the 56 good streams of those and the
-other cases. It also discards every good stream that starts while the old
-stream's last points are still held back, because the count rises for them
-in every revision. In ``restart`` it discarded the second stream for every
-stall from 1,180 to 2,000 cycles, while only 1,386 to 1,548 cycles
-corrupted it.
-The rule is therefore safe but costly, and ``eco4`` or ``eco5`` is the
-answer.
+Every own check passed on ``eco7``. On ``eco6`` every own check passed but
+the ``clk`` spread target, at 0.348 ns against 0.30 ns (its SRAM clock pins),
+which sign-off's timing already includes.

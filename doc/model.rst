@@ -690,6 +690,11 @@ the tag of sample 0 is written. It holds:
 - the output FIFO with its prefetch queue, and ``out_ready`` as the
   testbench drives it from the points that it has received
 
+In the ``eco6`` copy the timeline takes that revision's read rules (the
+spare read only in a slot in which the pair holds both knots, and the read
+of the next knot over an empty interval) and its realignment, which skips a
+shifted step of 2^31 or more (*ECO 6 and ECO 7 revisions*).
+
 The grid points come from ``select`` of the unit model. The timeline stops
 with an error if the walk emits a point that ``select`` does not give, so a
 resume can move G only onto the unstalled grid.

@@ -1406,8 +1406,9 @@ they give exactly the points of the revision that they start from.
   cycle, as a shift read. The next interval can then emit at once, so the
   walk takes one cycle for every interval and every further point of an
   interval, on sparse grids as on dense ones. On a grid of one point an
-  interval or fewer a block's walk then takes about 225 cycles, against the
-  291 between passes.
+  interval or fewer a block's walk then takes about one cycle an interval,
+  within the 291 cycles between passes, and the runs at 0.35 and 0.50
+  points an interval lose no block.
 - In the realignment after an overrun, a shifted step ``GRID_STEP`` << j of
   2^31 or more is not tried. G lies less than 2^31 behind phase(s), so such a
   step would overshoot it, and its 32-bit sum would wrap. The realignment
