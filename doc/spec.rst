@@ -838,7 +838,9 @@ and ``LOCKED`` at a stream's first sample (*ECO 6 and ECO 7 revisions*). They
 add no flop. As scripts on the routed ``eco4`` and ``eco5`` databases they
 added 160 cells each, over the limit below, so ``eco6`` and ``eco7`` are laid
 out anew by the base's flow from their patched RTL, with the base's
-floorplan, pins, grid and scripts.
+floorplan, pins, grid and scripts. Their global placement leaves the
+netlist as it is, and their routed clock trees are evened out on extracted
+wires (record *r56: eco6 and eco7*).
 
 Each ECO up to ECO 5 is a script on the routed database of the revision
 before it. ECO 5 starts from the base. Macros, pins, grid and
