@@ -291,9 +291,16 @@ on ``eco1`` to ``eco4``.
      - 98.8%, 98.6%
 
 The control mutants that survive are 92, 96 and the evaluator's spare load
-stuck on (108 in ``eco6``, 109 in ``eco7``). ``eco5`` caught 18 of 20, so
-one more survives now; presumably the spare load, since the spare read
-moved to slots with both knots. It was not analysed further.
+stuck on (108 in ``eco6``, 109 in ``eco7``). ``eco5`` caught 18 of 20. A copy
+of the ``eco7`` RTL with the spare loaded by every knot read passed all
+twelve main-bench runs and ``restart``, ``dense``, ``block_stall``,
+``sparse``, ``coarse`` and ``locked`` (Verilator build outside sign-off).
+The spare read now comes only in a slot in which the pair holds both knots,
+and after it the walk's last read before the block change is mostly that of
+knot 224, which equals the next block's knot 0, so the extra loads leave the
+right value. It would show where an interval with a spare read is followed
+by an empty last interval (no read) and a point in the next block's first
+interval. No such test has been written.
 
 CI
 --
@@ -309,8 +316,7 @@ Not done
 
 - ``eco6`` misses the ``clk`` spread target through its SRAM clock pins.
   Balancing them on the routed layout has not been written.
-- No better main-bench test has been written for the surviving spare-load
-  mutant.
+- No test has been written for the surviving spare-load mutant.
 - No numbered release was made, and the base and ``eco1`` to ``eco5`` were
   not signed off again.
 - The ECO trials' layouts were not kept, and the ECO step has no revision
