@@ -68,7 +68,7 @@ sweep of starts from 200 to 420 gave a wrong point only there.
 Change
 ------
 
-Commit ``402af92``, the same in both patches (*Wimereux-RSMP specification*,
+Commit ``a5a8548``, the same in both patches (*Wimereux-RSMP specification*,
 section "ECO 6 and ECO 7 revisions"):
 
 - the spare read takes only a slot in which the lanes hold both knots of the
