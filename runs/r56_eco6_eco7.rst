@@ -265,6 +265,10 @@ at 3,434 s). Its own checks passed but the target check's ``clk`` spread::
 ``eco7``'s damaged copy ended INCONCLUSIVE with the damaged cell named, as
 on ``eco1`` to ``eco4``.
 
+The flow's global routing left 509 tracks of overflow on 474 gcell edges on
+``eco6`` and 250 on 228 on ``eco7`` (``5_1_grt.log``), and detailed routing
+cleared them: sign-off's ``routing`` check found no violation on either.
+
 .. list-table::
    :header-rows: 1
 
@@ -319,6 +323,11 @@ Not done
 - No test has been written for the surviving spare-load mutant.
 - No numbered release was made, and the base and ``eco1`` to ``eco5`` were
   not signed off again.
+- The global-route overflow of the new layouts (509 and 250 tracks) was not
+  studied.
+- ``signoff/pending`` is empty: sign-off passed on both revisions. ``eco6``'s
+  ``clk`` spread is a miss of the project's own target check, which is not a
+  sign-off item, and is listed in the README.
 - The ECO trials' layouts were not kept, and the ECO step has no revision
   that uses the sink proof now.
 - ``block_stall`` reaches fault 1 only at one stall start (318 samples

@@ -78,13 +78,20 @@ r55-graph,2026-12-25,6cb36a8+eco5,make signoff graph for eco5 alone: layout in p
 r55-eco4-gated,2026-12-24,uncommitted trial of eco4 (last pass gated),eco4 trial layout with the reviewed gated change: 176 cells added against 150; stopped before the finish; layout timer only,0.335,0.00,0.132,,,,r55_eco4_eco5.rst
 r55-eco4-flowrc,2026-12-24,e4de088+eco4,eco4 layout timed on the flow's extraction with 0.35 ns in hand; sign-off slack run only; superseded,0.172,0.00,0.079,,,,r55_eco4_eco5.rst
 r55-eco5-flowrc,2026-12-24,e4de088+eco5,eco5 layout timed on the flow's extraction; sign-off slack run only; superseded,0.376,0.00,0.082,,,,r55_eco4_eco5.rst
+r56-rebuild,2026-12-25,7ae5e51,base flow and views (385 s) and the ECO layouts of eco1 to eco5 in their chain rebuilt in an empty build folder; start databases of the ECO trials; no sign-off,,,,,,,r56_eco6_eco7.rst
+r56-eco6-trial0,2026-12-25,uncommitted first form+eco6,ECO layout on eco4 whose patch missed the STATUS sink (98 cells); stopped during the layout,,,,,,,r56_eco6_eco7.rst
+r56-eco7-trial0,2026-12-25,uncommitted first form+eco7,ECO layout on eco5 whose patch missed the STATUS sink (110 cells); stopped during the layout,,,,,,,r56_eco6_eco7.rst
 r56-eco6-trial1,2026-12-25,uncommitted first form+eco6,ECO layout on eco4 with the first form of the change (spare read tests the owed knot; empty-interval read waits on it); repair left -2.248 ns into pair; stopped,-2.248,-5.82,0.080,,,,r56_eco6_eco7.rst
 r56-eco7-trial1,2026-12-25,uncommitted first form+eco7,ECO layout on eco5 with the first form of the change; repair left -1.462 ns; stopped,-1.462,-27.28,0.081,,,,r56_eco6_eco7.rst
 r56-eco6-trial2,2026-12-25,a5a8548+eco6,ECO layout on eco4 with the final change: 160 cells added against 150; not signed off,-0.002,-0.002,0.080,,,,r56_eco6_eco7.rst
 r56-eco7-trial2,2026-12-25,a5a8548+eco7,ECO layout on eco5 with the final change: 160 cells added against 150; not signed off,-0.277,-4.12,0.081,,,,r56_eco6_eco7.rst
 r56-eco6-new1,2026-12-25,a5a8548+eco6,new layout by the base's flow; sign-off slack run only; superseded,0.336,0.00,0.119,,,,r56_eco6_eco7.rst
 r56-eco7-new1,2026-12-25,a5a8548+eco7,new layout by the base's flow; the placement had inverted two evaluator inputs (power check and equivalence fail); superseded,0.404,0.00,0.119,,,,r56_eco6_eco7.rst
+r56-eco6-threads,2026-12-25,a5a8548+eco6,new layout with 6 threads in another build folder; DEF byte-identical to r56-eco6-new1,,,,,,,r56_eco6_eco7.rst
+r56-eco7-threads,2026-12-25,a5a8548+eco7,new layout with 6 threads in another build folder; DEF byte-identical to r56-eco7-new1,,,,,,,r56_eco6_eco7.rst
 r56-eco6-new2,2026-12-25,a5a8548+eco6,new layout with the placement's netlist edits off; clk spread 0.400 ns; superseded,0.329,0.00,0.127,,,,r56_eco6_eco7.rst
 r56-eco7-new2,2026-12-25,a5a8548+eco7,new layout with the placement's netlist edits off; clk spread 0.413 ns; superseded,0.291,0.00,0.106,,,,r56_eco6_eco7.rst
-r56-eco6,2026-12-25,a365e87+eco6,new layout with the routed clock trees evened out; make signoff on a clean clone: SIGNOFF PASS; own checks fail the clk spread target (0.348 ns),0.330,0.00,0.118,,0,,r56_eco6_eco7.rst
-r56-eco7,2026-12-25,a365e87+eco7,new layout with the routed clock trees evened out; make signoff on a clean clone: SIGNOFF PASS and every own check passing,0.298,0.00,0.077,,0,,r56_eco6_eco7.rst
+r56-eco6-clocktrial,2026-12-25,a5a8548+eco6,routed clock trees evened out in a copy of r56-eco6-new2 (route stage again); clk spread 0.348 ns; the same settings then made r56-eco6,,,,,,,r56_eco6_eco7.rst
+r56-eco7-clocktrial,2026-12-25,a5a8548+eco7,routed clock trees evened out in a copy of r56-eco7-new2 (route stage again); clk spread 0.168 ns; the same settings then made r56-eco7,,,,,,,r56_eco6_eco7.rst
+r56-eco6,2026-12-25,a365e87+eco6,new layout with the routed clock trees evened out; make signoff on a clean clone: SIGNOFF PASS; own checks fail the clk spread target (0.348 ns),0.330,0.00,0.118,509,0,,r56_eco6_eco7.rst
+r56-eco7,2026-12-25,a365e87+eco7,new layout with the routed clock trees evened out; make signoff on a clean clone: SIGNOFF PASS and every own check passing,0.298,0.00,0.077,250,0,,r56_eco6_eco7.rst
