@@ -45,6 +45,7 @@ PLACE_INPUTS := $(call stamp,place,flow/scan_stitch.tcl flow/scan_reorder.tcl fl
 	flow/tie_padding.tcl)
 CTS_INPUTS := $(call stamp,cts,flow/post_cts.tcl constraints/rsmp_func.sdc)
 ROUTE_INPUTS := $(call stamp,route,flow/pre_global_route.tcl flow/post_detail_route.tcl flow/macro_antennas.tcl \
+	flow/macro_clock_pins.tcl \
 	$(ROUTER_HOOKS))
 
 .PHONY: synth floorplan place cts route final picture congestion-picture check-layout early timing clean

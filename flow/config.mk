@@ -56,3 +56,9 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/post_detail_route.tcl
 export ROUTED_REPAIR_TCL
+# Clock buffers that the routed step may resize on the way to an SRAM clock pin, or put in front of
+# one (the first), where the layout asks for a routed clock spread (flow/macro_clock_pins.tcl).
+export MACRO_CLOCK_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+	sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 \
+	sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 \
+	sky130_fd_sc_hd__buf_16
