@@ -6,10 +6,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # CLOCK SPREAD
 # The tree builder balances on estimated wires. Where the layout asks for it (ROUTED_CLOCK_SKEW, in
-# ns), the routed trees are evened out on extracted wires first, and the timing repair then sees them.
+# ns), the routed trees are evened out on extracted wires first, then the SRAM clock pins are brought
+# within the same spread, and the timing repair then sees them.
 if {[info exists ::env(ROUTED_CLOCK_SKEW)] && $::env(ROUTED_CLOCK_SKEW) ne ""} {
     repair_clock_tree -no_timing -max_skew $::env(ROUTED_CLOCK_SKEW) \
         -extract_args [list -ext_model_file $::env(RCX_RULES)]
+    # The SRAM clock pins, which the tree repair leaves alone, by OpenROAD's commands.
+    source flow/macro_clock_pins.tcl
 }
 
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
