@@ -91,7 +91,7 @@ rsmp-eco5,timed_endpoints,38955
 rsmp-eco5,wire_length_um,3.56877e+06
 rsmp-eco6,bench_lane_msps,80
 rsmp-eco6,bench_points_per_cycle,0.998
-rsmp-eco6,cell_area_um2,607958
+rsmp-eco6,cell_area_um2,607972
 rsmp-eco6,core_area_um2,5.8612e+06
 rsmp-eco6,die_area_um2,6.05224e+06
 rsmp-eco6,excepted_endpoints,2918
@@ -99,11 +99,11 @@ rsmp-eco6,exceptions,24
 rsmp-eco6,hold_slack_ns,0.117614
 rsmp-eco6,max_delays_ns,65.62
 rsmp-eco6,period_ns,9.62
-rsmp-eco6,power_mw,218.292
+rsmp-eco6,power_mw,218.304
 rsmp-eco6,setup_slack_ns,0.329835
 rsmp-eco6,synth_cells,44850
 rsmp-eco6,timed_endpoints,39020
-rsmp-eco6,wire_length_um,3.63659e+06
+rsmp-eco6,wire_length_um,3.6366e+06
 rsmp-eco7,bench_lane_msps,80
 rsmp-eco7,bench_points_per_cycle,0.998
 rsmp-eco7,cell_area_um2,596386
