@@ -14,8 +14,9 @@ ECO_NEW_LAYOUT = eco6 eco7
 # layout no longer matched its synthesized netlist. The layouts laid out anew keep the placement's
 # netlist as it is, and the repair after placement does the buffering and sizing.
 # Their trees, balanced on estimated wires, spread 0.40 and 0.41 ns over the clk pins once extracted,
-# against the 0.30 ns of the core's path budget, so the routed trees are evened out on extracted wires
-# to 0.25 ns before the routed repair.
+# against the 0.30 ns of the core's path budget. Before the routed repair, the routed trees' register
+# clock pins are therefore evened out on extracted wires to 0.25 ns, and the SRAM clock pins, which
+# that leaves alone, are brought within the same spread (flow/macro_clock_pins.tcl).
 ECO_NEW_LAYOUT_SETTINGS = GPL_KEEP_OVERFLOW=0 ROUTED_CLOCK_SKEW=0.25
 
 # Sign-off reads the SRAMs' run-time LEFs from the base's build folder for every revision, so a revision
