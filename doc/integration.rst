@@ -13,7 +13,7 @@ measured on the base layout, run r46, which is r29's floorplan rebuilt with
 the SRAM antenna stage, in its whole sign-off under the release bars (record
 *r46: whole sign-off under the release bars*). ``eco6`` and ``eco7`` share
 its floorplan, pins and grid, and their own sign-off figures are in section
-"Revisions" (record *r56: eco6 and eco7*). What has not been measured for
+"Revisions" (record *r57: eco6's SRAM clock pins*). What has not been measured for
 them is said in each section.
 
 Outline
@@ -170,9 +170,9 @@ extraction.
 The ECO revisions ``eco1`` to ``eco3`` keep the tree, and their views
 (``make eco-views``) give the same ``adc_clk`` and ``cfg_clk`` figures and
 ``clk`` within 5 ps of the base's. ``eco6`` and ``eco7`` are laid out anew and
-have trees of their own, whose ``clk`` figures their views give (record
-*r56: eco6 and eco7*); their ``adc_clk`` and ``cfg_clk`` figures were not
-tabulated:
+have trees of their own, whose ``clk`` figures their views give (``eco6``
+from record *r57: eco6's SRAM clock pins*, ``eco7`` from record *r56: eco6
+and eco7*); their ``adc_clk`` and ``cfg_clk`` figures were not tabulated:
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +194,9 @@ tabulated:
      - 1.835 to 1.958 ns
      - 1.222 to 1.327 ns
    * - ``eco6``, laid out anew
-     - 4.005 to 4.379 ns
-     - 2.150 to 2.318 ns
-     - 1.415 to 1.514 ns
+     - 4.053 to 4.295 ns
+     - 2.164 to 2.285 ns
+     - 1.422 to 1.514 ns
    * - ``eco7``, laid out anew
      - 2.992 to 3.165 ns
      - 1.629 to 1.744 ns
@@ -424,7 +424,7 @@ The LEF and the three Liberty files of each revision are committed under
 sign-off's ``rebuilt`` check holds them to the ones just built. The base views
 are those of r46, the views of ``eco1`` to ``eco5`` those of their ECO
 layouts, and the views of ``eco6`` and ``eco7`` those of their new layouts
-(record *r56: eco6 and eco7*).
+(records *r56: eco6 and eco7* and *r57: eco6's SRAM clock pins*).
 
 Revisions
 ---------
@@ -475,8 +475,8 @@ with ``out_ready`` high. A chip that holds one of their views should move to
 off in release 1.1 (base to ``eco3``) and in record *r55: ECO 4 and ECO 5*.
 
 ``eco6`` and ``eco7`` were judged by their own whole sign-off under the
-release bars, in one ``make signoff`` on a clean clone of commit ``a365e87``
-(record *r56: eco6 and eco7*):
+release bars, in one ``make signoff`` on a clean clone of commit ``ee1b960``
+(record *r57: eco6's SRAM clock pins*):
 
 .. list-table::
    :header-rows: 1
@@ -494,8 +494,11 @@ release bars, in one ``make signoff`` on a clean clone of commit ``a365e87``
      - 0.65%, 0.69%
      - 0.65%, 0.69%
    * - Port skew of ``clk`` at ss
-     - 0.100 ns
+     - 0.049 ns
      - 0.135 ns
+   * - ``clk`` spread at ss, registers and SRAM clock pins
+     - 0.215 ns
+     - 0.168 ns
    * - Antenna, DRC, LVS
      - pass, clean, pass
      - pass, clean, pass
@@ -503,6 +506,5 @@ release bars, in one ``make signoff`` on a clean clone of commit ``a365e87``
      - 218.3 mW
      - 216.1 mW
 
-Every own check passed on ``eco7``. On ``eco6`` every own check passed but
-the ``clk`` spread target, at 0.348 ns against 0.30 ns (its SRAM clock pins),
-which sign-off's timing already includes.
+Every one of the project's own checks passed on both, the ``clk`` spread
+target of 0.30 ns included.

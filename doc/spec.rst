@@ -839,8 +839,9 @@ add no flop. As scripts on the routed ``eco4`` and ``eco5`` databases they
 added 160 cells each, over the limit below, so ``eco6`` and ``eco7`` are laid
 out anew by the base's flow from their patched RTL, with the base's
 floorplan, pins, grid and scripts. Their global placement leaves the
-netlist as it is, and their routed clock trees are evened out on extracted
-wires (record *r56: eco6 and eco7*).
+netlist as it is, and their routed clock trees, SRAM clock pins included,
+are evened out on extracted wires (records *r56: eco6 and eco7* and *r57:
+eco6's SRAM clock pins*).
 
 Each ECO up to ECO 5 is a script on the routed database of the revision
 before it. ECO 5 starts from the base. Macros, pins, grid and
