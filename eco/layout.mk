@@ -3,16 +3,16 @@
 # eco3 from eco2 and eco4 from eco3. eco5 starts from the base, since it carries ECO 4's scheduler fix
 # on the base's truncation.
 # eco6 and eco7 are laid out anew by the base's flow from their patched RTL. As ECOs on eco4 and eco5
-# their changes took 160 cells each against the limit of 150, and the patched select of the grid
-# register missed setup by up to 0.28 ns.
+# their changes come to 160 cells each against the limit of 150, and the patched select of the grid
+# register misses setup by up to 0.28 ns (record r56).
 ECO ?= eco1
 ECO_BUILD = build/$(ECO)
 ECO_NEW_LAYOUT = eco6 eco7
 
-# The timing-driven global placement left alone to edit the netlist inverted two inputs of lane 0's
-# evaluator in eco7 (an inverter put in front of an inverter that it should have replaced), so the
-# layout no longer matched its synthesized netlist. The layouts laid out anew keep the placement's
-# netlist as it is, and the repair after placement does the buffering and sizing.
+# The timing-driven global placement, where it may edit the netlist, can break it on these revisions
+# (on eco7 it puts an inverter in front of an inverter that it should replace, and two of lane 0's
+# evaluator inputs invert). The layouts laid out anew keep the placement's netlist as it is, and the
+# repair after placement does the buffering and sizing.
 # Their trees, balanced on estimated wires, spread 0.40 and 0.41 ns over the clk pins once extracted,
 # against the 0.30 ns of the core's path budget. Before the routed repair, the routed trees' register
 # clock pins are therefore evened out on extracted wires to 0.25 ns, and the SRAM clock pins, which
