@@ -154,8 +154,11 @@ CI
 ``.ci/run`` on a clean clone of commit ``c904cf2`` with an empty build
 folder and an empty HOME, started beside the two sign-offs, passed all 10
 steps (flow 279 s, routed checks 278 s, equivalence 201 s, function 186 s,
-the two revisions' function checks with coverage 192 s). The commits after
-it change only documents and records.
+the two revisions' function checks with coverage 192 s). A second run, on a
+clean clone of ``a04ef5c`` after the sign-off (whose only change to a build
+file is the comments of the ECO layout settings), passed all 10 steps too
+(flow 218 s, routed checks 226 s, equivalence 196 s). The commits after it
+change only records.
 
 Not done
 --------
