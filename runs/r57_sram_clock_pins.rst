@@ -69,7 +69,12 @@ worst. A pin that stays early gets a buffer of its own (not needed on
 ``eco6``, so that branch has not run). The changed nets are routed again and
 extracted, and the next round repeats the measure.
 
-On ``eco6`` the first round resized the four buffers above, and the second
+A first version of the step bounded each pin's slew by the registers'
+worst alone, which twelve SRAM clock pins already passed, so it could not
+tell a resize that made a pin's slew worse; it resized six buffers (the
+leaves ``clkbuf_leaf_64_clk`` and ``clkbuf_leaf_65_clk`` to ``buf_4`` as
+well) for the same 0.215 ns, and was replaced before any sign-off run.
+On ``eco6`` the final version's first round resized the four buffers above, and the second
 found every SRAM clock pin within the window (4.199 to 4.449 ns with the
 constraints' derates) and ended. On ``eco7`` the first round found every pin
 within its window (3.209 to 3.459 ns) and changed nothing: its DEF is

@@ -97,5 +97,8 @@ r56-eco6,2026-12-25,a365e87+eco6,new layout with the routed clock trees evened o
 r56-eco7,2026-12-25,a365e87+eco7,new layout with the routed clock trees evened out; make signoff on a clean clone: SIGNOFF PASS and every own check passing,0.298,0.00,0.077,250,0,,r56_eco6_eco7.rst
 r57-eco6-rebuild,2026-12-26,5a8d158+eco6,new layout rebuilt on a new machine; clk spread 0.348 ns (SRAM clock pins 3.956 to 4.304 ns); superseded,0.330,0.00,0.118,509,0,,r57_sram_clock_pins.rst
 r57-eco7-rebuild,2026-12-26,5a8d158+eco7,new layout rebuilt on a new machine (6 threads); clk spread 0.168 ns; DEF byte-identical to r57-eco7,0.298,0.00,0.077,250,0,,r57_sram_clock_pins.rst
+r57-eco6-step1,2026-12-26,5a8d158+eco6+step,first version of the SRAM clock pins step (slew bound: the registers' worst alone); six buffers resized; clk spread 0.215 ns; superseded,0.330,0.00,0.118,509,0,,r57_sram_clock_pins.rst
+r57-eco6-step2,2026-12-26,5a8d158+eco6+step,the step with the slew bound of each pin's own slew or the registers' worst; four buffers resized; clk spread 0.215 ns; sign-off slack run only; the same layout as r57-eco6,0.330,0.00,0.118,509,0,,r57_sram_clock_pins.rst
+r57-eco7-8threads,2026-12-26,5a8d158+eco7+step,eco7 with the step at 8 threads; no change made; DEF byte-identical to r57-eco7-rebuild,,,,250,0,,r57_sram_clock_pins.rst
 r57-eco6,2026-12-26,ee1b960+eco6,SRAM clock pins brought within the routed spread (four buffers resized); make signoff on a clean clone: SIGNOFF PASS and every own check passing; clk spread 0.215 ns,0.330,0.00,0.118,509,0,,r57_sram_clock_pins.rst
 r57-eco7,2026-12-26,ee1b960+eco7,the SRAM clock pins step changes nothing; make signoff on a clean clone: SIGNOFF PASS and every own check passing; clk spread 0.168 ns,0.298,0.00,0.077,250,0,,r57_sram_clock_pins.rst
